@@ -1,0 +1,16 @@
+module hj_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    // the kit cell is instantiated so that simulation sees its latch timing
+    ICGx2_ASAP7_75t_L u_icg (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
