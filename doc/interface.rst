@@ -1,0 +1,340 @@
+Interface of hj_slice
+=====================
+
+The slice takes build and probe tuples on one AXI4-Stream input and returns match records on one AXI4-Stream output. Software controls it over APB4. This document gives everything that is seen at the ports and in the registers, in enough detail to verify the block without its RTL. The internal structure is in the plan.
+
+Ports
+-----
+
+Every output comes straight from a flip-flop. All ports except ``pclk``, ``presetn`` and the APB signals belong to the core clock ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.066 GHz (0.938 ns) in function mode
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous to ``clk`` (synchronized inside)
+   * - ``s_tuple_tvalid``
+     - in
+     - 1
+     - A tuple is offered
+   * - ``s_tuple_tready``
+     - out
+     - 1
+     - The slice takes the offered tuple on this edge
+   * - ``s_tuple_tdata``
+     - in
+     - 64
+     - Key in [31:0], row ID in [63:32]
+   * - ``s_tuple_tuser``
+     - in
+     - 1
+     - 0 for a build tuple, 1 for a probe
+   * - ``m_match_tvalid``
+     - out
+     - 1
+     - A beat of one or two match records is offered
+   * - ``m_match_tready``
+     - in
+     - 1
+     - The receiver takes the beat on this edge
+   * - ``m_match_tdata``
+     - out
+     - 256
+     - Record 0 in [127:0], record 1 in [255:128]
+   * - ``m_match_tkeep``
+     - out
+     - 32
+     - [15:0] all ones when record 0 is present, [31:16] all ones when record 1 is present
+   * - ``m_match_tlast``
+     - out
+     - 1
+     - The beat is the last one of its probe
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 200 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asynchronous to ``pclk`` (synchronized inside)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address; bits [1:0] are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - Write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - Byte strobes of a write
+   * - ``apb_pprot``
+     - in
+     - 3
+     - Ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - Read data, valid in the access phase
+   * - ``apb_pready``
+     - out
+     - 1
+     - Low while the APB side is in reset, high otherwise
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - Error response, valid in the access phase
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable; held at 0 in function mode
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs; 0 in function mode until the chains are stitched
+
+Tuples
+------
+
+A tuple is transferred on a rising edge of ``clk`` where ``s_tuple_tvalid`` and ``s_tuple_tready`` are both high. The slice accepts one tuple a cycle. It never drops a transfer once ``s_tuple_tready`` is high, and ``s_tuple_tready`` is low in these cases:
+
+- while the core is in reset, during the descriptor sweep that follows it, and until the first CLEAR command after it has completed;
+- from at most three cycles after the core has seen a CLEAR or RELINK command until that command has completed;
+- while a relink pass runs;
+- while the internal skid buffer is full because the pipeline is held (back-pressure from the output, multi-cycle probes).
+
+A build tuple (``s_tuple_tuser`` = 0) adds the entry {key, row ID} to the table. The bucket of a key is ``b[i] = XOR over j of (key[j] AND MASK_i[j])`` for i = 0 to 8, an H3 hash with the nine masks captured at the last CLEAR.
+
+A probe (``s_tuple_tuser`` = 1) returns one match record for each table entry whose key equals the probe key. A probe observes every build tuple accepted before it and none accepted after it. A probe with no match produces no beat.
+
+Match records and beats
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:0]
+     - Row ID of the probe
+   * - [63:32]
+     - Row ID of the build entry
+   * - [95:64]
+     - Key
+   * - [104:96]
+     - Bucket
+   * - [105]
+     - Overflow: 1 when the entry was found on the bucket's overflow chain
+   * - [127:106]
+     - Zero
+
+A beat carries the records of one probe only, at most two. Record 0 is always present. A beat with one record has ``m_match_tkeep`` = 0x0000FFFF and zeros in [255:128]. Every beat of a probe but its last carries two records, and the last beat has ``m_match_tlast`` high. Probes leave in the order in which they were accepted. The output holds its beat until it is taken, as AXI4-Stream requires, and ``m_match_tvalid`` never falls without a transfer except by ``rst_n``. While ``m_match_tvalid`` is low, ``m_match_tdata``, ``m_match_tkeep`` and ``m_match_tlast`` are 0.
+
+Table contents and record order
+-------------------------------
+
+The order of a probe's records is fixed by the table's linked structure, which the following model describes exactly. Each bucket has a main chain, an overflow chain and a block, each an ordered list of entries. The table is in one of four states: CLEARING, BUILD, RELINKING, COMPACTED.
+
+- CLEAR empties every list, clears the counters and the drop error, and leaves the table in BUILD with no appends since the last pass.
+- A build tuple in BUILD is appended at the front of its bucket's main chain.
+- A build tuple in COMPACTED is a late insert: it goes to the front of its bucket's overflow chain. When the overflow store already holds 256 entries, it spills instead: it is put at the front of the main chain and the table enters BUILD.
+- When the table already holds 2,048 entries (main and overflow entries together, counted over all buckets), a build tuple is dropped. DROP_COUNT counts it and the drop error bit is set. The input does not stall for this.
+- A relink pass sets, for every bucket, the block to the main chain followed by the overflow chain, then the main chain to the overflow chain followed by the old main chain, and empties the overflow chain. The table then enters COMPACTED.
+- A probe that finds the table in BUILD with entries appended since the last pass first runs a pass (this counts as contention). It then returns the records of its bucket's block, in block order, followed by those of its overflow chain, in chain order, with the overflow bit set.
+
+Chains are ordered newest first, so a bucket built in one burst and relinked returns its records from the newest build tuple to the oldest. A pass started by a probe adds that pass's length to the probe's latency.
+
+Cases where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Build and probe of one bucket back to back, in either order, in any mix
+     - Each probe sees exactly the builds accepted before it, in the order given above.
+   * - Late insert followed at once by a probe of its bucket
+     - The probe returns the new entry first among the overflow records.
+   * - Build in BUILD followed at once by a probe of its key
+     - The probe starts a pass, which includes the build.
+   * - Spill followed at once by a probe of the spilled key
+     - The spill leaves the table in BUILD, so the probe starts a pass, and its record has the overflow bit clear.
+   * - Several builds arriving after a spill
+     - They go to the main chain at one tuple a cycle. No pass starts until a probe arrives or RELINK is written.
+   * - CLEAR arriving mid-traffic
+     - ``s_tuple_tready`` falls. Every tuple accepted before it acts on the old table, and every record of those probes leaves the output before the sweep starts (so CLEAR waits for ``m_match_tready``). Then the masks are captured, the table is emptied and the counters are cleared. Tuples accepted after ``s_tuple_tready`` rises again act on the new table.
+   * - RELINK arriving mid-traffic
+     - ``s_tuple_tready`` falls, every accepted tuple completes, and then the pass runs. Tuples accepted after ``s_tuple_tready`` rises see the compacted table.
+   * - CLEAR or RELINK written while a pass started by a probe runs
+     - The pass completes first; the command then runs as above.
+   * - A command written while another is in flight
+     - Completes with ``apb_pslverr`` and has no effect.
+   * - A mask written while a command is in flight
+     - Completes with ``apb_pslverr`` and has no effect.
+   * - A command written while the core is in reset (STATUS.CORE_RESET = 1)
+     - Completes with ``apb_pslverr`` and has no effect.
+   * - ``rst_n`` asserted while a command is in flight
+     - The command is abandoned: CMD_BUSY clears and CMD_ABORTED is set. The core starts from reset and needs a new CLEAR.
+   * - ``presetn`` asserted while a command is in flight
+     - The core still completes a command whose request it had seen. CMD_BUSY reads 1 after ``presetn`` until the core is known to be idle, so a new command or mask write in that time completes with ``apb_pslverr``. The masks keep their values through ``presetn``.
+   * - Main and overflow entries reach 2,048
+     - Further build tuples are dropped as described above; probes are unaffected.
+   * - Overflow store full in COMPACTED
+     - The late insert spills to the main chain; the next probe or RELINK starts a pass, which folds all 256 overflow entries into the chain store and frees the overflow store.
+
+Throughput and latency
+----------------------
+
+With ``s_tuple_tvalid`` and ``m_match_tready`` held high, the slice accepts one tuple a cycle when:
+
+- every build tuple is accepted, and
+- a probe whose block holds at most eight entries, whose overflow chain holds at most one entry, and which has at most two matches, occupies one cycle. A probe with m matches occupies ceil(m/2) cycles; a block of n entries occupies ceil(n/8) cycles, and an overflow chain of k entries adds k - 1 cycles, since its first entry is read with the last row of the block.
+
+The latency of a probe is counted from the cycle of its acceptance to the cycle of its first record's transfer, with the output ready and no older records waiting. It is 8 cycles for a probe whose block holds up to eight entries and whose overflow chain holds at most one entry. A block of 9 to 24 entries adds one cycle for each further eight entries, up to 10 cycles. An overflow chain of k entries adds up to k minus 1 cycles, and a pass started by the probe adds the pass.
+
+A block of more than 24 entries gives a latency of 7 + ceil(n/8) cycles, over the limit of 10 cycles, because the last beat's ``m_match_tlast`` cannot be decided before the last row set is compared. This is a known miss of the latency target.
+
+A pass takes about one cycle per table entry plus two per bucket (at most about 3,100 cycles). CLEAR takes 128 cycles after the drain.
+
+Registers
+---------
+
+The register file is in the APB clock domain. Every access completes without wait states once ``apb_pready`` is high. ``apb_prdata`` and ``apb_pslverr`` are 0 outside the access phase of a transfer, and ``apb_prdata`` is 0 in the access phase of a write. Addresses not listed, and writes to read-only registers, complete with ``apb_pslverr`` and have no effect; such reads return 0. A write updates only the bytes whose ``apb_pstrb`` bit is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x484A0001
+   * - 0x004
+     - CONFIG
+     - RO
+     - [7:0] MATCH_QUEUE_DEPTH in records, [15:8] 9 (bucket index bits), [31:16] 2048 (entry capacity)
+   * - 0x008
+     - COMMAND
+     - WO
+     - Write [1:0] = 01 for CLEAR, 10 for RELINK, with ``apb_pstrb[0]`` set. 00, or ``apb_pstrb[0]`` clear, has no effect. 11 completes with ``apb_pslverr``. Reads return 0.
+   * - 0x00C
+     - STATUS
+     - RO
+     - See below
+   * - 0x010
+     - OCCUPANCY
+     - RO
+     - [11:0] chain store entries in use, [24:16] overflow entries in use
+   * - 0x014
+     - BUILD_COUNT
+     - RO
+     - Build tuples accepted, dropped ones included, 32 bits
+   * - 0x018
+     - PROBE_COUNT
+     - RO
+     - Probes accepted, 32 bits
+   * - 0x01C
+     - MATCH_COUNT
+     - RO
+     - Records transferred at the output, 32 bits
+   * - 0x020
+     - DROP_COUNT
+     - RO
+     - Build tuples dropped, 16 bits
+   * - 0x024
+     - SPILL_COUNT
+     - RO
+     - Late inserts that spilled, 16 bits
+   * - 0x028
+     - PASS_COUNT
+     - RO
+     - Relink passes completed, 16 bits
+   * - 0x040 to 0x060
+     - MASK0 to MASK8
+     - RW
+     - Hash mask i at 0x040 + 4i. Not reset; software writes all nine before the first CLEAR.
+
+The counters wrap. They, OCCUPANCY and the drop error are cleared by ``rst_n`` and when a CLEAR starts its sweep.
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bits
+     - Name
+     - Meaning
+   * - [1:0]
+     - STATE
+     - 0 CLEARING, 1 BUILD, 2 RELINKING, 3 COMPACTED
+   * - [2]
+     - INITIALIZED
+     - A CLEAR has completed since ``rst_n``
+   * - [3]
+     - DIRTY
+     - Entries have been appended to main chains since the last pass or CLEAR
+   * - [4]
+     - DROP_ERROR
+     - A build tuple was dropped since the last CLEAR
+   * - [8]
+     - CMD_BUSY
+     - A command is in flight, or the APB side does not yet know that the core is idle
+   * - [9]
+     - CORE_RESET
+     - The core is in reset
+   * - [10]
+     - CMD_ABORTED
+     - The last command was abandoned by ``rst_n``; cleared by the next accepted command and by ``presetn``
+
+Bits [4:0], OCCUPANCY and the counters are copies of core state that are refreshed continuously. A value read is at most 24 ``pclk`` cycles old while both clocks run at their function-mode rates. Bits [10:8] are APB-side state. When CMD_BUSY falls after a command, the copies may still show the state from before its end for up to 24 ``pclk`` cycles.
+
+Resets
+------
+
+Each reset is synchronized in its own domain by two flip-flops and then acts synchronously. A reset of one domain leaves the other domain running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 32 ``clk`` cycles and 4 ``pclk`` cycles
+     - Discards every tuple and record in the core, clears the counters, lowers ``s_tuple_tready`` and ``m_match_tvalid`` within three ``clk`` cycles, and abandons a command in flight. After ``rst_n`` rises the core sweeps the descriptors for 128 cycles and then stays not ready until a CLEAR completes. The masks in the register file are kept.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - Resets STATUS bits [10:8] to their post-reset values and the copies to 0, and holds ``apb_pready`` low. The masks keep their values. ``apb_pready`` rises within three ``pclk`` cycles after ``presetn`` rises. A transfer whose access phase is waiting completes then. STATUS.CMD_BUSY reads 1 until the APB side knows the state of the core, at most eight ``pclk`` cycles after ``presetn`` rises.
+
+The lengths cover the two-flop synchronizer of the reset itself and the synchronizer on the far side of each crossing that must see it: the APB side sees the core reset through ``CORE_RESET`` only if it lasts four ``pclk`` cycles.
+
+Test modes
+----------
+
+In shift mode, ``scan_en`` is 1, both clocks run at 100 MHz from the tester, and every clock gate passes its clock. The sixteen chains hold one clock domain each. Their order is given by the layout's scan report.

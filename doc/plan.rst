@@ -1,0 +1,360 @@
+Tholos-HJ hash-join slice
+=========================
+
+The slice holds the build side of one hash-join partition and answers probes against it. Build tuples (32-bit key, 32-bit row ID) are hashed into 512 buckets and appended to per-bucket chains. A relink pass copies every chain into a contiguous block of the bucket store, so that a probe reads its whole block in one cycle, compares up to eight keys in parallel and emits match records. Build tuples that arrive after the pass are kept on an overflow chain that probes walk until the next pass folds it in. The accelerator carries 32 slices, one per partition, and each slice takes one 64-bit tuple a cycle, which matches the memory bandwidth of the four DDR5-8533 DIMMs behind them (8533 MT/s divided by eight gives the 1.066 GHz core clock).
+
+The block is ``hj_slice``, implemented flat on ASAP7 with a seven-metal stack (M1 to M7; M8, M9 and their vias removed), at 0.938 ns at SS, 0.63 V, 100 C. What is seen at the ports and registers is specified in the interface document, which this plan does not repeat.
+
+Operation
+---------
+
+After ``rst_n`` the core sweeps the descriptors empty and waits for software. Software writes the nine hash masks and the CLEAR command. CLEAR captures the masks, sweeps the descriptors again, returns the chain and overflow free pointers to zero and leaves the table in BUILD. Build tuples are then appended to their buckets' chains at one a cycle. Software writes RELINK after the last build tuple and waits for STATUS.CMD_BUSY to fall. The pass compacts every chain into the bucket store and leaves the table in COMPACTED. Probes then stream at one a cycle. A build tuple that arrives in COMPACTED is a late insert on its bucket's overflow chain, which probes walk after the block. The next pass folds the overflow chains into the main chains and the block.
+
+Special cases, each specified in the interface document, are a probe that arrives while appends are waiting for a pass (it starts the pass), a full overflow store (a late insert spills to the main chain), and a full table (the build tuple is dropped).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 30 14 14
+
+   * - Store
+     - Instances
+     - Organization
+     - Written by
+     - Read by
+   * - Chain store, entries
+     - ``u_chain_bank0`` to ``u_chain_bank7``, 256x64
+     - Entry F in bank F[2:0], row F[10:3], word {row ID, key}
+     - append, relinker
+     - relinker
+   * - Chain store, next pointers
+     - ``u_chain_next_lo`` (256x64), ``u_chain_next_hi`` (256x32)
+     - Row r holds the eight 12-bit pointers of chain row r: slot s in bits [12s+11:12s] of the 96-bit row, {valid, index[10:0]}; bits [63:0] in the low macro
+     - append (whole rows), relinker
+     - relinker
+   * - Bucket store
+     - ``u_bucket_bank0`` to ``u_bucket_bank7``, 256x64
+     - Entry E in bank E[2:0], row E[10:3], word {row ID, key}
+     - relinker
+     - probe
+   * - Descriptor store
+     - ``u_desc_bank0`` to ``u_desc_bank3``, 128x64 1R1W
+     - Bucket b in macro b[1:0], row b[8:2]
+     - append, late insert, relinker, sweep
+     - probe, append, late insert, relinker
+   * - Overflow entries
+     - ``u_ovf_entry``, 256x64
+     - Entry O, word {row ID, key}
+     - late insert
+     - probe, relinker
+   * - Overflow pointers
+     - ``u_ovf_next``, 256x32
+     - Entry O: [0] valid, [8:1] next, [12:9] tag, rest zero
+     - late insert
+     - probe, relinker
+
+Each wrapper (``hj_sram_256x64``, ``hj_sram_256x32``, ``hj_rf_128x64``) holds its macro as ``u_ram`` and sits directly in ``hj_slice``.
+
+.. list-table:: Descriptor word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Written by
+   * - [10:0]
+     - base
+     - relinker
+   * - [22:11]
+     - count
+     - relinker
+   * - [23], [34:24]
+     - chain head valid, chain head index
+     - append (and spill), relinker
+   * - [35], [43:36]
+     - overflow head valid, overflow head index
+     - late insert, relinker
+   * - [52:44]
+     - overflow count
+     - late insert, relinker
+   * - [56:53]
+     - version
+     - relinker
+   * - [63:57]
+     - zero
+     - relinker
+
+Each field is written under the macro's write mask, so the append path and the relinker never rewrite a field that they do not own. The sweep and the relinker write whole words. The 256-word macros have no write mask and are single-port: the chain store is read only by the relinker, the bucket store is written only by the relinker, and no stage of the pipeline shares a port with another in one cycle.
+
+The project's models of the three macros (``models/``) replace the word on a write, give an undefined output while the macro is not enabled and in a write cycle, and give an undefined read when a read and a write of the register file meet on one row. Sign-off is given these models.
+
+Walks and versions
+~~~~~~~~~~~~~~~~~~
+
+The descriptor's overflow count ends every overflow walk, in the probe and in the relinker. Every overflow entry reachable from a descriptor was written after that bucket's last pass, because each pass clears every overflow head and count and returns the overflow free pointer to zero. A comparison of an entry's tag with the descriptor's version would therefore never fail, so none is built. Each pass writes the version plus one (modulo 16) into every descriptor, and each late insert writes the bucket's version into its entry's tag, so that a dump of the stores shows which pass an entry belongs to.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Module
+     - Work
+   * - ``hj_ingress``
+     - Tuple input register at the west pins and a one-entry skid; ``s_tuple_tready`` from a flip-flop
+   * - ``hj_hash``
+     - H3 hash of the key with the nine masks, bucket[8:0] registered with the tuple
+   * - ``hj_append``
+     - Chain and overflow free pointers, allocation, spill and drop decisions at the hash stage; chain-store and overflow-store writes; the 96-bit pointer staging row
+   * - ``hj_desc``
+     - Descriptor read, forwarding of the two older updates in flight, the descriptor register, field writes, the sweep
+   * - ``hj_relink``
+     - Relink pass: staging flush, main-chain walk, overflow walk and fold, bucket-store writes, descriptor writes
+   * - ``hj_probe``
+     - Bank row addresses for each row set, overflow walk addresses, per-bank key compare, match bits and row IDs
+   * - ``hj_pack``
+     - Record selection (two a cycle, block order then overflow order), beat assembly, pending records, match queue of ``MATCH_QUEUE_DEPTH`` records
+   * - ``hj_egress``
+     - Output register and skid; ``m_match_tready`` enables only these
+   * - ``hj_ctrl``
+     - Table state, command sequencing, drain and pass triggers, hold registers, counters
+   * - ``hj_regs``
+     - APB4 slave, register file, command and status crossings
+
+Probe pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - accept
+     - ``s_tuple`` handshake; the tuple is registered at the west edge (stage 0 register)
+   * - 1
+     - hash
+     - Hash from the stage 0 register; allocation, spill, drop and pass decisions; bucket, tuple and allocation registered (stage 1)
+   * - 2
+     - read
+     - Descriptor read address presented to macro bucket[1:0], row bucket[8:2] (stage 2)
+   * - 3
+     - descriptor
+     - Macro data, with the updates of the tuples in stages 4 and 5 forwarded for a matching bucket (stage 4 first); registered as the descriptor register D (stage 3); the walk and row-set holds decided from the merged word
+   * - 4
+     - fetch
+     - Probe: eight bank row addresses for row set 0 and the overflow head address. Build: chain-store or overflow-store write and the descriptor field write
+   * - 5
+     - compare
+     - Key compare beside each bank and for the overflow entry; nine match bits and row IDs registered (stage 5); the record count of the result decided for the pack hold
+   * - 6
+     - pack
+     - First two remaining records selected in block order then overflow order and formed into a beat (stage 6)
+   * - 7
+     - queue
+     - Beat written to the match queue, or passed straight to the output register when the queue is empty
+   * - 8
+     - output
+     - ``m_match_tvalid`` with the first record
+
+The first record leaves eight cycles after acceptance, two under the limit of ten. The two spare cycles stay free for transport registers that placement may call for; any that is added is stated here and in the interface document.
+
+Forwarding. A build tuple writes its descriptor update at the end of cycle 4. The tuple behind it reads its descriptor address at the end of its own cycle 2, which is the same edge as the older tuple's cycle 3, so it misses the write. The second tuple behind meets the write on the same edge, which gives an undefined read. Stage 3 therefore merges the update of the tuple in stage 4 (nearer, wins) and of the tuple in stage 5 over the macro's word, field by field, when the bucket matches. An update carries the new field values (chain head, or overflow head and the incremented overflow count), so forwarding the value is enough.
+
+Bank addresses. For row set i of a block with base B, bank k reads row (B + 8i)[10:3] plus one where k is below B[2:0]. The entry from bank k sits at position p = (k - B[2:0]) mod 8 of the row set and is valid when 8i + p is below the count. Block order is position order. Row sets R = max(1, ceil(count/8)).
+
+Overflow walk. The overflow head address is presented in the cycle of the last row set, so that block records come before overflow records in compare order. Each further overflow address comes straight from the pointer macro's output (next field) in the cycle that it arrives, so a walk reads one entry a cycle for the overflow count.
+
+Pack. The packer holds up to two pending records of the current probe. Each cycle it takes the pending records and the records of the compare result, in order, and emits two records, or fewer only when the result is the probe's last (its final row set and overflow entry), in which case the beat carries ``m_match_tlast``. When the result is not the last, at least one record stays pending, because the beat that carries ``m_match_tlast`` must carry a record. Records left over beyond two keep the compare register held.
+
+Holds
+~~~~~
+
+A hold stops a group of stages for one cycle by clearing the enables of their clock gates. Every hold is a flip-flop, decided one cycle ahead from state that is known then, so that it can drive the clock-gate enables across the die in a full cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Hold
+     - Stages held
+     - Raised when
+   * - Records left
+     - 0 to 5
+     - The records of the compare result that will stand in stage 5, with the pending records, will not all be emitted in the coming cycle
+   * - Queue full
+     - 0 to 7
+     - The queue would have fewer than two free records after the write in flight; the occupancy after the write in flight is used, never the current one
+   * - Row set
+     - 0 to 3
+     - The probe in stage 4 has further row sets after this one
+   * - Overflow walk
+     - 0 to 4
+     - The probe in stage 4 reads two or more overflow entries; the walk length is the descriptor's overflow count, known in stage 3
+   * - Pass or command
+     - 0 to 1
+     - A pass or command has been decided; the stages ahead drain, and the relinker owns every port once they are empty
+
+A macro captures its address at the end of the stage that presents it, so it acts as a pipeline register that a clock gate cannot hold. Each macro's address and enable therefore come from an ungated register of the last address presented, and under a hold the macro reads that address again, which belongs to the tuple that waits for its data. Writes, allocations and counters are qualified by the hold. The ingress skid takes the tuple accepted in the cycle in which the hold reaches stage 0, and ``s_tuple_tready`` falls from its flip-flop in the next cycle.
+
+Relink pass
+-----------
+
+A pass starts after the stages ahead of stage 2 have drained. It first writes the pointer staging row to the pointer store if it is partly filled. The staging register keeps its contents when it is flushed, because the row is written whole and later entries of the same row must not clear earlier slots. For each bucket in order the relinker:
+
+#. reads the descriptor;
+#. walks the main chain from its head, one entry a cycle: the pointer macros' output, the slot select by the entry's index and the next address to ten macros (eight chain banks and both pointer macros) make one cycle, the tightest loop of the design;
+#. writes each entry to bucket-store entry E, counting up from the running base;
+#. walks the overflow chain for the overflow count, writes each entry to the bucket store, copies it to the chain store at the free pointer F and puts its next pointer in the staging row: F + 1 for every copy but the last, and the old main-chain head for the last, so that the main chain becomes the overflow chain followed by the old main chain;
+#. writes base, count, chain head (the first copy, if any), the version plus one and a cleared overflow head and count.
+
+The overflow free pointer returns to zero at the end of the pass, the table enters COMPACTED and the held probe reads its descriptor one cycle after the relinker's last descriptor write. A pass takes about one cycle per entry plus two per bucket, at most about 3,100 cycles.
+
+Commands
+--------
+
+The core takes a command when it sees the synchronized request rise and no pass runs. It lowers ``s_tuple_tready``, lets every accepted tuple complete (for CLEAR also every record leave the output), and then runs the command. CLEAR captures the masks (frozen on the APB side from request to acknowledge), sweeps the 128 rows of the four descriptor macros in parallel, clears the pointer staging row, the free pointers, counters and drop error, and enters BUILD. RELINK flushes the staging row and runs a pass. The acknowledge rises when the command has completed.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup, hold uncertainty
+     - Domain
+   * - ``clk``
+     - 0.938 ns
+     - 10 ns
+     - 30 ps, 8 ps
+     - everything but the APB registers
+   * - ``pclk``
+     - 5.0 ns
+     - 10 ns
+     - 150 ps, 8 ps
+     - APB slave and register file
+
+The clocks are asynchronous. Each reset passes a two-flop synchronizer in its own domain and is then used as a synchronous reset. Every crossing uses ``hj_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - Command request
+     - APB to core
+     - Four-phase request and acknowledge; the command code and the masks are held from request to acknowledge and captured by the core under the synchronized request (qualified)
+   * - Command acknowledge, command busy
+     - core to APB
+     - Synchronized levels; the APB synchronizers reset to 1, so that after ``presetn`` the APB side counts the core as busy until it knows
+   * - Core up
+     - core to APB
+     - Synchronized level, 0 while the core is in reset
+   * - Status copy
+     - core to APB
+     - Free-running four-phase handshake; the core loads its snapshot only when request and synchronized acknowledge are both low, the APB side captures it under the synchronized request; the snapshot has no reset, so a reset of either side never changes it under a capture
+
+The four-phase command handshake recovers from a reset of either side. The core's edge detector resets to 1, so a request still high when the core leaves reset is not taken, and the APB side drops its request when it sees the core in reset. The minimum reset lengths in the interface document follow from these synchronizers: ``rst_n`` must stay low until the APB side has seen core-up fall (two ``pclk`` edges through the synchronizer and one to act, so four ``pclk`` cycles), and for the core's own synchronizer and pipeline (32 ``clk`` cycles). ``presetn`` must cover its synchronizer and let the core's busy level settle before the APB synchronizers leave their reset value (four ``pclk`` cycles).
+
+In ``shift`` both clocks run at 100 MHz from the tester, ``scan_en`` is held at 1 by case analysis and every clock gate passes its clock through its test enable. Every flop is a scan flop. Sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``) are stitched by location after global placement. A chain holds one clock domain only, so no lockup latches are needed, and no chain ends on a synchronizer's first stage. The scan ports stand in the RTL, with outputs tied low until stitching.
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Interface
+     - Edge
+     - Budget in ``func``
+   * - ``clk``, ``rst_n``
+     - south, at the centre channel of the bucket store
+     - reset asynchronous, bounded by a maximum delay
+   * - Tuple input
+     - west
+     - 610 ps in and out, leaving about 300 ps; the input register and ``s_tuple_tready`` flip-flop sit at the pins
+   * - Match output
+     - east
+     - 420 ps out and in, leaving about 490 ps
+   * - APB4
+     - south, west end
+     - 2.0 ns in and out of the 5.0 ns period
+   * - Scan
+     - south, west end
+     - none in ``func``
+
+Floorplan
+---------
+
+The core is sized so that standard cells and macros fill 52% of it, with an aspect ratio of 1.4 and the long edges north and south. The macros take 14,466 um2: eighteen 256x64 macros of 16.72 x 42 um (12,640 um2), two 256x32 of 8.36 x 42 um (702 um2) and four 128x64 register files of 8.36 x 33.6 um (1,124 um2). With about 6,300 um2 of standard cells the core is (14,466 + 6,300) / 0.52 = 39,900 um2, or about 236 x 169 um; the flow recomputes it from the synthesized area.
+
+The 256-word macros are 42 um tall and have all pins on one vertical edge on M4, so they are placed in facing pairs, one mirrored (MY), sharing a 14 um channel for pins, hold buffers and taps. Pairs abut along their pin-free edges. A pair of 256x64 macros with its channel is 47.4 um wide, so four pairs and the pointer pair (39.1 um) make 229 um of the 236 um north row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Region
+     - Contents
+   * - North row, 42 um
+     - Chain store and next-pointer store, west to east C0 C1, C2 C3, N64 N32, C4 C5, C6 C7
+   * - South row, 42 um, east-aligned
+     - Bucket store K0 to K7 in four pairs; each channel holds its banks' key comparators and capture flops
+   * - Band between the rows, about 85 um
+     - West: ingress, hash, append. West-centre: overflow pair (O64 O32) and late-insert logic. Centre: descriptor macros in two facing pairs with the descriptor pipeline, relinker and bank address logic. East: packer, match queue, egress
+   * - South-west corner, below the band
+     - APB slave, registers and crossings, beside their pins
+
+Probe data flows west to east along the band. The chain store feeds the relinker from the north. The bucket store sends only match bits and row IDs (33 bits a bank) north-east to the packer, which keeps the 512-bit burst inside the south channels.
+
+Power
+-----
+
+M1 and M2 carry the cell rails. M5 straps run vertically and M6 straps horizontally over the whole core and reach the macros' M4 supply pins. M7 carries vertical VDD and VSS straps using at most 30% of the M7 tracks (25% planned). The supply feed points land on the M7 straps: one point per rail every 40 um in both directions, the two rails offset by 20 um, each on the nearest strap of its rail, written by a committed script and given to sign-off as the power sources. Static drop is at most 3% of 0.63 V (18.9 mV) on each rail. For the drop the macros draw 2.0 mW per 256x64, 1.2 mW per 256x32 and 1.8 mW per 128x64, 45.6 mW in all.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget at SS
+   * - Any register path
+     - 938 ps less 30 ps uncertainty, with 5% derate on cells and nets and 10% on the macros, whose timing views are typical only
+   * - SRAM read to compare flop
+     - 240 ps clock to output (218 ps plus 10%), key compare and capture inside one channel
+   * - Descriptor register to bank addresses
+     - Addition of one to base[10:3] per bank, the hold multiplexer and the wire to the farthest bank, about 150 um
+   * - Relinker walk loop
+     - Pointer macro output, slot select, next address to ten macros, in one cycle
+   * - Tuple port
+     - About 300 ps after 610 ps, pin to flop and flop to pin
+   * - Match port
+     - About 490 ps after 420 ps
+   * - Hold
+     - 8 ps uncertainty; the macros' 50 ps hold is met by buffers in the channels
+
+Flops and the clock tree use LVT. SLVT is used only where setup needs it, at most 32% of instances. The SRAM clock pins are sinks of the core tree, balanced with the flops.
+
+Sizing
+------
+
+``MATCH_QUEUE_DEPTH`` is the number of records that the match queue holds, an even number from 8 to 14 (12 planned). The queue holds beats of two records, so its depth in beats is half of it. It costs about 640 cells a record, so the allowed range moves the block from about 2,560 cells fewer (8 records) to 1,280 more (14 records). It is set from the first synthesis count to bring the placed design nearest 48,000 cells.
+
+Verification
+------------
+
+A reference model (``tb/hj_model.sv``, transaction level) implements the table model of the interface document and is the testbench's scoreboard. The self-checking testbench was written from the interface document and this plan, separately from the RTL. Its sustained workload builds 1,536 tuples with no bucket over eight entries, issues RELINK and waits for it, and probes 4,096 keys with at most two matches each, with ``s_tuple_tvalid`` and ``m_match_tready`` held high. It prints ``FIGURE build_tuples_per_kcycle``, ``FIGURE probe_tuples_per_kcycle`` and ``FIGURE probe_latency_cycles``.
