@@ -20,8 +20,8 @@ read_liberty [list $platform/lib/NLDM/fakeram_256x64.lib \
                   $platform/lib/NLDM/fakeregfile_128x64.lib]
 
 # DFFHQx4, the other Q-output flops and the set/reset flop have no scan twin. The scan flops,
-# latches and clock gates come only from the RTL's own instances.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+# latches and clock gates come only from the RTL's own instances. Flops stay LVT.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_SL}
 
 # wires of the seven-metal stack
 read_lef -tech $stack/asap7_tech_m7.lef
