@@ -1,0 +1,105 @@
+DESIGN    := hj_slice
+BUILD     := build/$(DESIGN)
+STACK     := build/platform
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME
+
+include tools/tools.mk
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.v)
+SDC_FILES := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+FLOW_LIB  := flow/setup.tcl flow/scan.tcl
+
+.PHONY: all stack synth floorplan place check check-fails power-sources image ci clean versions FORCE
+all: place check
+
+# A stage is redone only when the content of its inputs changes: each writes the checksums of its
+# inputs to a file that is replaced only when they differ, and the stage depends on that file.
+define sums
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# seven-metal stack
+STACK_INPUTS := scripts/make_stack.tcl $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/setRC.tcl \
+                $(PLATFORM)/fastroute.tcl $(PLATFORM)/openRoad/make_tracks.tcl $(PLATFORM)/config.mk
+STACK_FILES  := $(STACK)/asap7_tech_m7.lef $(STACK)/setRC.tcl $(STACK)/fastroute.tcl $(STACK)/make_tracks.tcl
+
+$(STACK)/inputs.sha256: $(STACK_INPUTS) FORCE
+	$(sums)
+
+$(STACK)/stamp: $(STACK)/inputs.sha256
+	tclsh scripts/make_stack.tcl $(PLATFORM) $(STACK)
+	@touch $@
+
+stack: $(STACK)/stamp
+
+# synthesis
+$(BUILD)/synth/inputs.sha256: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(STACK_FILES) FORCE
+	$(sums)
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256 $(STACK)/stamp
+	@mkdir -p $(dir $@)
+	$(SYNTH_RUN) $@ constraints/$(DESIGN).func.sdc $(BUILD)/synth/reports $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	@grep -E 'FLOW-04[06]' $(BUILD)/synth/synth.log || true
+
+synth: $(BUILD)/synth/$(DESIGN).v
+
+# floorplan: die, macros, scan swap, taps, grid and pins
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v $(SDC_FILES) $(FLOW_LIB) flow/floorplan.tcl \
+                                  flow/pdn.tcl flow/pins.tcl tools/tools.mk $(STACK_FILES) FORCE
+	$(sums)
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
+	$(PNR_RUN) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan/floorplan.log; exit 1)
+	@grep -E '^floorplan:|^scan:|Design area' $(BUILD)/floorplan/floorplan.log
+
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+
+# placement, scan stitching and repair
+$(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb $(SDC_FILES) $(FLOW_LIB) flow/place.tcl tools/tools.mk FORCE
+	$(sums)
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
+	$(PNR_RUN) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || (tail -20 $(BUILD)/place/place.log; exit 1)
+	@grep -E '^scan:|^(tns|wns|worst slack)|Design area' $(BUILD)/place/place.log
+
+place: $(BUILD)/place/$(DESIGN).odb
+
+# floorplan and scan targets on the placed design
+check: $(BUILD)/place/$(DESIGN).odb
+	CHECK_START=$(BUILD)/floorplan/$(DESIGN).def CHECK_PLACED=$(BUILD)/place/$(DESIGN).def \
+	CHECK_ROUTER=$(STACK)/fastroute.tcl openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/check_floorplan.log; exit $$status
+
+# the same check must refuse a floorplan that breaks its rules
+check-fails: $(STACK)/stamp
+	@mkdir -p $(BUILD)
+	@if CHECK_START=tests/cases/check_floorplan/placed.def CHECK_PLACED=tests/cases/check_floorplan/placed.def \
+	    CHECK_ROUTER=tests/cases/check_floorplan/router.tcl openroad -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(BUILD)/check_floorplan_case.log 2>&1; then \
+	    echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@grep -q '^FAIL' $(BUILD)/check_floorplan_case.log || (tail -5 $(BUILD)/check_floorplan_case.log; exit 1)
+	@echo "check_floorplan refuses tests/cases/check_floorplan: $$(grep -c '^FAIL' $(BUILD)/check_floorplan_case.log) rules"
+
+# feed points on the M7 straps, for sign-off's [power] sources
+power-sources: $(BUILD)/power_sources.toml
+$(BUILD)/power_sources.toml: $(BUILD)/floorplan/$(DESIGN).odb scripts/power_sources.tcl
+	POWER_DEF=$(BUILD)/floorplan/$(DESIGN).def POWER_OUT=$@ openroad -no_splash -exit scripts/power_sources.tcl > $(BUILD)/power_sources.log 2>&1 || (tail -5 $(BUILD)/power_sources.log; exit 1)
+	@grep '^power_sources' $(BUILD)/power_sources.log
+
+image: build/flow/place.png
+build/flow/place.png: $(BUILD)/place/$(DESIGN).odb scripts/layout_image.py
+	@mkdir -p $(dir $@)
+	klayout -zz -rd def=$(BUILD)/place/$(DESIGN).def -rd out=$@ -r scripts/layout_image.py
+
+ci: place check check-fails
+
+versions:
+	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
+
+clean:
+	rm -rf $(BUILD) $(STACK)

@@ -1,0 +1,191 @@
+source flow/setup.tcl
+source flow/scan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite asap7sc7p5t]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+proc area_um2 {master} {
+    global dbu
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# macros by name
+# Each wrapper holds one macro, u_ram, so a macro is known by its wrapper's instance name.
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {^\\?(u_\w+)[./]u_ram$} [$inst getName] -> wrapper]} {
+        error "floorplan: macro [$inst getName] is not a wrapper's u_ram"
+    }
+    dict set macros $wrapper $inst
+}
+
+proc macro_width {wrapper} {
+    global macros dbu
+    expr {double([[[dict get $macros $wrapper] getMaster] getWidth]) / $dbu}
+}
+
+proc macro_height {wrapper} {
+    global macros dbu
+    expr {double([[[dict get $macros $wrapper] getMaster] getHeight]) / $dbu}
+}
+
+# M4 tracks are 48 nm apart, and the pins of every macro lie on that pitch from its origin.
+proc on_track {value} {
+    expr {0.048 * round($value / 0.048)}
+}
+
+# Pairs face each other across a channel: the west macro is mirrored so that its pins, which
+# the LEF puts on the west edge, face east. Pairs abut along their pin-free edges.
+set channel 14.0
+proc place_pairs {pairs x y} {
+    global channel macros
+    set placed {}
+    foreach pair $pairs {
+        lassign $pair west east
+        foreach wrapper $pair {
+            if {![dict exists $macros $wrapper]} { error "floorplan: no macro in $wrapper" }
+        }
+        set west_x [on_track $x]
+        set east_x [on_track [expr {$west_x + [macro_width $west] + $channel}]]
+        place_macro -macro_name [[dict get $macros $west] getName] -location [list $west_x $y] -orientation MY -exact
+        place_macro -macro_name [[dict get $macros $east] getName] -location [list $east_x $y] -orientation R0 -exact
+        lappend placed [list $west_x [expr {$west_x + [macro_width $west]}] $east_x [expr {$east_x + [macro_width $east]}] \
+                            $y [expr {$y + [macro_height $west]}]]
+        set x [expr {$east_x + [macro_width $east] + 0.048}]
+    }
+    return $placed
+}
+
+proc row_width {pairs} {
+    global channel
+    set width 0.0
+    foreach pair $pairs {
+        lassign $pair west east
+        set width [expr {$width + [macro_width $west] + $channel + [macro_width $east] + 0.048}]
+    }
+    expr {$width - 0.048}
+}
+
+# north row: chain store and its next pointers
+set north_pairs {
+    {u_chain_bank0 u_chain_bank1} {u_chain_bank2 u_chain_bank3} {u_chain_next_lo u_chain_next_hi}
+    {u_chain_bank4 u_chain_bank5} {u_chain_bank6 u_chain_bank7}
+}
+set north_width [row_width $north_pairs]
+
+# core size
+# Flops count at the area of their scan twins, which they become below.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [area_um2 $master]}]
+        continue
+    }
+    if {[regexp {^DFF([HL])QNx([123])_(ASAP7_75t_\w+)$} [$master getName] -> edge drive suffix]} {
+        set master [[ord::get_db] findMaster SDF${edge}x${drive}_$suffix]
+    }
+    set cell_area [expr {$cell_area + [area_um2 $master]}]
+}
+set utilization 0.52
+set aspect 1.4
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
+set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
+# The north row sets the least width. Where the cells are too few to fill 52% of that core, the
+# core keeps its aspect and the utilization falls short, which the floorplan check reports.
+set least_width [expr {$north_width + 2.0}]
+if {$core_width < $least_width} {
+    set core_width [expr {$site_width * ceil($least_width / $site_width)}]
+    set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
+    puts [format "floorplan: the north row needs %.2f um, so the core starts at %.1f%% utilization" \
+              $north_width [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+}
+set margin [expr {8 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+    -site asap7sc7p5t
+source $stack/make_tracks.tcl
+
+scan_swap
+
+set core_left $margin
+set core_right [expr {$margin + $core_width}]
+set core_bottom $margin
+set core_top [expr {$margin + $core_height}]
+
+# north row, centred
+set north_y [expr {0.048 * floor(($core_top - [macro_height u_chain_bank0]) / 0.048)}]
+set north_x [expr {$core_left + ($core_width - $north_width) / 2}]
+set north_channels [place_pairs $north_pairs $north_x $north_y]
+
+# south row: bucket store, east-aligned
+set south_pairs {
+    {u_bucket_bank0 u_bucket_bank1} {u_bucket_bank2 u_bucket_bank3}
+    {u_bucket_bank4 u_bucket_bank5} {u_bucket_bank6 u_bucket_bank7}
+}
+set south_y [expr {0.048 * ceil($core_bottom / 0.048)}]
+set south_x [expr {$core_right - [row_width $south_pairs] - 0.048}]
+set south_channels [place_pairs $south_pairs $south_x $south_y]
+
+# band: descriptor pairs at the centre, overflow pair west of them, both centred in height
+set band_bottom [expr {$south_y + [macro_height u_bucket_bank0]}]
+set band_top $north_y
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+set descriptor_pairs {{u_desc_bank0 u_desc_bank1} {u_desc_bank2 u_desc_bank3}}
+set descriptor_width [row_width $descriptor_pairs]
+set descriptor_x [expr {$core_left + ($core_width - $descriptor_width) / 2}]
+set descriptor_y [on_track [expr {$band_middle - [macro_height u_desc_bank0] / 2}]]
+set descriptor_channels [place_pairs $descriptor_pairs $descriptor_x $descriptor_y]
+
+set overflow_pairs {{u_ovf_entry u_ovf_next}}
+set overflow_x [expr {$descriptor_x - $channel - [row_width $overflow_pairs]}]
+set overflow_y [on_track [expr {$band_middle - [macro_height u_ovf_entry] / 2}]]
+set overflow_channels [place_pairs $overflow_pairs $overflow_x $overflow_y]
+
+foreach inst [dict values $macros] {
+    $inst setPlacementStatus FIRM
+}
+
+# rows and taps
+# The halo leaves 12 um of rows in each 14 um channel. Row pieces under 6 um, such as the strips
+# between the north row and the core's sides, are dropped, since they would hold little logic.
+set halo 1.0
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo -row_min_width 6
+
+# placement blockages
+proc blockage {x1 y1 x2 y2 {soft 0}} {
+    global block dbu
+    set box [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                 [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    if {$soft} { $box setSoft }
+}
+
+# Channels that serve only pins keep global placement out, so they stay free for the macros'
+# pin buffers and hold buffers, which legalization puts there later. The bucket channels stay
+# open for the key comparators and capture flops.
+foreach pair [concat $north_channels $descriptor_channels $overflow_channels] {
+    lassign $pair - west_edge east_edge - bottom top
+    blockage $west_edge $bottom $east_edge $top 1
+}
+
+source flow/pdn.tcl
+source flow/pins.tcl
+
+file mkdir $build/floorplan
+write_db $build/floorplan/$design.odb
+write_def $build/floorplan/$design.def
+report_design_area

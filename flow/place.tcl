@@ -1,0 +1,66 @@
+set start_db build/hj_slice/floorplan/hj_slice.odb
+source flow/setup.tcl
+source flow/scan.tcl
+
+set reports $build/place/reports
+file mkdir $reports
+
+# global placement
+# A target density above the design's own keeps the logic near the macros' pins instead of
+# spreading it over the band.
+global_placement -timing_driven -density 0.60
+
+scan_stitch
+
+# repair
+# The flops stay LVT at their mapped size, since repair would also swap their threshold. scan_en is
+# held by case analysis, so its net gets a buffer tree only under -case_ports.
+set flops [get_cells -filter "ref_name =~ SDF*"]
+set_dont_touch $flops
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -case_ports
+repair_timing -setup
+unset_dont_touch $flops
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+file mkdir $build/place
+write_db $build/place/$design.odb
+write_def $build/place/$design.def
+
+# reports at the slow corner, with the constraints' derates, and hold at both corners
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -corner ss -group_path_count 20 -format end > $reports/setup_ends.txt
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/hold_ff.txt
+report_checks -path_delay min -corner ss -group_path_count 5 -digits 1 > $reports/hold_ss.txt
+with_output_to_variable ports {
+    foreach {label from to} {
+        tuple_in {s_tuple_tvalid s_tuple_tdata[*] s_tuple_tuser} {}
+        tuple_out {} s_tuple_tready
+        match_in m_match_tready {}
+        match_out {} {m_match_tvalid m_match_tdata[*] m_match_tkeep[*] m_match_tlast}
+        apb_in {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]} {}
+        apb_out {} {apb_prdata[*] apb_pready apb_pslverr}
+    } {
+        puts "== $label"
+        if {$from ne ""} {
+            report_checks -path_delay max -corner ss -from [get_ports $from] -digits 1
+        } else {
+            report_checks -path_delay max -corner ss -to [get_ports $to] -digits 1
+        }
+    }
+}
+set channel [open $reports/ports.txt w]
+puts $channel $ports
+close $channel
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt

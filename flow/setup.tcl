@@ -1,0 +1,41 @@
+set design hj_slice
+set platform $::env(FLOW_HOME)/platforms/asap7
+set stack build/platform
+set build build/$design
+
+# libraries at the slow and fast corners
+# The macros have one typical view, read again for the fast corner (STA-1140 warns of that).
+set macro_cells {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+define_corners ss ff
+foreach {corner process} {ss SS ff FF} {
+    foreach vt {LVT SLVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]
+        }
+    }
+    foreach cell $macro_cells {
+        read_liberty -corner $corner $platform/lib/NLDM/$cell.lib
+    }
+}
+
+# design
+if {[info exists start_db]} {
+    read_db $start_db
+} else {
+    read_lef $stack/asap7_tech_m7.lef
+    foreach vt {L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach cell $macro_cells {
+        read_lef $platform/lef/$cell.lef
+    }
+    read_verilog $build/synth/$design.v
+    link_design $design
+}
+
+read_sdc constraints/$design.func.sdc
+source $stack/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_SL}
+
+# Clock wires are estimated as M5, where the tree is routed, in place of the platform's 51 ohm/um.
+set_wire_rc -clock -layer M5

@@ -1,0 +1,310 @@
+# openroad -exit scripts/check_floorplan.tcl, with env(CHECK_START), env(CHECK_PLACED) and
+# env(CHECK_ROUTER): the floorplan DEF, the placed DEF and the router's layer settings.
+# Prints one line for each failed rule and exits 1 if any failed.
+
+set failures 0
+proc fail {text} {
+    global failures
+    puts "FAIL $text"
+    incr failures
+}
+proc pass {text} {
+    puts "ok   $text"
+}
+proc finish {} {
+    global failures
+    if {$failures} {
+        puts "check_floorplan: $failures rules failed"
+        exit 1
+    }
+    puts "check_floorplan: all rules hold"
+    exit 0
+}
+
+foreach name {CHECK_START CHECK_PLACED CHECK_ROUTER} {
+    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+        fail "input $name is missing or unreadable"
+        finish
+    }
+}
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+proc read_views {def} {
+    global platform
+    read_lef build/platform/asap7_tech_m7.lef
+    foreach vt {L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach cell {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
+        read_lef $platform/lef/$cell.lef
+    }
+    read_def $def
+}
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc box_area {box} {
+    expr {[microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}
+}
+
+read_views $::env(CHECK_PLACED)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# utilization at the start: the cells that the floorplan's DEF lists, on the placed core
+set channel [open $::env(CHECK_START)]
+set in_components 0
+set used 0.0
+while {[gets $channel line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} { set in_components 1; continue }
+    if {[regexp {^END COMPONENTS} $line]} break
+    if {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} { fail "no LEF for $name of the floorplan"; continue }
+        set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+close $channel
+set utilization [expr {100.0 * $used / [box_area $core]}]
+if {abs($utilization - 52.0) > 2.0} {
+    fail [format "utilization at the start is %.1f%%, not 52%% within 2 points" $utilization]
+} else {
+    pass [format "utilization at the start %.1f%%" $utilization]
+}
+
+set aspect [expr {double([$core xMax] - [$core xMin]) / ([$core yMax] - [$core yMin])}]
+if {abs($aspect - 1.4) > 0.02} {
+    fail [format "core aspect %.3f, not 1.4" $aspect]
+} else {
+    pass [format "core aspect %.3f, long edges north and south" $aspect]
+}
+
+# macros: facing pairs in their rows
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {^\\?(u_\w+)[./]u_ram$} [$inst getName] -> wrapper]} {
+        fail "macro [$inst getName] is not a wrapper's u_ram"
+        continue
+    }
+    dict set macros $wrapper $inst
+}
+set pairs {
+    north {u_chain_bank0 u_chain_bank1 u_chain_bank2 u_chain_bank3 u_chain_next_lo u_chain_next_hi
+           u_chain_bank4 u_chain_bank5 u_chain_bank6 u_chain_bank7}
+    south {u_bucket_bank0 u_bucket_bank1 u_bucket_bank2 u_bucket_bank3 u_bucket_bank4 u_bucket_bank5
+           u_bucket_bank6 u_bucket_bank7}
+    band  {u_ovf_entry u_ovf_next u_desc_bank0 u_desc_bank1 u_desc_bank2 u_desc_bank3}
+}
+set channels {}
+dict for {row names} $pairs {
+    foreach {west east} $names {
+        if {![dict exists $macros $west] || ![dict exists $macros $east]} {
+            fail "pair $west $east is not in the design"
+            continue
+        }
+        set west_box [[dict get $macros $west] getBBox]
+        set east_box [[dict get $macros $east] getBBox]
+        set west_orient [[dict get $macros $west] getOrient]
+        set east_orient [[dict get $macros $east] getOrient]
+        set gap [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
+        if {$west_orient ni {MY R180} || $east_orient ni {R0 MX}} {
+            fail "pair $west $east does not face its channel ($west_orient, $east_orient)"
+        } elseif {abs($gap - 14.0) > 0.1 || [$west_box yMin] != [$east_box yMin]} {
+            fail [format "pair %s %s shares no 14 um channel (%.3f um)" $west $east $gap]
+        } else {
+            lappend channels [list $row $west [$west_box xMax] [$east_box xMin] [$west_box yMin] [$west_box yMax]]
+        }
+        foreach name [list $west $east] {
+            set box [[dict get $macros $name] getBBox]
+            if {$row eq "north" && [$box yMax] != [$core yMax] && [microns [expr {[$core yMax] - [$box yMax]}]] > 0.05} {
+                fail "$name is not at the top of the core"
+            }
+            if {$row eq "south" && [microns [expr {[$box yMin] - [$core yMin]}]] > 0.05} {
+                fail "$name is not at the bottom of the core"
+            }
+        }
+    }
+}
+if {[llength $channels] == 12} { pass "12 macro pairs face their channels" }
+
+# keep-outs: no cell within 1 um of a macro, and no logic but buffers in the pin channels
+set halo [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set pin_channels [lmap channel $channels { if {[lindex $channel 0] eq "south"} continue; set channel }]
+set intruders 0
+set channel_logic 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    foreach macro [dict values $macros] {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [expr {[$keep xMin] - $halo}] && [$box xMin] < [expr {[$keep xMax] + $halo}] &&
+            [$box yMax] > [expr {[$keep yMin] - $halo}] && [$box yMin] < [expr {[$keep yMax] + $halo}]} {
+            incr intruders
+            if {$intruders <= 3} { fail "[$inst getName] lies within 1 um of [$macro getName]" }
+        }
+    }
+    if {[regexp {^(BUF|HB|INV|TAPCELL|TIE)} [$master getName]]} continue
+    foreach channel $pin_channels {
+        lassign $channel - - x1 x2 y1 y2
+        if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+            set channel_logic [expr {$channel_logic + [box_area $box]}]
+        }
+    }
+}
+if {!$intruders} { pass "no cell within the macros' 1 um halo" }
+set blocked 0
+foreach channel $pin_channels {
+    lassign $channel - - x1 x2 y1 y2
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMin] <= $x1 && [$box xMax] >= $x2 && [$box yMin] <= $y1 && [$box yMax] >= $y2} {
+            incr blocked
+            break
+        }
+    }
+}
+if {$blocked != [llength $pin_channels]} {
+    fail "[expr {[llength $pin_channels] - $blocked}] of [llength $pin_channels] pin channels have no placement blockage"
+} else {
+    pass "$blocked pin channels under placement blockages"
+}
+# Legalization may spill a little logic into the pin channels, but not a tenth of their area.
+set channel_area 0.0
+foreach channel $pin_channels {
+    lassign $channel - - x1 x2 y1 y2
+    set channel_area [expr {$channel_area + [microns [expr {$x2 - $x1}]] * [microns [expr {$y2 - $y1}]]}]
+}
+set share [expr {$channel_area > 0 ? 100.0 * $channel_logic / $channel_area : 100.0}]
+if {$channel_area == 0} {
+    fail "no pin channel was found"
+} elseif {$share > 10.0} {
+    fail [format "logic fills %.1f%% of the pin channels, over 10%%" $share]
+} else {
+    pass [format "logic fills %.1f%% of the pin channels" $share]
+}
+
+# pin sides
+set south_channels [lmap channel $channels { if {[lindex $channel 0] ne "south"} continue; set channel }]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set clock_channel [lindex [lsort -real -index 0 [lmap channel $south_channels {
+    list [expr {abs(([lindex $channel 2] + [lindex $channel 3]) / 2 - $middle)}] [lindex $channel 2] [lindex $channel 3]
+}]] 0]
+set bucket_west [lindex [lsort -integer [lmap channel $south_channels { [[dict get $macros [lindex $channel 1]] getBBox] xMin }]] 0]
+set misplaced 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        fail "port $name has no pin"
+        incr misplaced
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set west [expr {[$box xMin] == [$die xMin]}]
+    set east [expr {[$box xMax] == [$die xMax]}]
+    set south [expr {[$box yMin] == [$die yMin]}]
+    if {[string match s_tuple_* $name]} {
+        set good $west
+    } elseif {[string match m_match_* $name]} {
+        set good $east
+    } elseif {$name in {clk rst_n}} {
+        set good [expr {$south && $x > [lindex $clock_channel 1] && $x < [lindex $clock_channel 2]}]
+    } elseif {[regexp {^(pclk|presetn|apb_|scan_)} $name]} {
+        set good [expr {$south && $x < $bucket_west}]
+    } else {
+        set good 0
+    }
+    if {!$good} {
+        incr misplaced
+        if {$misplaced <= 5} { fail [format "port %s at (%.2f, %.2f) is on the wrong edge" $name [microns $x] [microns $y]] }
+    }
+}
+if {!$misplaced} { pass "every signal port on its edge" }
+
+# routing layers
+set tech [ord::get_db_tech]
+set top ""
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} { set top [$layer getName] }
+    if {[$layer getName] in {M8 M9 V7 V8 V9 Pad}} { fail "the technology has layer [$layer getName]" }
+}
+if {$top ne "M7"} { fail "the top routing layer is $top, not M7" } else { pass "the technology ends at M7" }
+set above 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} continue
+            if {[[$wire getTechLayer] getRoutingLevel] > 7} { incr above }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > 7} { incr above }
+        }
+    }
+}
+if {$above} { fail "$above shapes above M7" } else { pass "no supply or pin shape above M7" }
+set channel [open $::env(CHECK_ROUTER)]
+set router [read $channel]
+close $channel
+if {[regexp {M[89]|Pad} $router] || ![regexp -- {set_routing_layers\s+-signal\s+M\d-M7} $router] ||
+    ![regexp -- {set_routing_layers\s+-clock\s+M\d-M7} $router]} {
+    fail "the router's layer settings do not end at M7"
+} else {
+    pass "the router's layers end at M7"
+}
+
+# scan
+# 1 where a net carries scan_en through buffers and pairs of inverters, -1 where it carries its
+# complement, 0 where it does not come from scan_en
+proc from_scan_en {net} {
+    global scan_en from_port
+    if {$net eq "NULL"} { return 0 }
+    if {[info exists from_port($net)]} { return $from_port($net) }
+    set result [expr {$net eq $scan_en ? 1 : 0}]
+    if {!$result} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^BUF} $master]} {
+                set result [from_scan_en [[$inst findITerm A] getNet]]
+            } elseif {[regexp {^INV} $master]} {
+                set result [expr {-[from_scan_en [[$inst findITerm A] getNet]]}]
+            }
+        }
+    }
+    set from_port($net) $result
+    return $result
+}
+
+set plain 0
+set scan 0
+set scan_en [[$block findBTerm scan_en] getNet]
+set loose 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        incr scan
+        if {[from_scan_en [[$inst findITerm SE] getNet]] != 1} { incr loose }
+    } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master]} {
+        incr plain
+        if {$plain <= 3} { fail "[$inst getName] is a $master, not a scan flop" }
+    }
+}
+if {$plain} { fail "$plain flops are not scan flops" }
+if {$loose} { fail "$loose scan flops have SE off scan_en" }
+if {!$scan} { fail "the design has no scan flop" }
+if {!$plain && !$loose && $scan} { pass "all $scan flops are scan flops on scan_en" }
+
+finish
