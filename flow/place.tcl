@@ -13,15 +13,19 @@ global_placement -timing_driven -density 0.60
 scan_stitch
 
 # repair
-# The flops stay LVT at their mapped size, since repair would also swap their threshold. scan_en is
-# held by case analysis, so its net gets a buffer tree only under -case_ports.
-set flops [get_cells -filter "ref_name =~ SDF*"]
-set_dont_touch $flops
+# scan_en is held by case analysis, so its net gets a buffer tree only under -case_ports.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -case_ports
 repair_timing -setup
-unset_dont_touch $flops
+
+# Repair swaps thresholds on flops too; they go back to LVT, where the plan keeps them.
+set relaxed 0
+foreach flop [get_cells -filter "ref_name =~ SDF*_ASAP7_75t_SL"] {
+    replace_cell $flop [string map {_75t_SL _75t_L} [get_property $flop ref_name]]
+    incr relaxed
+}
+puts "place: $relaxed flops back to LVT"
 
 # detailed placement
 detailed_placement
