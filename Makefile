@@ -6,10 +6,11 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
 include tools/tools.mk
+include flow/config.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.v)
 SDC_FILES := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
-FLOW_LIB  := flow/setup.tcl flow/scan.tcl
+FLOW_LIB  := flow/setup.tcl flow/scan.tcl flow/config.mk
 
 .PHONY: all stack synth floorplan place check check-fails power-sources image ci clean versions FORCE
 all: place check

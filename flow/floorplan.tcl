@@ -43,7 +43,7 @@ proc on_track {value} {
 
 # Pairs face each other across a channel: the west macro is mirrored so that its pins, which
 # the LEF puts on the west edge, face east. Pairs abut along their pin-free edges.
-set channel 14.0
+set channel $::env(MACRO_CHANNEL)
 proc place_pairs {pairs x y} {
     global channel macros
     set placed {}
@@ -95,13 +95,13 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [area_um2 $master]}]
 }
-set utilization 0.52
-set aspect 1.4
+set utilization $::env(CORE_UTILIZATION)
+set aspect $::env(CORE_ASPECT)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
 set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
-# The north row sets the least width. Where the cells are too few to fill 52% of that core, the
-# core keeps its aspect and the utilization falls short, which the floorplan check reports.
+# The north row sets the least width. Where the cells are too few to fill the target share of
+# that core, the core keeps its aspect and the utilization falls short, which the check reports.
 set least_width [expr {$north_width + 2.0}]
 if {$core_width < $least_width} {
     set core_width [expr {$site_width * ceil($least_width / $site_width)}]
@@ -162,7 +162,7 @@ foreach inst [dict values $macros] {
 # rows and taps
 # The halo leaves 12 um of rows in each 14 um channel. Row pieces under 6 um, such as the strips
 # between the north row and the core's sides, are dropped, since they would hold little logic.
-set halo 1.0
+set halo $::env(MACRO_HALO)
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo -halo_width_y $halo -row_min_width 6
 

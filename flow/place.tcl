@@ -8,7 +8,7 @@ file mkdir $reports
 # global placement
 # A target density above the design's own keeps the logic near the macros' pins instead of
 # spreading it over the band.
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 scan_stitch
 
