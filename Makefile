@@ -35,6 +35,9 @@ $(STACK)/stamp: $(STACK)/inputs.sha256
 	tclsh scripts/make_stack.tcl $(PLATFORM) $(STACK)
 	@touch $@
 
+$(STACK_FILES): $(STACK)/stamp
+	@test -f $@
+
 stack: $(STACK)/stamp
 
 # synthesis
