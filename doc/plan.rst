@@ -294,6 +294,8 @@ Ports and budgets
      - south, west end
      - none in ``func``
 
+In ``shift`` both clocks run at 10 ns from the tester. The functional ports keep their ``func`` budgets there, and the tester takes 2.0 ns of each period outside the block on the scan ports. Clocks, resets and scan ports are driven by the same BUFx4 as the data ports.
+
 Floorplan
 ---------
 

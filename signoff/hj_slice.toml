@@ -25,3 +25,59 @@ sdc = ["constraints/hj_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/hj_slice.shift.sdc"]
+
+# ports that the specification's budgets leave out: clocks, resets and scan in
+# func, and every port in shift, where the tester runs both clocks at 10 ns
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "s_tuple_*"
+modes = ["shift"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "m_match_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
