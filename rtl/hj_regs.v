@@ -90,9 +90,11 @@ module hj_regs #(
         .q     (status_request_synced)
     );
 
+    // The core half of the status copy runs through a core reset untouched, so that a reset
+    // never reloads the snapshot while the APB side may be capturing it.
     hj_sync #(.RESET_VALUE(1'b0)) u_status_acknowledge_sync (
         .clk   (clk),
-        .reset (core_reset),
+        .reset (1'b0),
         .d     (status_acknowledge),
         .q     (status_acknowledge_synced)
     );
@@ -235,11 +237,7 @@ module hj_regs #(
     // status snapshot
     // The request is the inverted synchronized acknowledge, which runs the four-phase cycle free.
     always @(posedge clk) begin
-        if (core_reset) begin
-            status_request <= 1'b0;
-        end else begin
-            status_request <= ~status_acknowledge_synced;
-        end
+        status_request <= ~status_acknowledge_synced;
     end
 
     always @(posedge clk) begin
