@@ -107,3 +107,5 @@ versions:
 
 clean:
 	rm -rf $(BUILD) $(STACK)
+
+include checks.mk

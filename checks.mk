@@ -1,0 +1,107 @@
+CHECKS        := $(BUILD)/checks
+CHECK_THREADS := 4
+PLACED_DEF    := $(BUILD)/place/$(DESIGN).def
+FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
+FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
+LATEST_DEF    := $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
+
+CELL_MODELS   := $(filter-out %/dff.v %/empty.v,$(wildcard $(PLATFORM)/verilog/stdcell/*.v))
+MACRO_MODELS  := models/fakeram_256x64.v models/fakeram7_256x32.v models/fakeregfile_128x64.v
+
+include tools/equiv.mk
+include tools/scan_sim.mk
+include tools/xprop.mk
+
+.PHONY: equiv equiv-fails check-scan check-scan-fails check-xprop check-xprop-fails
+
+# the check's own make call, on another input
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# netlist of a DEF without taps and fill; $(call write_netlist,DEF,NETLIST,DROPPED_OUTPUTS,LOG)
+write_netlist = NETLIST_DEF=$(1) NETLIST_OUT=$(2) NETLIST_DROP="$(3)" openroad -no_splash -exit scripts/check_netlist.tcl \
+                > $(4) 2>&1 || (tail -5 $(4); exit 1)
+
+# The kit models its cells in RVT alone, so the simulated copy of a netlist names RVT cells.
+# $(call sim_netlist,DEF,NETLIST,LOG)
+sim_netlist = $(call write_netlist,$(1),$(2),,$(3)) && sed -i -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(2)
+
+# equivalence
+# $(call equiv_run,FOLDER,TOP,RTL_FILES,DEF,HINTS); FOLDER/status holds the prover's exit code
+define equiv_run
+	@rm -rf $(1) && mkdir -p $(1)/inputs
+	@test -f $(4) || (echo "equiv: no layout $(4)"; exit 1)
+	@$(call write_netlist,$(4),$(1)/inputs/net.v,scan_out,$(1)/netlist.log)
+	@$(if $(5),cp -r $(5) $(1)/inputs/hints)
+	@real=$$(cd $(1) && pwd -P); \
+	$(call EQUIV_REFERENCE,$$real,$(2),$(3)) > $(1)/reference.log 2>&1 || (tail -5 $(1)/reference.log; exit 1); \
+	$(call EQUIV_JOB,$$real,$(2)); \
+	($(call EQUIV_PROVE,$$real)) > $(1)/eqcheck.out 2>&1; echo $$? > $(1)/status
+	@echo "equiv $(4): exit $$(cat $(1)/status), $$($(call EQUIV_VERDICT,$(1)))"
+endef
+
+equiv: $(PLACED_DEF) $(RTL_FILES)
+	$(call equiv_run,$(CHECKS)/equiv,$(DESIGN),$(RTL_FILES),$(PLACED_DEF),$(EQUIV_HINTS))
+	@test "$$(cat $(CHECKS)/equiv/status)" = 0
+
+# a netlist whose core flop takes a NOR where the RTL has an AND
+equiv-fails:
+	$(call equiv_run,$(CHECKS)/equiv_case,hj_case,tests/cases/equiv/hj_case.v,tests/cases/equiv/placed.def,)
+	@test "$$(cat $(CHECKS)/equiv_case/status)" = 1 || (echo "equiv did not find the difference in tests/cases/equiv"; exit 1)
+	@echo "equiv refuses tests/cases/equiv"
+
+# scan shift through every chain
+SCAN_LAYOUT ?= $(LATEST_DEF)
+SCAN_FOLDER ?= $(CHECKS)/scan
+SCAN_HOLD   ?= rst_n=1 presetn=1
+
+check-scan:
+	@rm -rf $(SCAN_FOLDER) && mkdir -p $(SCAN_FOLDER)
+	@test -f $(SCAN_LAYOUT) || (echo "check-scan: no layout $(SCAN_LAYOUT)"; exit 1)
+	@echo "check-scan: chains of $(SCAN_LAYOUT)"
+	@SCAN_DEF=$(SCAN_LAYOUT) SCAN_TB=$(SCAN_FOLDER)/check_scan_tb.sv SCAN_HOLD="$(SCAN_HOLD)" \
+	    openroad -no_splash -exit scripts/check_scan.tcl > $(SCAN_FOLDER)/chains.log 2>&1; \
+	    status=$$?; sed -n '/^chain /,$$p' $(SCAN_FOLDER)/chains.log; exit $$status
+	@$(call sim_netlist,$(SCAN_LAYOUT),$(SCAN_FOLDER)/netlist.v,$(SCAN_FOLDER)/netlist.log)
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_FOLDER)/netlist.v $(SCAN_FOLDER)/check_scan_tb.sv > $(SCAN_FOLDER)/files.f
+	@$(call SCAN_SIM,$(SCAN_FOLDER)/files.f,$(SCAN_FOLDER)/sim.log); \
+	    status=$$?; grep '^check_scan' $(SCAN_FOLDER)/sim.log; \
+	    test $$status = 0 && grep -q '^check_scan: .* bits compared, 0 differ$$' $(SCAN_FOLDER)/sim.log
+
+# two chains, one of whose flops has its scan enable tied low
+check-scan-fails:
+	@if $(CHECK_MAKE) check-scan SCAN_LAYOUT=tests/cases/check_scan/placed.def SCAN_HOLD= \
+	    SCAN_FOLDER=$(CHECKS)/scan_case; then \
+	    echo "check-scan passed tests/cases/check_scan"; exit 1; \
+	fi
+	@grep -q 'the chains do not shift' $(CHECKS)/scan_case/sim.log || (echo "check-scan did not reach its simulation"; exit 1)
+	@echo "check-scan refuses tests/cases/check_scan"
+
+# unknown control outputs after both resets
+XPROP_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+XPROP_DESIGN  ?= design.json
+XPROP_WATCH   ?= s_tuple_tready m_match_tvalid m_match_tlast apb_pready apb_pslverr
+XPROP_FOLDER  ?= $(CHECKS)/xprop
+
+check-xprop:
+	@rm -rf $(XPROP_FOLDER) && mkdir -p $(XPROP_FOLDER)
+	@test -f $(XPROP_NETLIST) || (echo "check-xprop: no netlist $(XPROP_NETLIST)"; exit 1)
+	@echo "check-xprop: $(XPROP_NETLIST)"
+	@$(if $(filter %.def,$(XPROP_NETLIST)), \
+	    $(call sim_netlist,$(XPROP_NETLIST),$(XPROP_FOLDER)/netlist.v,$(XPROP_FOLDER)/netlist.log), \
+	    sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(XPROP_NETLIST) > $(XPROP_FOLDER)/netlist.v)
+	@python3 scripts/check_xprop.py --netlist $(XPROP_FOLDER)/netlist.v --design $(XPROP_DESIGN) \
+	    --watch $(XPROP_WATCH) --out $(XPROP_FOLDER)/check_xprop_tb.sv
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(XPROP_FOLDER)/netlist.v $(XPROP_FOLDER)/check_xprop_tb.sv > $(XPROP_FOLDER)/files.f
+	@$(call XPROP_SIM,$(XPROP_FOLDER)/files.f,$(XPROP_FOLDER)/sim.log); \
+	    status=$$?; grep '^check_xprop' $(XPROP_FOLDER)/sim.log; \
+	    test $$status = 0 && grep -q '^check_xprop: 0 of [0-9]* outputs unknown' $(XPROP_FOLDER)/sim.log
+
+# a ready flop without a reset
+check-xprop-fails:
+	@if $(CHECK_MAKE) check-xprop XPROP_NETLIST=tests/cases/check_xprop/netlist.v \
+	    XPROP_DESIGN=tests/cases/check_xprop/design.json XPROP_WATCH="s_tuple_tready apb_pready" \
+	    XPROP_FOLDER=$(CHECKS)/xprop_case; then \
+	    echo "check-xprop passed tests/cases/check_xprop"; exit 1; \
+	fi
+	@grep -q 'outputs are unknown after the resets' $(CHECKS)/xprop_case/sim.log || (echo "check-xprop did not reach its simulation"; exit 1)
+	@echo "check-xprop refuses tests/cases/check_xprop"
