@@ -1,5 +1,6 @@
 CHECKS        := $(BUILD)/checks
 CHECK_THREADS := 4
+PYTHON_EXE    ?= python3
 PLACED_DEF    := $(BUILD)/place/$(DESIGN).def
 FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
@@ -12,7 +13,11 @@ include tools/equiv.mk
 include tools/scan_sim.mk
 include tools/xprop.mk
 
-.PHONY: equiv equiv-fails check-scan check-scan-fails check-xprop check-xprop-fails
+.PHONY: equiv equiv-fails check-scan check-scan-fails check-xprop check-xprop-fails check-slvt check-slvt-fails \
+        check-gds-layers check-gds-layers-fails check-clock-tree check-clock-tree-fails
+
+CELL_LEFS     := $(foreach vt,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
 
 # the check's own make call, on another input
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -105,3 +110,88 @@ check-xprop-fails:
 	fi
 	@grep -q 'outputs are unknown after the resets' $(CHECKS)/xprop_case/sim.log || (echo "check-xprop did not reach its simulation"; exit 1)
 	@echo "check-xprop refuses tests/cases/check_xprop"
+
+# SLVT share of the final netlist
+SLVT_LAYOUT ?= $(FINAL_DEF)
+
+check-slvt:
+	@test -f $(SLVT_LAYOUT) || (echo "check-slvt: no layout $(SLVT_LAYOUT)"; exit 1)
+	@echo "check-slvt: cells of $(SLVT_LAYOUT)"
+	@python3 scripts/check_slvt.py --def $(SLVT_LAYOUT) --lef $(CELL_LEFS) --limit 32
+
+# two SLVT cells of three
+check-slvt-fails:
+	@mkdir -p $(CHECKS)
+	@if $(CHECK_MAKE) check-slvt SLVT_LAYOUT=tests/cases/check_slvt/final.def > $(CHECKS)/slvt_case.log 2>&1; then \
+	    cat $(CHECKS)/slvt_case.log; echo "check-slvt passed tests/cases/check_slvt"; exit 1; \
+	fi
+	@grep '^check_slvt: SLVT .* over the' $(CHECKS)/slvt_case.log || (cat $(CHECKS)/slvt_case.log; exit 1)
+	@echo "check-slvt refuses tests/cases/check_slvt"
+
+# no shape above M7 in the GDS, and the tracks that the grid takes on M5 to M7
+GDS_LAYOUT ?= $(FINAL_GDS)
+GDS_DEF    ?= $(FINAL_DEF)
+GDS_FOLDER ?= $(CHECKS)/gds_layers
+
+check-gds-layers:
+	@mkdir -p $(GDS_FOLDER)
+	@test -f $(GDS_LAYOUT) || (echo "check-gds-layers: no GDS $(GDS_LAYOUT)"; exit 1)
+	@test -f $(GDS_DEF) || (echo "check-gds-layers: no layout $(GDS_DEF)"; exit 1)
+	@echo "check-gds-layers: $(GDS_LAYOUT) and the grid of $(GDS_DEF)"
+	@$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(GDS_LAYOUT) --lyt $(PLATFORM)/KLayout/asap7.lyt \
+	    > $(GDS_FOLDER)/layers.log 2>&1; echo $$? > $(GDS_FOLDER)/layers.status
+	@grep -E '^(M[5-9]|V[6-9]) |^FAIL|^check_gds_layers|Error|error' $(GDS_FOLDER)/layers.log || tail -5 $(GDS_FOLDER)/layers.log
+	@TRACKS_DEF=$(GDS_DEF) openroad -no_splash -exit scripts/check_grid_tracks.tcl > $(GDS_FOLDER)/tracks.log 2>&1; \
+	    echo $$? > $(GDS_FOLDER)/tracks.status
+	@sed -n '/^layer /,$$p' $(GDS_FOLDER)/tracks.log | grep . || tail -5 $(GDS_FOLDER)/tracks.log
+	@test "$$(cat $(GDS_FOLDER)/layers.status)$$(cat $(GDS_FOLDER)/tracks.status)" = 00
+
+# an M8 shape and a V7 cut in the GDS, and M7 straps over half the tracks
+check-gds-layers-fails:
+	@if $(CHECK_MAKE) check-gds-layers GDS_LAYOUT=tests/cases/check_gds_layers/final.gds \
+	    GDS_DEF=tests/cases/check_gds_layers/final.def GDS_FOLDER=$(CHECKS)/gds_layers_case; then \
+	    echo "check-gds-layers passed tests/cases/check_gds_layers"; exit 1; \
+	fi
+	@grep -q '^FAIL .* on M8' $(CHECKS)/gds_layers_case/layers.log && \
+	    grep -q '^FAIL the grid takes' $(CHECKS)/gds_layers_case/tracks.log || \
+	    (echo "check-gds-layers did not find both faults"; exit 1)
+	@echo "check-gds-layers refuses tests/cases/check_gds_layers"
+
+# insertion, skew and slew of the clock trees in each mode and corner
+CLOCK_LAYOUT  ?= $(FINAL_DEF)
+CLOCK_SPEF    ?= $(wildcard $(BUILD)/final/$(DESIGN).spef)
+CLOCK_SDCS    ?= $(SDC_FILES)
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_FOLDER  ?= $(CHECKS)/clock_tree
+
+# The corners of a mode run side by side, one session each.
+check-clock-tree:
+	@rm -rf $(CLOCK_FOLDER) && mkdir -p $(CLOCK_FOLDER)
+	@test -f $(CLOCK_LAYOUT) || (echo "check-clock-tree: no layout $(CLOCK_LAYOUT)"; exit 1)
+	@status=0; \
+	for sdc in $(CLOCK_SDCS); do \
+	    mode=$$(basename $$sdc .sdc); mode=$${mode##*.}; \
+	    sessions=""; \
+	    for corner in $(CLOCK_CORNERS); do \
+	        CLOCK_DEF=$(CLOCK_LAYOUT) CLOCK_SDC=$$sdc CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_SPEF) \
+	            openroad -no_splash -exit scripts/check_clock_tree.tcl > $(CLOCK_FOLDER)/$${mode}_$$corner.log 2>&1 & \
+	        sessions="$$sessions $$!"; \
+	    done; \
+	    for session in $$sessions; do wait $$session || status=1; done; \
+	    for corner in $(CLOCK_CORNERS); do \
+	        log=$(CLOCK_FOLDER)/$${mode}_$$corner.log; \
+	        sed -n '/^check_clock_tree: mode/,$$p' $$log | grep -v '^times in' | grep . || tail -5 $$log; \
+	    done; \
+	done; \
+	exit $$status
+
+# a clock limit of 1 ps in the constraints
+check-clock-tree-fails:
+	@if $(CHECK_MAKE) check-clock-tree CLOCK_LAYOUT=tests/cases/check_clock_tree/placed.def CLOCK_SPEF= \
+	    CLOCK_SDCS=tests/cases/check_clock_tree/hj_case.func.sdc CLOCK_CORNERS=SS \
+	    CLOCK_FOLDER=$(CHECKS)/clock_tree_case; then \
+	    echo "check-clock-tree passed tests/cases/check_clock_tree"; exit 1; \
+	fi
+	@grep -q "^FAIL .* over the SDC's limit" $(CHECKS)/clock_tree_case/func_SS.log || \
+	    (echo "check-clock-tree did not judge the slews"; exit 1)
+	@echo "check-clock-tree refuses tests/cases/check_clock_tree"
