@@ -8,16 +8,25 @@ LATEST_DEF    := $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
 
 CELL_MODELS   := $(filter-out %/dff.v %/empty.v,$(wildcard $(PLATFORM)/verilog/stdcell/*.v))
 MACRO_MODELS  := models/fakeram_256x64.v models/fakeram7_256x32.v models/fakeregfile_128x64.v
+CELL_LEFS     := $(foreach vt,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
 
 include tools/equiv.mk
 include tools/scan_sim.mk
 include tools/xprop.mk
 
-.PHONY: equiv equiv-fails check-scan check-scan-fails check-xprop check-xprop-fails check-slvt check-slvt-fails \
-        check-gds-layers check-gds-layers-fails check-clock-tree check-clock-tree-fails
+CHECK_TARGETS := equiv check-scan check-xprop check-slvt check-gds-layers check-clock-tree
 
-CELL_LEFS     := $(foreach vt,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                 $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
+.PHONY: checks checks-fails $(CHECK_TARGETS) $(addsuffix -fails,$(CHECK_TARGETS))
+
+# Each check runs on, and each failing case is refused, even where another fails first.
+checks:
+	@failed=""; for target in $(CHECK_TARGETS); do $(CHECK_MAKE) $$target || failed="$$failed $$target"; done; \
+	    if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks: all passed"
+
+checks-fails:
+	@failed=""; for target in $(addsuffix -fails,$(CHECK_TARGETS)); do $(CHECK_MAKE) $$target || failed="$$failed $$target"; done; \
+	    if [ -n "$$failed" ]; then echo "failing cases not refused:$$failed"; exit 1; fi; echo "checks-fails: every case refused"
 
 # the check's own make call, on another input
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -44,12 +53,14 @@ define equiv_run
 	@echo "equiv $(4): exit $$(cat $(1)/status), $$($(call EQUIV_VERDICT,$(1)))"
 endef
 
-equiv: $(PLACED_DEF) $(RTL_FILES)
-	$(call equiv_run,$(CHECKS)/equiv,$(DESIGN),$(RTL_FILES),$(PLACED_DEF),$(EQUIV_HINTS))
+EQUIV_LAYOUT ?= $(PLACED_DEF)
+
+equiv: $(STACK)/stamp
+	$(call equiv_run,$(CHECKS)/equiv,$(DESIGN),$(RTL_FILES),$(EQUIV_LAYOUT),$(EQUIV_HINTS))
 	@test "$$(cat $(CHECKS)/equiv/status)" = 0
 
 # a netlist whose core flop takes a NOR where the RTL has an AND
-equiv-fails:
+equiv-fails: $(STACK)/stamp
 	$(call equiv_run,$(CHECKS)/equiv_case,hj_case,tests/cases/equiv/hj_case.v,tests/cases/equiv/placed.def,)
 	@test "$$(cat $(CHECKS)/equiv_case/status)" = 1 || (echo "equiv did not find the difference in tests/cases/equiv"; exit 1)
 	@echo "equiv refuses tests/cases/equiv"
@@ -59,13 +70,13 @@ SCAN_LAYOUT ?= $(LATEST_DEF)
 SCAN_FOLDER ?= $(CHECKS)/scan
 SCAN_HOLD   ?= rst_n=1 presetn=1
 
-check-scan:
+check-scan: $(STACK)/stamp
 	@rm -rf $(SCAN_FOLDER) && mkdir -p $(SCAN_FOLDER)
 	@test -f $(SCAN_LAYOUT) || (echo "check-scan: no layout $(SCAN_LAYOUT)"; exit 1)
 	@echo "check-scan: chains of $(SCAN_LAYOUT)"
 	@SCAN_DEF=$(SCAN_LAYOUT) SCAN_TB=$(SCAN_FOLDER)/check_scan_tb.sv SCAN_HOLD="$(SCAN_HOLD)" \
 	    openroad -no_splash -exit scripts/check_scan.tcl > $(SCAN_FOLDER)/chains.log 2>&1; \
-	    status=$$?; sed -n '/^chain /,$$p' $(SCAN_FOLDER)/chains.log; exit $$status
+	    status=$$?; sed -n '/^\(FAIL\|chain \)/,$$p' $(SCAN_FOLDER)/chains.log; exit $$status
 	@$(call sim_netlist,$(SCAN_LAYOUT),$(SCAN_FOLDER)/netlist.v,$(SCAN_FOLDER)/netlist.log)
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_FOLDER)/netlist.v $(SCAN_FOLDER)/check_scan_tb.sv > $(SCAN_FOLDER)/files.f
 	@$(call SCAN_SIM,$(SCAN_FOLDER)/files.f,$(SCAN_FOLDER)/sim.log); \
@@ -87,7 +98,7 @@ XPROP_DESIGN  ?= design.json
 XPROP_WATCH   ?= s_tuple_tready m_match_tvalid m_match_tlast apb_pready apb_pslverr
 XPROP_FOLDER  ?= $(CHECKS)/xprop
 
-check-xprop:
+check-xprop: $(STACK)/stamp
 	@rm -rf $(XPROP_FOLDER) && mkdir -p $(XPROP_FOLDER)
 	@test -f $(XPROP_NETLIST) || (echo "check-xprop: no netlist $(XPROP_NETLIST)"; exit 1)
 	@echo "check-xprop: $(XPROP_NETLIST)"
@@ -133,7 +144,7 @@ GDS_LAYOUT ?= $(FINAL_GDS)
 GDS_DEF    ?= $(FINAL_DEF)
 GDS_FOLDER ?= $(CHECKS)/gds_layers
 
-check-gds-layers:
+check-gds-layers: $(STACK)/stamp
 	@mkdir -p $(GDS_FOLDER)
 	@test -f $(GDS_LAYOUT) || (echo "check-gds-layers: no GDS $(GDS_LAYOUT)"; exit 1)
 	@test -f $(GDS_DEF) || (echo "check-gds-layers: no layout $(GDS_DEF)"; exit 1)
@@ -165,7 +176,7 @@ CLOCK_CORNERS ?= SS TT FF
 CLOCK_FOLDER  ?= $(CHECKS)/clock_tree
 
 # The corners of a mode run side by side, one session each.
-check-clock-tree:
+check-clock-tree: $(STACK)/stamp
 	@rm -rf $(CLOCK_FOLDER) && mkdir -p $(CLOCK_FOLDER)
 	@test -f $(CLOCK_LAYOUT) || (echo "check-clock-tree: no layout $(CLOCK_LAYOUT)"; exit 1)
 	@status=0; \

@@ -87,6 +87,7 @@ foreach bterm [$block getBTerms] {
 }
 set inputs [lsort -integer $inputs]
 if {![llength $inputs]} { fail "the design has no scan_in port" }
+if {[llength $inputs] && [lindex $inputs end] != [llength $inputs] - 1} { fail "the scan_in ports are not numbered from 0 up" }
 
 set chains {}
 foreach chain $inputs {
@@ -96,11 +97,15 @@ foreach chain $inputs {
     set edges {}
     set end ""
     set visited {}
-    while {$net ne "NULL"} {
+    set last "scan_in\[$chain\]"
+    while {1} {
+        if {$net eq "NULL"} {
+            fail "chain $chain stops at $last, which drives no net"
+            break
+        }
         set loads [scan_loads $net]
         if {[llength $loads] != 1} {
-            set from [expr {[llength $flops] ? [lindex $flops end] : "scan_in\[$chain\]"}]
-            fail "chain $chain forks or stops after $from: [llength $loads] scan loads ([join [lmap load $loads { lindex $load 1 }] {, }])"
+            fail "chain $chain forks or stops after $last: [llength $loads] scan loads ([join [lmap load $loads { lindex $load 1 }] {, }])"
             break
         }
         lassign [lindex $loads 0] kind name through
@@ -115,6 +120,7 @@ foreach chain $inputs {
         }
         dict set visited $name 1
         lappend flops $name
+        set last $name
         set inst [$block findInst $name]
         lappend edges [expr {[string match SDFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]
         set output [$inst findITerm QN]
@@ -188,17 +194,17 @@ foreach port [concat $clocks scan_en scan_in scan_out [dict keys $hold_values]] 
 }
 if {$failures} { exit 1 }
 
-set chain_count [expr {[lindex $inputs end] + 1}]
-set lengths [lmap chain $inputs { lindex [dict get $chains $chain] 2 }]
+set chain_count [llength $inputs]
+set latencies [lmap chain $inputs { lindex [dict get $chains $chain] 2 }]
 set parities [lmap chain $inputs { lindex [dict get $chains $chain] 1 }]
-set longest [tcl::mathfunc::max {*}$lengths]
+set longest [tcl::mathfunc::max {*}$latencies]
 
 set tb [open $::env(SCAN_TB) w]
 puts $tb "`timescale 1ns/1ps"
 puts $tb "module check_scan_tb;"
 puts $tb ""
 puts $tb "    localparam int CHAINS = $chain_count;"
-puts $tb "    localparam int LATENCY \[CHAINS\] = '{[join $lengths {, }]};"
+puts $tb "    localparam int LATENCY \[CHAINS\] = '{[join $latencies {, }]};"
 puts $tb "    localparam bit INVERTED \[CHAINS\] = '{[join $parities {, }]};"
 puts $tb "    localparam int SENT = [expr {$longest + $compared}];"
 puts $tb "    localparam int CYCLES = [expr {2 * $longest + $compared}];"
