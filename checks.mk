@@ -185,6 +185,7 @@ check-clock-tree: $(STACK)/stamp
 	    sessions=""; \
 	    for corner in $(CLOCK_CORNERS); do \
 	        CLOCK_DEF=$(CLOCK_LAYOUT) CLOCK_SDC=$$sdc CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_SPEF) \
+	        CLOCK_SLEWS=$(CLOCK_FOLDER)/$${mode}_$$corner.slews.tsv \
 	            openroad -no_splash -exit scripts/check_clock_tree.tcl > $(CLOCK_FOLDER)/$${mode}_$$corner.log 2>&1 & \
 	        sessions="$$sessions $$!"; \
 	    done; \

@@ -6,6 +6,7 @@ foreach name {CLOCK_DEF CLOCK_SDC} {
 }
 set corner $::env(CLOCK_CORNER)
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set slews_file [expr {[info exists ::env(CLOCK_SLEWS)] ? $::env(CLOCK_SLEWS) : ""}]
 set mode [lindex [split [file tail $::env(CLOCK_SDC)] .] end-1]
 
 # one corner a session, so that every figure below belongs to it
@@ -96,6 +97,7 @@ proc finite {value} {
 }
 
 set failures 0
+set slew_rows {}
 puts "check_clock_tree: mode $mode, corner $corner, parasitics $parasitics"
 puts [format "%-8s %6s %6s %8s %8s %8s %8s %10s %8s" clock sinks pins insertion earliest latest skew "worst slew" limit]
 foreach clock [all_clocks] {
@@ -141,8 +143,10 @@ foreach clock [all_clocks] {
         set slew [get_property $pin slew_max]
         if {![finite $slew]} {
             incr unslewed
+            lappend slew_rows [list $name $pin_name -]
             continue
         }
+        lappend slew_rows [list $name $pin_name [format %.1f $slew]]
         if {$slew > $worst} {
             set worst $slew
             set worst_pin $pin_name
@@ -175,6 +179,13 @@ foreach clock [all_clocks] {
     }
 }
 puts "times in the SDC's unit; insertion is the mean rising arrival at the sinks, skew its spread"
+if {$slews_file ne ""} {
+    set channel [open $slews_file w]
+    puts $channel "clock\tpin\tslew"
+    foreach row $slew_rows { puts $channel [join $row \t] }
+    close $channel
+    puts "check_clock_tree: the slew of each tree pin is in $slews_file"
+}
 if {$failures} {
     puts "check_clock_tree: $mode $corner, $failures faults"
     exit 1
