@@ -22,4 +22,4 @@ EQUIV_PROVE = cd $(1) && timeout $$(( $(EQUIV_BUDGET_S) + 300 )) eqcheck --confi
 # eight minutes; with them it is proved in seconds.
 EQUIV_HINTS = $(BUILD)/synth/reports/stages
 
-EQUIV_VERDICT = grep -h 'Verdict:' $(1)/eqcheck.log $(1)/eqcheck.out 2>/dev/null | tail -1 | sed 's/^.*\] //'
+EQUIV_VERDICT = grep -h 'Verdict:' $(1)/eqcheck.log $(1)/proof.out 2>/dev/null | tail -1 | sed 's/^.*\] //'
