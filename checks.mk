@@ -49,7 +49,7 @@ define equiv_run
 	@real=$$(cd $(1) && pwd -P); \
 	$(call EQUIV_REFERENCE,$$real,$(2),$(3)) > $(1)/reference.log 2>&1 || (tail -5 $(1)/reference.log; exit 1); \
 	$(call EQUIV_JOB,$$real,$(2)); \
-	($(call EQUIV_PROVE,$$real)) > $(1)/eqcheck.out 2>&1; echo $$? > $(1)/status
+	($(call EQUIV_PROVE,$$real)) > $(1)/proof.out 2>&1; echo $$? > $(1)/status
 	@echo "equiv $(4): exit $$(cat $(1)/status), $$($(call EQUIV_VERDICT,$(1)))"
 endef
 
