@@ -299,9 +299,9 @@ In ``shift`` both clocks run at 10 ns from the tester. The functional ports keep
 Floorplan
 ---------
 
-The core is sized so that standard cells and macros fill 52% of it, with an aspect ratio of 1.4 and the long edges north and south. The macros take 14,466 um2: eighteen 256x64 macros of 16.72 x 42 um (12,640 um2), two 256x32 of 8.36 x 42 um (702 um2) and four 128x64 register files of 8.36 x 33.6 um (1,124 um2). With about 6,300 um2 of standard cells the core is (14,466 + 6,300) / 0.52 = 39,900 um2, or about 236 x 169 um; the flow recomputes it from the synthesized area.
+The core is sized so that standard cells and macros fill 52% of it, with an aspect ratio of 1.4 and the long edges north and south. The macros take 14,466 um2: eighteen 256x64 macros of 16.72 x 42 um (12,640 um2), two 256x32 of 8.36 x 42 um (702 um2) and four 128x64 register files of 8.36 x 33.6 um (1,124 um2). Synthesis gives 13,028 cells and 2,349 um2 of standard cells, each flop counted at the area of its scan twin, so the core is (14,466 + 2,349) / 0.52 = 32,340 um2, or 212.8 x 152.0 um. The taps add half a point, and the floorplan starts at 52.6%. The flow recomputes the core from the synthesized area.
 
-The 256-word macros are 42 um tall and have all pins on one vertical edge on M4, so they are placed in facing pairs, one mirrored (MY), sharing a 14 um channel for pins, hold buffers and taps. Pairs abut along their pin-free edges. A pair of 256x64 macros with its channel is 47.4 um wide, so four pairs and the pointer pair (39.1 um) make 229 um of the 236 um north row.
+The 256-word macros are 42 um tall and have all pins on one vertical edge on M4, so they are placed in facing pairs, one mirrored (MY), sharing a 14 um channel for pins, hold buffers and taps. Pairs stand side by side along their pin-free edges. A pair of 256x64 macros with its channel is 47.4 um wide, so the four chain-store pairs make a north row of 190.2 um, centred with 11.3 um to each side. The next-pointer pair sits in the band under the centre of the chain store, because the north row cannot hold it in a 212.8 um core and the relinker's walk loop, from the pointer macros to all ten macros of the chain store, is shortest from there.
 
 .. list-table::
    :header-rows: 1
@@ -310,12 +310,12 @@ The 256-word macros are 42 um tall and have all pins on one vertical edge on M4,
    * - Region
      - Contents
    * - North row, 42 um
-     - Chain store and next-pointer store, west to east C0 C1, C2 C3, N64 N32, C4 C5, C6 C7
+     - Chain store, west to east C0 C1, C2 C3, C4 C5, C6 C7
    * - South row, 42 um, east-aligned
      - Bucket store K0 to K7 in four pairs; each channel holds its banks' key comparators and capture flops
-   * - Band between the rows, about 85 um
-     - West: ingress, hash, append. West-centre: overflow pair (O64 O32) and late-insert logic. Centre: descriptor macros in two facing pairs with the descriptor pipeline, relinker and bank address logic. East: packer, match queue, egress
-   * - South-west corner, below the band
+   * - Band between the rows, 68 um
+     - Along its top, 2 um below the north row and west to east: the overflow pair (O64 O32), a 14 um column of late-insert logic, the next-pointer pair (N64 N32) with its channel under the centre of the chain store, and the two descriptor pairs (D0 D1, D2 D3) beside it. West of the overflow pair, 29.6 um: ingress, hash, append. East of the descriptors, 29.3 um: packer, match queue, egress. Below the macros, 24 um (32 um under the descriptors): the relinker under the pointer pair, the descriptor pipeline and bank address logic under the descriptors, and the probe path from west to east
+   * - South-west corner, below the band, 22.6 um
      - APB slave, registers and crossings, beside their pins
 
 Probe data flows west to east along the band. The chain store feeds the relinker from the north. The bucket store sends only match bits and row IDs (33 bits a bank) north-east to the packer, which keeps the 512-bit burst inside the south channels.

@@ -42,43 +42,61 @@ proc on_track {value} {
 }
 
 # Pairs face each other across a channel: the west macro is mirrored so that its pins, which
-# the LEF puts on the west edge, face east. Pairs abut along their pin-free edges.
+# the LEF puts on the west edge, face east. Pairs stand side by side along their pin-free edges,
+# at least 72 nm apart, the spacing that wide M4 needs, since the macros' M4 obstructions reach
+# their edges.
+# The east macro stands 24 nm off the grid, so that its pins fall between two M5 tracks as those
+# of the mirrored macro do. With an M5 track through them, the register files' pins, 144 nm apart,
+# drew their vias onto that one track and left the router with spacing violations at the edge.
 set channel $::env(MACRO_CHANNEL)
-proc place_pairs {pairs x y} {
+proc pair_boxes {pairs x y} {
     global channel macros
-    set placed {}
+    set boxes {}
     foreach pair $pairs {
         lassign $pair west east
         foreach wrapper $pair {
             if {![dict exists $macros $wrapper]} { error "floorplan: no macro in $wrapper" }
         }
         set west_x [on_track $x]
-        set east_x [on_track [expr {$west_x + [macro_width $west] + $channel}]]
-        place_macro -macro_name [[dict get $macros $west] getName] -location [list $west_x $y] -orientation MY -exact
-        place_macro -macro_name [[dict get $macros $east] getName] -location [list $east_x $y] -orientation R0 -exact
-        lappend placed [list $west_x [expr {$west_x + [macro_width $west]}] $east_x [expr {$east_x + [macro_width $east]}] \
-                            $y [expr {$y + [macro_height $west]}]]
-        set x [expr {$east_x + [macro_width $east] + 0.048}]
+        set east_x [expr {[on_track [expr {$west_x + [macro_width $west] + $channel}]] + 0.024}]
+        lappend boxes [list $west_x [expr {$west_x + [macro_width $west]}] $east_x [expr {$east_x + [macro_width $east]}] \
+                           $y [expr {$y + [macro_height $west]}]]
+        set x [expr {0.048 * ceil(($east_x + [macro_width $east] + 0.072) / 0.048)}]
     }
-    return $placed
+    return $boxes
+}
+
+proc place_pairs {pairs x y} {
+    global macros
+    set boxes [pair_boxes $pairs $x $y]
+    foreach pair $pairs box $boxes {
+        lassign $pair west east
+        place_macro -macro_name [[dict get $macros $west] getName] -location [list [lindex $box 0] $y] -orientation MY -exact
+        place_macro -macro_name [[dict get $macros $east] getName] -location [list [lindex $box 2] $y] -orientation R0 -exact
+    }
+    return $boxes
 }
 
 proc row_width {pairs} {
-    global channel
-    set width 0.0
-    foreach pair $pairs {
-        lassign $pair west east
-        set width [expr {$width + [macro_width $west] + $channel + [macro_width $east] + 0.048}]
-    }
-    expr {$width - 0.048}
+    lindex [pair_boxes $pairs 0.0 0.0] end 3
 }
 
-# north row: chain store and its next pointers
+# north row: chain store
 set north_pairs {
-    {u_chain_bank0 u_chain_bank1} {u_chain_bank2 u_chain_bank3} {u_chain_next_lo u_chain_next_hi}
+    {u_chain_bank0 u_chain_bank1} {u_chain_bank2 u_chain_bank3}
     {u_chain_bank4 u_chain_bank5} {u_chain_bank6 u_chain_bank7}
 }
 set north_width [row_width $north_pairs]
+
+# band pairs, west to east: overflow, next pointers, descriptors
+# The pointer pair's channel lies under the centre of the chain store, so the relinker's walk
+# loop reaches all ten of its macros from there. The overflow pair stands one channel west of
+# it, with the late-insert logic in between, and the descriptor pairs stand beside it on the east.
+set overflow_pairs {{u_ovf_entry u_ovf_next}}
+set pointer_pairs {{u_chain_next_lo u_chain_next_hi}}
+set descriptor_pairs {{u_desc_bank0 u_desc_bank1} {u_desc_bank2 u_desc_bank3}}
+set band_west [expr {$channel / 2 + [macro_width u_chain_next_lo] + $channel + [row_width $overflow_pairs]}]
+set band_east [expr {$channel / 2 + [macro_width u_chain_next_hi] + 0.072 + [row_width $descriptor_pairs]}]
 
 # core size
 # Flops count at the area of their scan twins, which they become below.
@@ -100,14 +118,15 @@ set aspect $::env(CORE_ASPECT)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
 set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
-# The north row sets the least width. Where the cells are too few to fill the target share of
-# that core, the core keeps its aspect and the utilization falls short, which the check reports.
-set least_width [expr {$north_width + 2.0}]
+# The north row and the band set the least width, with a channel's width of logic at each end
+# of the band. Where the cells are too few to fill the target share of that core, the core keeps
+# its aspect and the utilization falls short, which the check reports.
+set least_width [expr {max($north_width + 2.0, 2 * (max($band_west, $band_east) + $channel))}]
 if {$core_width < $least_width} {
     set core_width [expr {$site_width * ceil($least_width / $site_width)}]
     set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
-    puts [format "floorplan: the north row needs %.2f um, so the core starts at %.1f%% utilization" \
-              $north_width [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+    puts [format "floorplan: the macro rows need %.2f um, so the core starts at %.1f%% utilization" \
+              $least_width [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 }
 set margin [expr {8 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -137,22 +156,24 @@ set south_pairs {
     {u_bucket_bank4 u_bucket_bank5} {u_bucket_bank6 u_bucket_bank7}
 }
 set south_y [expr {0.048 * ceil($core_bottom / 0.048)}]
-set south_x [expr {$core_right - [row_width $south_pairs] - 0.048}]
+set south_x [expr {0.048 * floor(($core_right - [row_width $south_pairs]) / 0.048 - 1)}]
 set south_channels [place_pairs $south_pairs $south_x $south_y]
 
-# band: descriptor pairs at the centre, overflow pair west of them, both centred in height
-set band_bottom [expr {$south_y + [macro_height u_bucket_bank0]}]
-set band_top $north_y
-set band_middle [expr {($band_bottom + $band_top) / 2}]
-set descriptor_pairs {{u_desc_bank0 u_desc_bank1} {u_desc_bank2 u_desc_bank3}}
-set descriptor_width [row_width $descriptor_pairs]
-set descriptor_x [expr {$core_left + ($core_width - $descriptor_width) / 2}]
-set descriptor_y [on_track [expr {$band_middle - [macro_height u_desc_bank0] / 2}]]
+# band, top-aligned under the north row across both halos
+set halo $::env(MACRO_HALO)
+set north_middle [expr {$north_x + $north_width / 2}]
+set pointer_x [expr {$north_middle - $channel / 2 - [macro_width u_chain_next_lo]}]
+set pointer_y [expr {0.048 * floor(($north_y - 2 * $halo - [macro_height u_chain_next_lo]) / 0.048)}]
+set pointer_channels [place_pairs $pointer_pairs $pointer_x $pointer_y]
+set pointer_box [lindex $pointer_channels 0]
+set band_top [expr {$pointer_y + [macro_height u_chain_next_lo]}]
+
+set descriptor_x [expr {0.048 * ceil(([lindex $pointer_box 3] + 0.072) / 0.048)}]
+set descriptor_y [expr {0.048 * round(($band_top - [macro_height u_desc_bank0]) / 0.048)}]
 set descriptor_channels [place_pairs $descriptor_pairs $descriptor_x $descriptor_y]
 
-set overflow_pairs {{u_ovf_entry u_ovf_next}}
-set overflow_x [expr {$descriptor_x - $channel - [row_width $overflow_pairs]}]
-set overflow_y [on_track [expr {$band_middle - [macro_height u_ovf_entry] / 2}]]
+set overflow_x [expr {[lindex $pointer_box 0] - $channel - [row_width $overflow_pairs]}]
+set overflow_y [expr {0.048 * round(($band_top - [macro_height u_ovf_entry]) / 0.048)}]
 set overflow_channels [place_pairs $overflow_pairs $overflow_x $overflow_y]
 
 foreach inst [dict values $macros] {
@@ -160,9 +181,8 @@ foreach inst [dict values $macros] {
 }
 
 # rows and taps
-# The halo leaves 12 um of rows in each 14 um channel. Row pieces under 6 um, such as the strips
-# between the north row and the core's sides, are dropped, since they would hold little logic.
-set halo $::env(MACRO_HALO)
+# The halo leaves 12 um of rows in each 14 um channel. Row pieces under 6 um are dropped, since
+# they would hold little logic.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo -halo_width_y $halo -row_min_width 6
 
@@ -177,7 +197,7 @@ proc blockage {x1 y1 x2 y2 {soft 0}} {
 # Channels that serve only pins keep global placement out, so they stay free for the macros'
 # pin buffers and hold buffers, which legalization puts there later. The bucket channels stay
 # open for the key comparators and capture flops.
-foreach pair [concat $north_channels $descriptor_channels $overflow_channels] {
+foreach pair [concat $north_channels $pointer_channels $descriptor_channels $overflow_channels] {
     lassign $pair - west_edge east_edge - bottom top
     blockage $west_edge $bottom $east_edge $top 1
 }

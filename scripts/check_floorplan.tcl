@@ -93,11 +93,12 @@ foreach inst [$block getInsts] {
     dict set macros $wrapper $inst
 }
 set pairs {
-    north {u_chain_bank0 u_chain_bank1 u_chain_bank2 u_chain_bank3 u_chain_next_lo u_chain_next_hi
-           u_chain_bank4 u_chain_bank5 u_chain_bank6 u_chain_bank7}
+    north {u_chain_bank0 u_chain_bank1 u_chain_bank2 u_chain_bank3 u_chain_bank4 u_chain_bank5
+           u_chain_bank6 u_chain_bank7}
     south {u_bucket_bank0 u_bucket_bank1 u_bucket_bank2 u_bucket_bank3 u_bucket_bank4 u_bucket_bank5
            u_bucket_bank6 u_bucket_bank7}
-    band  {u_ovf_entry u_ovf_next u_desc_bank0 u_desc_bank1 u_desc_bank2 u_desc_bank3}
+    band  {u_ovf_entry u_ovf_next u_chain_next_lo u_chain_next_hi u_desc_bank0 u_desc_bank1
+           u_desc_bank2 u_desc_bank3}
 }
 set channels {}
 dict for {row names} $pairs {
@@ -130,6 +131,28 @@ dict for {row names} $pairs {
     }
 }
 if {[llength $channels] == 12} { pass "12 macro pairs face their channels" }
+
+# next pointers: channel under the chain store's centre, just below the north row
+set north_boxes {}
+foreach name [dict get $pairs north] {
+    if {[dict exists $macros $name]} { lappend north_boxes [[dict get $macros $name] getBBox] }
+}
+set pointer [lmap channel $channels { if {[lindex $channel 1] ne "u_chain_next_lo"} continue; set channel }]
+if {![llength $north_boxes] || ![llength $pointer]} {
+    fail "no chain store or next-pointer pair to place against each other"
+} else {
+    lassign [lindex $pointer 0] - - x1 x2 - pointer_top
+    set north_left [lindex [lsort -integer [lmap box $north_boxes { $box xMin }]] 0]
+    set north_right [lindex [lsort -integer [lmap box $north_boxes { $box xMax }]] end]
+    set north_bottom [lindex [lsort -integer [lmap box $north_boxes { $box yMin }]] 0]
+    set offset [microns [expr {($x1 + $x2 - $north_left - $north_right) / 2.0}]]
+    set gap [microns [expr {$north_bottom - $pointer_top}]]
+    if {abs($offset) > 0.5 || $gap < 2.0 || $gap > 3.0} {
+        fail [format "the next-pointer channel is %.2f um off the chain store's centre and %.2f um below it" $offset $gap]
+    } else {
+        pass [format "the next-pointer channel lies %.2f um below the chain store's centre" $gap]
+    }
+}
 
 # keep-outs: no cell within 1 um of a macro, and no logic but buffers in the pin channels
 set halo [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
@@ -265,7 +288,8 @@ if {[regexp {M[89]|Pad} $router] || ![regexp -- {set_routing_layers\s+-signal\s+
 }
 
 # scan
-# 1 where a net carries scan_en through buffers and pairs of inverters, -1 where it carries its
+# 1 where a net carries scan_en through buffers and pairs of inverters (clock inverters too, which
+# repair may use), -1 where it carries its
 # complement, 0 where it does not come from scan_en
 proc from_scan_en {net} {
     global scan_en from_port
@@ -279,7 +303,7 @@ proc from_scan_en {net} {
             set master [[$inst getMaster] getName]
             if {[regexp {^BUF} $master]} {
                 set result [from_scan_en [[$inst findITerm A] getNet]]
-            } elseif {[regexp {^INV} $master]} {
+            } elseif {[regexp {^(INV|CKINV)} $master]} {
                 set result [expr {-[from_scan_en [[$inst findITerm A] getNet]]}]
             }
         }
