@@ -10,9 +10,9 @@ include flow/config.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.v)
 SDC_FILES := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
-FLOW_LIB  := flow/setup.tcl flow/scan.tcl flow/config.mk
+FLOW_LIB  := flow/setup.tcl flow/scan.tcl flow/report.tcl flow/config.mk
 
-.PHONY: all stack synth floorplan place check check-fails power-sources image ci clean versions FORCE
+.PHONY: all stack synth floorplan place cts route final eco check check-fails power-sources image routed-image ci clean versions FORCE
 all: place check
 
 # A stage is redone only when the content of its inputs changes: each writes the checksums of its
@@ -72,6 +72,44 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 
 place: $(BUILD)/place/$(DESIGN).odb
 
+# clock trees, then setup and hold repair at both corners
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb $(SDC_FILES) $(FLOW_LIB) flow/clock.tcl tools/tools.mk FORCE
+	$(sums)
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
+	$(PNR_RUN) flow/clock.tcl > $(BUILD)/cts/cts.log 2>&1 || (tail -20 $(BUILD)/cts/cts.log; exit 1)
+	@grep -E '^clock:|^scan: leaf|Design area' $(BUILD)/cts/cts.log
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+# global route, repair, detailed route and fill
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb $(SDC_FILES) $(FLOW_LIB) flow/route.tcl tools/tools.mk FORCE
+	$(sums)
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
+	$(PNR_RUN) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || (tail -20 $(BUILD)/route/route.log; exit 1)
+	@grep -E '^(groute|repaired|route):|GRT-9010|GRT-9011' $(BUILD)/route/route.log
+
+route: $(BUILD)/route/$(DESIGN).odb
+
+# final database, DEF and GDS, with timing on extracted wires
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SDC_FILES) $(FLOW_LIB) flow/final.tcl flow/gds.py tools/tools.mk FORCE
+	$(sums)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha256
+	$(PNR_RUN) flow/final.tcl > $(BUILD)/final/final.log 2>&1 || (tail -20 $(BUILD)/final/final.log; exit 1)
+	@grep -E '^final:|Design area' $(BUILD)/final/final.log
+	klayout -zz -rd def=$(BUILD)/final/$(DESIGN).def -rd out=$@ -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 || (tail -5 $(BUILD)/final/gds.log; exit 1)
+	@grep '^gds:' $(BUILD)/final/gds.log
+
+final: $(BUILD)/final/$(DESIGN).gds
+
+# last timing fixes on the routed design; ECO_SPEF_DIR may name sign-off's parasitics
+eco: $(BUILD)/route/$(DESIGN).odb
+	@mkdir -p $(BUILD)/eco
+	$(PNR_RUN) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/eco/eco.log; exit 1)
+	@grep -E '^(before|after|eco):' $(BUILD)/eco/eco.log
+
 # floorplan and scan targets on the placed design
 check: $(BUILD)/place/$(DESIGN).odb
 	CHECK_START=$(BUILD)/floorplan/$(DESIGN).def CHECK_PLACED=$(BUILD)/place/$(DESIGN).def \
@@ -99,6 +137,11 @@ image: build/flow/place.png
 build/flow/place.png: $(BUILD)/place/$(DESIGN).odb scripts/layout_image.py
 	@mkdir -p $(dir $@)
 	klayout -zz -rd def=$(BUILD)/place/$(DESIGN).def -rd out=$@ -r scripts/layout_image.py
+
+# the routed block's wires, for the documents
+routed-image: $(BUILD)/final/$(DESIGN).gds scripts/layout_image.py
+	klayout -zz -rd def=$(BUILD)/final/$(DESIGN).def -rd out=doc/layout.png -rd layers=M3,M4,M5,M6 -rd width=1000 \
+	    -r scripts/layout_image.py
 
 ci: place check check-fails
 

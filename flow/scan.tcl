@@ -151,3 +151,94 @@ proc scan_stitch {} {
     }
     puts "scan: 16 chains stitched, lengths [join $lengths { }]"
 }
+
+# the flop whose SI a net reaches through buffers and pairs of inverters, or else the scan output
+proc scan_next {net} {
+    set found [scan_search $net SI]
+    if {$found eq ""} { set found [scan_search $net scan_out] }
+    return $found
+}
+
+proc scan_search {net want {inverted 0} {depth 0}} {
+    if {$depth > 16} { return "" }
+    if {!$inverted && $want eq "scan_out"} {
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { return [$bterm getName] }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {!$inverted && $want eq "SI" && [string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            return $inst
+        }
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
+            set found [scan_search [[$inst findITerm Y] getNet] $want [expr {[string match *INV $kind] ? !$inverted : $inverted}] [expr {$depth + 1}]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+
+# Once the clock tree stands, each chain keeps its flops and its two ends, and its inner flops
+# are put in order leaf by leaf, so that a shift crosses between leaves of the tree only a few
+# times. A shift within a leaf has next to no skew and needs no hold buffer.
+proc scan_restitch {} {
+    set block [ord::get_db_block]
+    set crossings {}
+    set lengths {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set flops {}
+        set next [scan_next [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+        while {$next ne "" && ![string match scan_out* $next]} {
+            lappend flops $next
+            set next [scan_next [[$next findITerm QN] getNet]]
+        }
+        if {$next ne "scan_out\[$chain\]" || [llength $flops] < 3} {
+            error "scan: chain $chain leads through [llength $flops] flops to '$next'"
+        }
+
+        set first [lindex $flops 0]
+        set last [lindex $flops end]
+        set leaf_of {}
+        set leaves {}
+        foreach flop $flops {
+            set leaf [[$flop findITerm CLK] getNet]
+            dict set leaf_of $flop $leaf
+            if {$leaf ni $leaves} { lappend leaves $leaf }
+        }
+        set first_leaf [dict get $leaf_of $first]
+        set last_leaf [dict get $leaf_of $last]
+        set leaves [concat [list $first_leaf] [lsearch -all -inline -not -exact $leaves $first_leaf]]
+        if {$last_leaf ne $first_leaf} {
+            set leaves [concat [lsearch -all -inline -not -exact $leaves $last_leaf] [list $last_leaf]]
+        }
+        set order [list $first]
+        foreach leaf $leaves {
+            foreach flop [lrange $flops 1 end-1] {
+                if {[dict get $leaf_of $flop] eq $leaf} { lappend order $flop }
+            }
+        }
+        lappend order $last
+
+        set old_nets {}
+        set crossed 0
+        for {set i 1} {$i < [llength $order]} {incr i} {
+            set si [[lindex $order $i] findITerm SI]
+            lappend old_nets [[$si getNet] getName]
+            $si disconnect
+            $si connect [[[lindex $order [expr {$i - 1}]] findITerm QN] getNet]
+            if {[dict get $leaf_of [lindex $order $i]] ne [dict get $leaf_of [lindex $order [expr {$i - 1}]]]} { incr crossed }
+        }
+        # a sweep can take an earlier net of the list with it
+        foreach name [lsort -unique $old_nets] {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} { scan_sweep $net }
+        }
+        lappend crossings $crossed
+        lappend lengths [llength $flops]
+    }
+    puts "scan: chains put in order by clock leaf, lengths [join $lengths { }]"
+    puts "scan: leaf crossings [join $crossings { }]"
+}

@@ -7,14 +7,18 @@ set build build/$design
 # The macros have one typical view, read again for the fast corner (STA-1140 warns of that).
 set macro_cells {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
 define_corners ss ff
+set libraries {}
 foreach {corner process} {ss SS ff FF} {
     foreach vt {LVT SLVT} {
         foreach group {AO INVBUF OA SEQ SIMPLE} {
-            read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]
+            dict lappend libraries $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]
         }
     }
     foreach cell $macro_cells {
-        read_liberty -corner $corner $platform/lib/NLDM/$cell.lib
+        dict lappend libraries $corner $platform/lib/NLDM/$cell.lib
+    }
+    foreach file [dict get $libraries $corner] {
+        read_liberty -corner $corner $file
     }
 }
 
@@ -33,7 +37,17 @@ if {[info exists start_db]} {
     link_design $design
 }
 
-read_sdc constraints/$design.func.sdc
+# constraints by mode, each timed at both corners
+# The corners ss and ff time func. Shift gets scenes of its own, so that repair sees the hold of
+# the scan paths, which func leaves untimed at the ports.
+proc read_constraints {} {
+    global design
+    read_sdc -mode func constraints/$design.func.sdc
+    read_sdc -mode shift constraints/$design.shift.sdc
+}
+read_constraints
+define_scene shift_ss -mode shift -liberty [dict get $libraries ss]
+define_scene shift_ff -mode shift -liberty [dict get $libraries ff]
 source $stack/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_SL}
 

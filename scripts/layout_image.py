@@ -1,5 +1,6 @@
-# klayout -zz -rd def=DEF -rd out=PNG -r scripts/layout_image.py
-# Cell and macro outlines, the placement blockages and the M7 straps.
+# klayout -zz -rd def=DEF -rd out=PNG [-rd layers=M2,M3,...] [-rd width=PIXELS] -r scripts/layout_image.py
+# Macro and cell outlines, the placement blockages and the M7 straps; with layers, the wires of
+# those layers, and the outlines of the macros alone.
 import os
 import pya
 
@@ -19,6 +20,9 @@ config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 
+wires = [name for name in globals().get("layers", "").split(",") if name]
+width = int(globals().get("width", "1600"))
+
 view = pya.LayoutView()
 view.load_layout(def_path if "def_path" in globals() else globals()["def"], options, True)
 view.max_hier()
@@ -32,7 +36,21 @@ numbers = {}
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     numbers[info.name] = "%d/%d" % (info.layer, info.datatype)
-for name, color, dither in (("M7", 0xc0c0c0, 1), ("OUTLINE", 0x3060c0, 9), ("PLACEMENT_BLK", 0xe09000, 5)):
+
+# With wires drawn, the outlines of the cells and fillers would cover them.
+if wires:
+    outline = layout.find_layer(pya.LayerInfo("OUTLINE"))
+    top = view.cellview(0).cell
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("fake"):
+            cell.shapes(outline).clear()
+
+palette = [0xd9a0a0, 0xa0c0e0, 0xa0d8a0, 0xe0c890, 0xc0a0e0]
+styles = [(name, palette[number % len(palette)], 1) for number, name in enumerate(wires) if name in numbers]
+styles += [("M7", 0xc0c0c0, 1), ("OUTLINE", 0x3060c0, 9 if not wires else 1)]
+if not wires:
+    styles.append(("PLACEMENT_BLK", 0xe09000, 5))
+for name, color, dither in styles:
     properties = pya.LayerPropertiesNode()
     properties.source = numbers[name]
     properties.fill_color = color
@@ -41,4 +59,4 @@ for name, color, dither in (("M7", 0xc0c0c0, 1), ("OUTLINE", 0x3060c0, 9), ("PLA
     view.insert_layer(view.end_layers(), properties)
 
 view.zoom_fit()
-view.save_image(out, 1600, 1150)
+view.save_image(out, width, int(width * 0.72))
