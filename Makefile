@@ -152,3 +152,4 @@ clean:
 	rm -rf $(BUILD) $(STACK)
 
 include checks.mk
+include ci.mk

@@ -16,17 +16,17 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Under a hold, the banks latch the next probe's rows because a macro captures its address at the end of the stage that presents it; a probe then compares against another bucket's block, and a held late insert links into another bucket's chain.
      - serious
      - Every macro's address and enable come from an ungated register of the last address presented, and the macro reads it again under a hold. Writes, allocations and counters are qualified by the hold.
-     - Runs ``test=backpressure`` and ``test=overflow`` (random ``m_match_tready``, multi-match probes and late inserts back to back); RTL assertions that no store write or allocation happens in a held cycle.
+     - Runs ``test=stall`` and ``test=overflow`` (stalled output, multi-beat probes and late inserts back to back); RTL assertions that no store write or allocation happens in a held cycle.
    * - R2
      - A pass started by a probe misses a build still in flight: a build at t and a probe of its key at t+1 read and write the descriptor in the wrong order, and a spill seen only at the fetch stage starts no pass.
      - serious
      - Allocation, spill and drop are decided at the hash stage in order. The pass holds stages 0 and 1, drains the rest, and the held probe reads its descriptor one cycle after the relinker's last write.
-     - Run ``test=contention`` (build then probe of the same key; spill then probe of the spilled key).
+     - Runs ``test=overflow`` (a build then a probe of the same key at once) and ``test=capacity`` (spills, then probes of the spilled keys).
    * - R3
      - A hold registered at its source acts one cycle late, so a third record overwrites the compare register and the queue overfills.
      - serious
      - Every hold is decided one cycle ahead: the compare stage counts records, and the queue test uses the occupancy after the write in flight.
-     - Run ``test=backpressure``; RTL assertion that the queue never exceeds ``MATCH_QUEUE_DEPTH``; the bench's check that no record is lost or duplicated.
+     - Runs ``test=stall`` and ``test=random``; RTL assertion that the queue never exceeds ``MATCH_QUEUE_DEPTH``; the bench's check that no record is lost or duplicated.
    * - R4
      - An overflow walk learns whether to go on only from the pointer word at stage 5, after the next tuple has used the single-port overflow macros.
      - serious
@@ -51,22 +51,22 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - After both resets, the core sampled the hash masks while software was still writing them.
      - serious
      - The masks reach the core only through the CLEAR handshake and are frozen from request to acknowledge; the input is not ready until the first CLEAR completes; a mask write while a command is in flight completes with ``apb_pslverr``.
-     - Run ``test=reset_both``; the crossing check with the masks as a qualified crossing.
+     - Run ``test=core_reset`` (both resets together, masks written, CLEAR); the crossing check with the masks as a qualified crossing.
    * - R9
      - A write in the last ``pclk`` cycle of reset completes with OKAY and is lost.
      - serious
      - ``apb_pready`` comes from a flop that is low while the synchronized ``presetn`` is asserted; commands written while the core is in reset or with another command in flight complete with ``apb_pslverr``.
-     - Runs ``test=reset_apb`` and ``test=reset_core`` (accesses in each ``pclk`` cycle after ``presetn`` rises; commands during ``rst_n``).
+     - Runs ``test=apb_reset`` and ``test=core_reset`` (accesses in the first cycles after ``presetn`` rises; commands during ``rst_n``).
    * - R10
      - A probe of a 12-entry block with matches only in its first row set forms its only beat before the second row set is compared, so ``m_match_tlast`` cannot be decided.
      - minor
      - The packer keeps at least one record of a probe pending until its last compare result is in.
-     - Run ``test=longblock``.
+     - Run ``test=chains`` (12-entry blocks with the probed keys among the newest eight).
    * - R11
      - With 1,537 builds the last pointer row holds one slot; clearing the staging register at the flush would cut entry 1536's chain after later spills complete the row.
      - minor
      - The staging register keeps its contents when flushed, until CLEAR.
-     - Run ``test=overflow`` (1,537 builds, a pass, spills completing the row, a second pass, probes of entry 1536's bucket).
+     - Run ``test=capacity`` (the overflow store filled, then spills into the rest of the last pointer row, a second pass, probes).
    * - R12
      - Miscounts in the plan: the queue range, the walk loop's ten macros, two-deep forwarding.
      - minor
@@ -76,19 +76,19 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - CLEAR overtakes tuples already accepted: with the output stalled, probes in stages 0 and 1 and in the skid would run after the sweep and silently find nothing.
      - serious
      - A command lowers ``s_tuple_tready`` first and lets every accepted tuple complete, and for CLEAR every record leave, before it acts.
-     - Run ``test=clear`` (CLEAR and RELINK mid-traffic with the output stalled).
+     - Run ``test=commands`` (CLEAR and RELINK in mid-traffic and waiting for the output).
    * - C2
      - A probe of a block of more than 24 entries whose only match is in the first row set leaves its record 7 + ceil(n/8) cycles after acceptance, over the limit of 10.
      - serious
      - None yet. The limit holds for blocks of up to 24 entries; longer blocks are a listed miss in the interface document and in the pending list.
-     - Run ``test=longblock`` measures it.
+     - Run ``test=chains`` (a block of 30 entries with one key) shows it.
    * - C3
      - A reset of the APB side alone while the core drains a CLEAR resets the masks and lets software start a new CLEAR, so the core captures changing masks and the new CLEAR is lost.
      - serious
      - The masks have no reset. After ``presetn`` the APB side counts the core as busy until its synchronized busy and acknowledge levels are known, and rejects commands and mask writes until then.
-     - Run ``test=reset_apb`` (``presetn`` in each phase of a CLEAR handshake with the output stalled).
+     - Run ``test=apb_reset`` (``presetn`` during a command handshake).
    * - C4
      - The plan gave two rules for a spill: start a pass at once, or wait for the next probe; they give different orders, flags and throughput.
      - minor
      - A spill starts no pass. Only the next probe or a RELINK command does, so builds keep one tuple a cycle.
-     - Run ``test=overflow`` (spill followed by further builds and a probe).
+     - Run ``test=overflow`` (builds after a spill go to the main chain at one a cycle and start no pass).
