@@ -24,6 +24,7 @@ set ::clock_tree_built 1
 read_constraints
 
 # repair at both corners
+repair_design_with_scan
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

@@ -35,6 +35,7 @@ foreach inst [$block getInsts] {
 # Only new and resized cells move in legalization, since every other cell is locked until then.
 # Hold keeps a smaller margin here than before routing, since the wires are extracted.
 global_route -start_incremental
+repair_design_with_scan
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement

@@ -13,17 +13,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 scan_stitch
 
 # repair
-# scan_en is held by case analysis in both modes, and repair leaves a constant net as it is. The
-# case is lifted while the design is repaired, so that scan_en gets a buffer tree of its own.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports scan_en]
-}
-set_mode func
-repair_design
-read_constraints
+repair_design_with_scan
 repair_timing -setup
 
 # Repair swaps thresholds on flops too; they go back to LVT, where the plan keeps them.

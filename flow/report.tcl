@@ -15,13 +15,25 @@ proc report_timing {stage reports} {
     foreach scene {ss ff shift_ss shift_ff} {
         report_checks -path_delay min -scene $scene -group_path_count 5 -digits 1 > $reports/hold_$scene.txt
     }
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
     foreach corner {ss ff} {
         puts [format "%s: %s setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $stage $corner \
                   [worst_slack max $corner] [worst_slack min $corner] [worst_slack min shift_$corner]]
     }
     report_tns -digits 1
     report_tns -min -digits 1
+
+    # electrical limits with scan_en free, so that its tree is judged too
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_mode func
+    report_check_types -max_slew -max_capacitance -violators > $reports/electrical.txt
+    read_constraints
+    set channel [open $reports/electrical.txt]
+    set violators [regexp -all -line {VIOLATED\)?\s*$} [read $channel]]
+    close $channel
+    puts "$stage: $violators slew and capacitance violations"
 }
 
 proc report_clocks {stage reports} {

@@ -21,8 +21,10 @@ read_constraints
 report_timing groute $reports/groute
 
 # repair at global route
+# Slews keep a tenth of their limit in hand for the extracted wires. Sign-off once found six SE
+# pins 5% over the limit, on a tree that no repair had judged since placement.
 global_route -start_incremental
-repair_design
+repair_design_with_scan -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -48,6 +48,18 @@ proc read_constraints {} {
 read_constraints
 define_scene shift_ss -mode shift -liberty [dict get $libraries ss]
 define_scene shift_ff -mode shift -liberty [dict get $libraries ff]
+
+# Repair leaves a net under case analysis as it is, and scan_en is held in both modes. The case is
+# lifted while the design is repaired, so that the tree of scan_en keeps to the slew limits too.
+proc repair_design_with_scan {args} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_mode func
+    repair_design {*}$args
+    read_constraints
+}
 source $stack/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_SL}
 
