@@ -72,7 +72,8 @@ module hj_desc (
     reg        last_read;
     reg [1:0]  word_macro;
 
-    // read port; under a hold the macro reads the last address again
+    // read port
+    // A macro captures its address on every edge, so a held stage has it read the last address again.
     wire       pipe_read = advance_read ? (in_valid & advance_hash) : last_read;
     wire [6:0] pipe_row = advance_read ? in_bucket[8:2] : last_row;
     wire [1:0] pipe_macro = advance_read ? in_bucket[1:0] : last_macro;
@@ -102,7 +103,8 @@ module hj_desc (
     wire        update = desc_valid & ~desc_probe & (desc_main | desc_late);
     wire        store = update & advance_fetch;
 
-    // forwarding; a read that met a write on its row is undefined, so whole words are forwarded
+    // forwarding, nearer tuple first
+    // A read that meets a write on its row is undefined, so whole words are forwarded, not fields.
     wire near_hit = update & (desc_bucket == read_bucket);
     wire far_hit = far_valid & (far_bucket == read_bucket);
     assign merged_word = near_hit ? update_word : (far_hit ? far_word : read_word[56:0]);

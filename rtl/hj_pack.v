@@ -13,6 +13,7 @@ module hj_pack #(
     input  wire         compare_valid,
     input  wire         compare_last,
     input  wire [8:0]   compare_match,
+    input  wire [8:0]   compare_hits,
 
     // stage 5 register
     input  wire         result_valid,
@@ -121,9 +122,11 @@ module hj_pack #(
     wire [8:0] consumed = (pending_count == 2'd0) ? (pick0 | pick1) : ((pending_count == 2'd1) ? pick0 : 9'd0);
 
     // records hold, decided one cycle ahead
-    wire [3:0] next_count = ones(compare_match);
-    wire [3:0] next_total = next_count + {2'd0, pending_after};
-    wire       next_held = compare_valid & (compare_last ? (next_total > 4'd2) : (next_total > 4'd4));
+    // The match count arrives late from the banks, so it is counted in bank order and only compared
+    // with a limit that the packer state has set early.
+    wire [3:0] next_count = ones(compare_hits);
+    wire [3:0] next_limit = (compare_last ? 4'd2 : 4'd4) - {2'd0, pending_after};
+    wire       next_held = compare_valid & (next_count > next_limit);
     wire       still_held = result_last ? (total >= 4'd5) : (total >= 4'd7);
     assign records_hold_next = ~advance_pack ? held : (advance_compare ? next_held : still_held);
 
@@ -162,7 +165,7 @@ module hj_pack #(
         stage_beat <= {result_last & ~held, list1, emit_pair, list0, result_bucket, result_key, result_row};
     end
 
-    // match queue; a beat passes straight to egress when the queue is empty
+    // match queue, bypassed when empty
     wire empty = occupancy == 3'd0;
     wire pop = out_space & ~empty;
     wire bypass = out_space & empty & stage_valid & advance_queue;

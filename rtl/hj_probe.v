@@ -37,6 +37,7 @@ module hj_probe (
     output wire         compare_valid,
     output wire         compare_last,
     output wire [8:0]   compare_match,
+    output wire [8:0]   compare_hits,
     output reg          result_valid,
     output reg          result_last,
     output reg  [31:0]  result_row,
@@ -145,7 +146,7 @@ module hj_probe (
         fetch_last_rowset <= last_rowset;
     end
 
-    // bucket store port; a held stage reads its last rows again
+    // bucket store port, held rows read again
     wire [63:0] pipe_row = advance_fetch ? new_row : last_row;
     wire [7:0]  pipe_read = advance_fetch ? (new_valid & {8{fetch}}) : last_read;
 
@@ -191,7 +192,8 @@ module hj_probe (
         walk_banks <= advance_fetch;
     end
 
-    // overflow store port; each further address comes straight from the pointer macro
+    // overflow store port
+    // Each further walk address comes straight from the pointer macro output, one entry a cycle.
     wire       pipe_overflow_read = advance_fetch ? head_read : (walk_step | last_overflow_read);
     wire [7:0] pipe_overflow_address = advance_fetch ? desc_word[43:36] : (walk_step ? overflow_next_out[8:1] : last_overflow_address);
 
@@ -221,6 +223,7 @@ module hj_probe (
     assign compare_valid = fetch_valid;
     assign compare_last = fetch_last_rowset & ~|walk_after;
     assign compare_match = {overflow_match, position_match} & {9{fetch_valid}};
+    assign compare_hits = {overflow_match, bank_match} & {9{fetch_valid}};
 
     // stage 5 register
     always @(posedge compare_clock) begin

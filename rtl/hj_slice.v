@@ -139,6 +139,7 @@ module hj_slice #(
     wire         compare_valid;
     wire         compare_last;
     wire [8:0]   compare_match;
+    wire [8:0]   compare_hits;
     wire         result_valid;
     wire         result_last;
     wire [31:0]  result_row;
@@ -431,6 +432,7 @@ module hj_slice #(
         .compare_valid           (compare_valid),
         .compare_last            (compare_last),
         .compare_match           (compare_match),
+        .compare_hits            (compare_hits),
         .result_valid            (result_valid),
         .result_last             (result_last),
         .result_row              (result_row),
@@ -464,6 +466,7 @@ module hj_slice #(
         .compare_valid     (compare_valid),
         .compare_last      (compare_last),
         .compare_match     (compare_match),
+        .compare_hits      (compare_hits),
         .result_valid      (result_valid),
         .result_last       (result_last),
         .result_row        (result_row),
