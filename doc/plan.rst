@@ -299,7 +299,7 @@ In ``shift`` both clocks run at 10 ns from the tester. The functional ports keep
 Floorplan
 ---------
 
-The core is sized so that standard cells and macros fill 52% of it, with an aspect ratio of 1.4 and the long edges north and south. The macros take 14,466 um2: eighteen 256x64 macros of 16.72 x 42 um (12,640 um2), two 256x32 of 8.36 x 42 um (702 um2) and four 128x64 register files of 8.36 x 33.6 um (1,124 um2). Synthesis gives 13,028 cells and 2,349 um2 of standard cells, each flop counted at the area of its scan twin, so the core is (14,466 + 2,349) / 0.52 = 32,340 um2, or 212.8 x 152.0 um. The taps add half a point, and the floorplan starts at 52.6%. The flow recomputes the core from the synthesized area.
+The core is sized so that standard cells and macros fill 52% of it, with an aspect ratio of 1.4 and the long edges north and south. The macros take 14,466 um2: eighteen 256x64 macros of 16.72 x 42 um (12,640 um2), two 256x32 of 8.36 x 42 um (702 um2) and four 128x64 register files of 8.36 x 33.6 um (1,124 um2). Synthesis gives 13,073 cells and 2,354 um2 of standard cells, each flop counted at the area of its scan twin, so the core is (14,466 + 2,354) / 0.52 = 32,350 um2, or 212.8 x 152.0 um. The taps add half a point, and the floorplan starts at 52.6%. The flow recomputes the core from the synthesized area.
 
 The 256-word macros are 42 um tall and have all pins on one vertical edge on M4, so they are placed in facing pairs, one mirrored (MY), sharing a 14 um channel for pins, hold buffers and taps. Pairs stand side by side along their pin-free edges. A pair of 256x64 macros with its channel is 47.4 um wide, so the four chain-store pairs make a north row of 190.2 um, centred with 11.3 um to each side. The next-pointer pair sits in the band under the centre of the chain store, because the north row cannot hold it in a 212.8 um core and the relinker's walk loop, from the pointer macros to all ten macros of the chain store, is shortest from there.
 

@@ -1,21 +1,23 @@
 # floorplan
-export CORE_UTILIZATION   = 0.52
-export CORE_ASPECT        = 1.4
-export MACRO_CHANNEL      = 14.0
-export MACRO_HALO         = 1.0
+export CORE_UTILIZATION       = 0.52
+export CORE_ASPECT            = 1.4
+export MACRO_CHANNEL          = 14.0
+export MACRO_HALO             = 1.0
+# share of a bucket channel that global placement may fill, in percent
+export BUCKET_CHANNEL_DENSITY = 35
 
 # placement
-export PLACE_DENSITY      = 0.60
+export PLACE_DENSITY          = 0.60
 
 # clock tree and repair, times in ps
-export CTS_MAX_SKEW       = 25
-export CTS_MAX_SLEW       = 60
-export HOLD_MARGIN        = 15
+export CTS_MAX_SKEW           = 25
+export CTS_MAX_SLEW           = 60
+export HOLD_MARGIN            = 15
 
 # routing: global routing capacity taken off each layer, and the least setup slack, in ps, from
 # which detailed routing starts
-export ROUTE_ADJUSTMENTS  = M2-M5 0.28 M6-M7 0.25
-export ROUTE_SETUP_FLOOR  = -20
+export ROUTE_ADJUSTMENTS      = M2-M5 0.28 M6-M7 0.25
+export ROUTE_SETUP_FLOOR      = -20
 
 # last fixes on the routed design, in ps
-export ECO_HOLD_MARGIN    = 5
+export ECO_HOLD_MARGIN        = 5

@@ -187,19 +187,26 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
     -halo_width_x $halo -halo_width_y $halo -row_min_width 6
 
 # placement blockages
-proc blockage {x1 y1 x2 y2 {soft 0}} {
+proc blockage {x1 y1 x2 y2 {soft 0} {density ""}} {
     global block dbu
     set box [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
                  [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
     if {$soft} { $box setSoft }
+    if {$density ne ""} { $box setMaxDensity $density }
 }
 
 # Channels that serve only pins keep global placement out, so they stay free for the macros'
-# pin buffers and hold buffers, which legalization puts there later. The bucket channels stay
-# open for the key comparators and capture flops.
+# pin buffers and hold buffers, which legalization puts there later. The bucket channels take
+# the key comparators and capture flops, up to a share of their area: filled freely, the channel
+# of K4 and K5 reached 54% and overflowed global routing at its foot. Placement removes those
+# partial blockages after global placement, since legalization takes them as hard ones.
 foreach pair [concat $north_channels $pointer_channels $descriptor_channels $overflow_channels] {
     lassign $pair - west_edge east_edge - bottom top
     blockage $west_edge $bottom $east_edge $top 1
+}
+foreach pair $south_channels {
+    lassign $pair - west_edge east_edge - bottom top
+    blockage $west_edge $bottom $east_edge $top 0 $::env(BUCKET_CHANNEL_DENSITY)
 }
 
 source flow/pdn.tcl

@@ -10,6 +10,11 @@ file mkdir $reports
 # spreading it over the band.
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# The bucket channels' partial blockages have served global placement and go before legalization.
+foreach box [[ord::get_db_block] getBlockages] {
+    if {[$box getMaxDensity] > 0 && [$box getMaxDensity] < 100} { odb::dbBlockage_destroy $box }
+}
+
 scan_stitch
 
 # repair
