@@ -3,3 +3,11 @@ place_first_rtl,6a0a754,place,0.058,0.000,-0.007,0.099,,17170,
 place_flops_lvt,dd778b2,place,0.056,0.000,-0.008,0.100,,17156,14671
 early_sdc,6a0a754,early,,,,,,,
 place_flops_sized,1152200,place,0.078,0.000,-0.007,0.100,,17172,14949
+floorplan_52,e3753d1,place,0.080,0.000,-0.007,0.099,,17151,14710
+cts_macro_clocks,85945db,cts,0.057,0.000,0.015,,,17315,16315
+cts_scan_by_leaf,85945db,cts,0.005,0.000,0.015,,,17402,
+route_macro_pins,85945db,route,0.044,0.000,0.015,0,0,,
+route_adjustments,85945db,groute,0.057,0.000,0.006,0,,,
+route_bucket_channels,53410f3,groute,0.044,0.000,0.010,0,0,,
+signoff_route,53410f3,final,0.058,0.000,0.011,0,0,17372,16985
+eco_first,53410f3,eco,0.058,0.000,0.012,,0,,
