@@ -1,4 +1,4 @@
-include = "signoff/hj_slice.limits.toml"
+include = ["signoff/hj_slice.limits.toml", "signoff/hj_slice.power.toml"]
 design = "design.json"
 
 [files]
@@ -81,3 +81,33 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# inputs that the function never reads
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the register file ignores the protection type and the byte offset within a word"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, each synchronized by two flops in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.command_request", "u_regs.status_acknowledge", "u_regs.command_acknowledge", "u_regs.pending", "u_regs.core_up", "u_regs.status_request"]
+reason = "levels of the four-phase command and status handshakes and the core-up level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot", "u_regs.command_clear", "u_regs.mask"]
+reason = "held still from request to acknowledge of the status and command handshakes, and captured under the synchronized request"
