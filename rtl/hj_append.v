@@ -112,13 +112,19 @@ module hj_append (
     wire        slot_write = main_store | relink_copy;
     wire        row_complete = slot_write & (slot == 3'd7);
 
-    always @(posedge clk) begin
-        if (clear) begin
-            staging <= 96'd0;
-        end else if (slot_write) begin
-            staging[12 * slot +: 12] <= slot_pointer;
+    genvar index;
+    genvar bank;
+    generate
+        for (index = 0; index < 8; index = index + 1) begin : g_slot
+            always @(posedge clk) begin
+                if (clear) begin
+                    staging[12 * index +: 12] <= 12'd0;
+                end else if (slot_write & (slot == index)) begin
+                    staging[12 * index +: 12] <= slot_pointer;
+                end
+            end
         end
-    end
+    endgenerate
 
     // pointer store port
     wire pointer_write = row_complete | relink_flush;
@@ -130,7 +136,6 @@ module hj_append (
     // chain entry port
     wire [2:0] entry_bank = relink_busy ? chain_used[2:0] : store_index[2:0];
     wire       entry_write = main_store | relink_copy;
-    genvar bank;
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
             assign chain_write[bank] = entry_write & (entry_bank == bank);
