@@ -117,8 +117,8 @@ module hj_ctrl (
     wire command_ready = running & cmd_active & ~cmd_running & ~hold_pass;
     wire clear_go = command_ready & cmd_is_clear & all_empty;
     wire relink_go = command_ready & ~cmd_is_clear & front_empty;
-    wire pass_end = (mode == MODE_PASS) & relink_done;
-    wire sweep_end = (mode == MODE_SWEEP) & sweep_done;
+    wire pass_end = relink_done;
+    wire sweep_end = sweep_done;
 
     assign relink_start = pass_go | relink_go;
     assign sweep_start = clear_go;
