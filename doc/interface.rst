@@ -330,7 +330,7 @@ Each reset is synchronized in its own domain by two flip-flops and then acts syn
      - Discards every tuple and record in the core, clears the counters, lowers ``s_tuple_tready`` and ``m_match_tvalid`` within three ``clk`` cycles, and abandons a command in flight. After ``rst_n`` rises the core sweeps the descriptors for 128 cycles and then stays not ready until a CLEAR completes. The masks in the register file are kept.
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - Resets STATUS bits [10:8] to their post-reset values and the copies to 0, and holds ``apb_pready`` low. The masks keep their values. ``apb_pready`` rises within three ``pclk`` cycles after ``presetn`` rises. A transfer whose access phase is waiting completes then. STATUS.CMD_BUSY reads 1 until the APB side knows the state of the core, at most eight ``pclk`` cycles after ``presetn`` rises.
+     - Resets STATUS bits [10:8] to their post-reset values and the copies to 0, and holds ``apb_pready`` low. The masks keep their values. ``apb_pready`` rises within three ``pclk`` cycles after ``presetn`` rises. A transfer whose access phase is waiting completes then. STATUS.CMD_BUSY and STATUS.CORE_RESET read 1 until the APB side knows the state of the core, at most eight ``pclk`` cycles after ``presetn`` rises.
 
 The lengths cover the two-flop synchronizer of the reset itself and the synchronizer on the far side of each crossing that must see it: the APB side sees the core reset through ``CORE_RESET`` only if it lasts four ``pclk`` cycles.
 
