@@ -21,24 +21,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.938, "target_ns": 0.938},
-    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hj_slice_tb",
-    "files": ["tb/hj_model.sv", "tb/hj_slice_tb.sv"],
+    "files": [
+      "tb/hj_model.sv",
+      "tb/hj_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=chains",
+      "+test=overflow",
+      "+test=capacity",
+      "+test=registers",
+      "+test=commands",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=stall",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/hj_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hj_slice.func.sdc"]},
-  "goal": {"figure": "bench_probe_latency_cycles", "claimed": 8},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hj_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_probe_latency_cycles",
+    "claimed": 8
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
