@@ -354,7 +354,7 @@ Flops and the clock tree use LVT. SLVT is used only where setup needs it, at mos
 Sizing
 ------
 
-``MATCH_QUEUE_DEPTH`` is the number of records that the match queue holds, an even number from 8 to 14 (12 planned). The queue holds beats of two records, so its depth in beats is half of it. It costs about 640 cells a record, so the allowed range moves the block from about 2,560 cells fewer (8 records) to 1,280 more (14 records). It is set from the first synthesis count to bring the placed design nearest 48,000 cells.
+``MATCH_QUEUE_DEPTH`` is the number of records that the match queue holds, an even number from 8 to 14 (12 planned). The queue holds beats of two records, so its depth in beats is half of it. It costs about 640 cells a record, so the allowed range moves the block from about 2,560 cells fewer (8 records) to 1,280 more (14 records). It is set from the first synthesis count to bring the placed design nearest 48,000 cells. That count was 13,049 synthesized cells (about 17,000 placed with the clock tree and hold buffers, runs/place_first_rtl.rst), a third of the plan's estimate, so the depth is set to its largest allowed value, 14 records; the block stays far under 48,000 cells, and nothing is added to reach a size.
 
 Verification
 ------------

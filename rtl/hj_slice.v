@@ -1,5 +1,5 @@
 module hj_slice #(
-    parameter MATCH_QUEUE_DEPTH = 12
+    parameter MATCH_QUEUE_DEPTH = 14
 ) (
     input  wire         clk,
     input  wire         rst_n,
