@@ -151,7 +151,7 @@ module hj_append (
         if (!core_reset) begin
             assert (!(relink_copy && relink_chain_read));
             assert (!(main_store && relink_busy));
-            assert (relink_busy || chain_used + {3'd0, overflow_used} <= 12'd2048);
+            assert (relink_busy || relink_done || chain_used + {3'd0, overflow_used} <= 12'd2048);
         end
     end
 

@@ -58,9 +58,8 @@ module hj_pack #(
     integer      position;
 
     always @(*) begin
-        prefix[0] = 4'd0;
-        for (position = 1; position < 9; position = position + 1) begin
-            prefix[position] = prefix[position - 1] + {3'd0, remaining[position - 1]};
+        for (position = 0; position < 9; position = position + 1) begin
+            prefix[position] = ones(remaining & ((9'd1 << position) - 9'd1));
         end
         for (position = 0; position < 9; position = position + 1) begin
             pick0[position] = remaining[position] & (prefix[position] == 4'd0);
@@ -86,14 +85,17 @@ module hj_pack #(
         end
     endfunction
 
+    // balanced count of nine bits, three groups of three
     function [3:0] ones;
         input [8:0] bits;
-        integer     index;
+        reg   [1:0] low;
+        reg   [1:0] middle;
+        reg   [1:0] high;
         begin
-            ones = 4'd0;
-            for (index = 0; index < 9; index = index + 1) begin
-                ones = ones + {3'd0, bits[index]};
-            end
+            low = {1'b0, bits[0]} + {1'b0, bits[1]} + {1'b0, bits[2]};
+            middle = {1'b0, bits[3]} + {1'b0, bits[4]} + {1'b0, bits[5]};
+            high = {1'b0, bits[6]} + {1'b0, bits[7]} + {1'b0, bits[8]};
+            ones = {2'd0, low} + {2'd0, middle} + {2'd0, high};
         end
     endfunction
 
@@ -108,7 +110,7 @@ module hj_pack #(
     wire [32:0] list2 = (pending_count == 2'd0) ? record2 : ((pending_count == 2'd1) ? record1 : record0);
     wire [32:0] list3 = (pending_count == 2'd0) ? record3 : ((pending_count == 2'd1) ? record2 : record1);
 
-    wire [3:0] count = ones(remaining);
+    reg  [3:0] count;
     wire [3:0] total = count + {2'd0, pending_count};
 
     // a beat of two, or fewer only on the last result, which then carries tlast
@@ -120,6 +122,7 @@ module hj_pack #(
     wire keep_rest = ~result_last & (total >= 4'd3) & (total <= 4'd4);
     wire [1:0] pending_after = result_valid ? ((keep_all ? total[1:0] : 2'd0) | (keep_rest ? total[1:0] - 2'd2 : 2'd0)) : pending_count;
     wire [8:0] consumed = (pending_count == 2'd0) ? (pick0 | pick1) : ((pending_count == 2'd1) ? pick0 : 9'd0);
+    wire [3:0] consumed_count = {2'd0, ~pending_count[1] & ~pending_count[0], ~pending_count[1] & pending_count[0]};
 
     // records hold, decided one cycle ahead
     // The match count arrives late from the banks, so it is counted in bank order and only compared
@@ -151,6 +154,7 @@ module hj_pack #(
 
     always @(posedge pack_clock) begin
         remaining <= advance_compare ? compare_match : (remaining & ~consumed);
+        count <= advance_compare ? next_count : count - consumed_count;
         if (keep_all) begin
             pending0 <= list0;
             pending1 <= list1;
@@ -207,12 +211,22 @@ module hj_pack #(
                 entry <= stage_beat;
             end
 
-            assign queue[141 * slot +: 141] = entry;
+            assign queue[141 * slot +: 141] = entry & {141{read_pointer == slot}};
         end
     endgenerate
 
     assign beat_valid = pop | bypass;
-    assign beat = pop ? queue[141 * read_pointer +: 141] : stage_beat;
+    reg [140:0] head;
+    integer     index;
+
+    always @(*) begin
+        head = 141'd0;
+        for (index = 0; index < SLOTS; index = index + 1) begin
+            head = head | queue[141 * index +: 141];
+        end
+    end
+
+    assign beat = pop ? head : stage_beat;
     assign pack_idle = (pending_count == 2'd0) & ~stage_valid & empty;
 
     // key invariants

@@ -4,15 +4,15 @@ module hj_relink (
 
     input  wire         start,
     output wire         busy,
-    output wire         done,
+    output reg          done,
 
     // descriptor store
     output wire         desc_read,
     output wire [8:0]   desc_read_bucket,
     input  wire [63:0]  desc_word,
-    output wire         desc_write,
-    output wire [8:0]   desc_write_bucket,
-    output wire [56:0]  desc_write_word,
+    output reg          desc_write,
+    output reg  [8:0]   desc_write_bucket,
+    output reg  [56:0]  desc_write_word,
 
     // chain store
     output wire         chain_read,
@@ -87,7 +87,7 @@ module hj_relink (
     assign copy_next = overflow_continue ? {1'b1, chain_used[10:0] + 11'd1} : old_head;
     assign flush = start & |chain_used[2:0];
 
-    // bucket end: descriptor write and the read of the next one, which is always in another macro
+    // bucket end
     wire bucket_end = (in_head & ~head_valid & ~|head_overflow_count)
                     | (in_main & ~main_continue & ~|overflow_count)
                     | (in_overflow & ~overflow_continue);
@@ -98,12 +98,28 @@ module hj_relink (
     wire [3:0]  final_version = (in_head ? desc_word[56:53] : version) + 4'd1;
     wire        last_bucket = bucket == 9'd511;
 
-    assign done = bucket_end & last_bucket;
-    assign desc_write = bucket_end;
-    assign desc_write_bucket = bucket;
-    assign desc_write_word = {final_version, 9'd0, 8'd0, 1'b0, final_head[10:0], final_head[11], final_count, block_base};
-    assign desc_read = start | (bucket_end & ~last_bucket);
+    wire        last_end = bucket_end & last_bucket;
+
+    // The next descriptor is read on every cycle of the pass and the write of a bucket follows its
+    // end by a cycle, so that neither waits on the macro output. The bucket written and the one read
+    // on an edge are always two apart, hence in different macros.
+    assign desc_read = start | busy;
     assign desc_read_bucket = start ? 9'd0 : bucket + 9'd1;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            desc_write <= 1'b0;
+            done <= 1'b0;
+        end else begin
+            desc_write <= bucket_end;
+            done <= last_end;
+        end
+    end
+
+    always @(posedge clk) begin
+        desc_write_bucket <= bucket;
+        desc_write_word <= {final_version, 9'd0, 8'd0, 1'b0, final_head[10:0], final_head[11], final_count, block_base};
+    end
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -118,7 +134,7 @@ module hj_relink (
             if (overflow_from_head | overflow_after_main) begin
                 state <= OVERFLOW;
             end
-            if (done) begin
+            if (last_end) begin
                 state <= IDLE;
             end else if (bucket_end) begin
                 state <= HEAD;
