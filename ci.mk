@@ -2,7 +2,7 @@
 # the floorplan and scan targets, equivalence and the early sign-off
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_OUT         := build/ci
-CI_FUNCTION    ?= lock,design,bench
+CI_FUNCTION    ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci-function ci-early ci-flow check-placed check-placed-fails
 

@@ -92,7 +92,7 @@ The project's models of the three macros (``models/``) replace the word on a wri
 Walks and versions
 ~~~~~~~~~~~~~~~~~~
 
-The descriptor's overflow count ends every overflow walk, in the probe and in the relinker. Every overflow entry reachable from a descriptor was written after that bucket's last pass, because each pass clears every overflow head and count and returns the overflow free pointer to zero. A comparison of an entry's tag with the descriptor's version would therefore never fail, so none is built. Each pass writes the version plus one (modulo 16) into every descriptor, and each late insert writes the bucket's version into its entry's tag, so that a dump of the stores shows which pass an entry belongs to.
+The descriptor's overflow count ends every overflow walk, in the probe and in the relinker. Every overflow entry reachable from a descriptor was written after that bucket's last pass, because each pass clears every overflow head and count and returns the overflow free pointer to zero. A comparison of an entry's tag with the descriptor's version would therefore never fail, so none is built. Each pass writes the version plus one (modulo 16) into every descriptor, and each late insert writes the bucket's version into its entry's tag, so that a dump of the stores shows which pass an entry belongs to. Because nothing reads the tags, a fault in the version bits cannot be seen at the ports, and a mutant there survives every test.
 
 Units
 -----

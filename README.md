@@ -9,7 +9,7 @@
 The RTL, testbench, constraints, stack script and the flow from synthesis to a routed GDS are in place, and the block is **not signed off**. The last whole sign-off run (runs/signoff_full1.rst, layout of commit c4a81b6) passed 25 checks, including setup and hold in both modes, clocks, equivalence, crossings, gate simulation, routing, DRC and LVS. What is still open is listed in signoff/pending and summarised here:
 
 - static IR drop is 6.5% against 3% per rail;
-- two testbench runs (test=registers and test=apb_reset) fail on checks that contradict the interface document, so the bench does not yet pass whole, and mutants and coverage are not yet judged;
+- the testbench's ten runs, coverage (at least 90% of lines and branches) and the mutant check pass on the current RTL; one mutant survives, on a version bit of the descriptor, because the version reaches only the overflow tags, which nothing reads (plan, section Walks and versions), so no test can see it;
 - a probe of a block of more than 24 entries leaves its first record later than 10 cycles (interface document, section Throughput and latency);
 - the design is about 17,000 placed cells where about 48,000 were planned (the plan's unit estimates were high; nothing is added to reach a size).
 
@@ -55,7 +55,7 @@ The tools the project needs are the machine's sign-off command `signoff`, the te
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The landing test: it runs `make ci` |
-| `make ci` | Sign-off's lock, design and bench checks, the flow through placement, the floorplan and scan check, the macro and supply check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout (about 5 minutes) |
+| `make ci` | Sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan and scan check, the macro and supply check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout (about 10 minutes) |
 | `make place` | Stack, synthesis, floorplan, power grid, scan swap, placement and stitching |
 | `make final` | Clock trees, routing, fill, the final database and the GDS |
 | `make signoff` | The layout from a clean build to GDS, the whole `signoff run` and the project's own checks |
