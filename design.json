@@ -55,15 +55,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=chains",
-      "+test=overflow",
-      "+test=capacity",
-      "+test=registers",
-      "+test=commands",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=stall",
-      "+test=random +seed=1"
+      "+test=chains +seed=1",
+      "+test=overflow +seed=2",
+      "+test=capacity +seed=3",
+      "+test=registers +seed=4",
+      "+test=commands +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=apb_reset +seed=7",
+      "+test=stall +seed=8",
+      "+test=random +seed=11",
+      "+test=random +seed=12",
+      "+test=random +seed=13"
     ]
   },
   "spec": "doc/plan.rst",
