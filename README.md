@@ -9,7 +9,7 @@
 The RTL, testbench, constraints, stack script and the flow from synthesis to a routed GDS are in place, and the block is **not signed off**. The last whole sign-off run (runs/signoff_full1.rst, layout of commit c4a81b6) passed 25 checks, including setup and hold in both modes, clocks, equivalence, crossings, gate simulation, routing, DRC and LVS. What is still open is listed in signoff/pending and summarised here:
 
 - static IR drop is 6.5% against 3% per rail;
-- the testbench's ten runs, coverage (at least 90% of lines and branches) and the mutant check pass on the current RTL; one mutant survives, on a version bit of the descriptor, because the version reaches only the overflow tags, which nothing reads (plan, section Walks and versions), so no test can see it;
+- the testbench's ten runs, coverage (at least 90% of lines and branches) and the mutant check pass on the current RTL; two mutants survive and are listed weaknesses: a version bit of the descriptor, which reaches only the overflow tags that nothing reads (plan, section Walks and versions), and the descriptor stage's read-enable register stuck at its hold value, which no run has yet told apart at the ports;
 - a probe of a block of more than 24 entries leaves its first record later than 10 cycles (interface document, section Throughput and latency);
 - the design is about 17,000 placed cells where about 48,000 were planned (the plan's unit estimates were high; nothing is added to reach a size).
 
@@ -45,6 +45,7 @@ Figures come from the runs named, which are recorded in runs/ with their commits
 - [doc/interface.rst](doc/interface.rst): ports, registers, resets and the outcome of every case where requests meet.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the runs that cover them.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
+- [signoff/pending](signoff/pending): every open item, with its figure and cause.
 - [runs/](runs/): the table of layout runs and a record of each run that decided something.
 - [tools/README.rst](tools/README.rst): the synthesis, place-and-route, simulation and equivalence tools, their versions, and which one runs each step.
 
