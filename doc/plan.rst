@@ -323,7 +323,36 @@ Probe data flows west to east along the band. The chain store feeds the relinker
 Power
 -----
 
-M1 and M2 carry the cell rails. M5 straps run vertically and M6 straps horizontally over the whole core and reach the macros' M4 supply pins. M7 carries vertical VDD and VSS straps using at most 30% of the M7 tracks (25% planned). The supply feed points land on the M7 straps: one point per rail every 40 um in both directions, the two rails offset by 20 um, each on the nearest strap of its rail, written by a committed script and given to sign-off as the power sources. Static drop is at most 3% of 0.63 V (18.9 mV) on each rail. For the drop the macros draw 2.0 mW per 256x64, 1.2 mW per 256x32 and 1.8 mW per 128x64, 45.6 mW in all.
+M1 and M2 carry the cell rails. M5 and M7 straps run vertically and M6 straps horizontally over the whole core, and every M5 strap takes vias down to the macros' M4 supply rails where it crosses them. The supply feed points land on the M7 straps: one point per rail every 40 um in both directions, VDD at 20 um from the core origin in x and y and VSS at 40 um, each on the nearest M7 strap of its rail. A committed script writes them from the floorplan, and sign-off takes them as the power sources.
+
+Static drop is at most 3% of the supply on each rail. Sign-off judges it at the typical corner, 21 mV of 0.7 V, and the grid is sized to keep within 18.9 mV, 3% of the slow corner's 0.63 V, as well. For the drop the macros draw 2.0 mW per 256x64, 1.2 mW per 256x32 and 1.8 mW per 128x64 (45.6 mW in all) on top of their Liberty power at the workload's activity. That gives 5.0, 4.2 and 7.7 mW per macro, 129 mW of the block's 139 mW, so the grid mostly carries macro current: 10 mA into each VDD feed point and 13 mA into each VSS one, of which there are fewer.
+
+Every layer's straps stand 40/7 = 5.714 um apart for each net, VDD at half that pitch from the core origin and VSS at whole pitches. The VSS feed rows and columns lie 20 um, or 3.5 pitches, off the VDD ones, so every feed point sits on a crossing of an M6 and an M7 strap of its own net. A feed point's current first runs along the M7 strap that it lands on (0.74 ohm/um at 0.544 um) until M6 straps take it sideways, and with a single 0.288 um M6 strap every 5.4 um most of the drop arose within 6 um of the feed points. Each feed row therefore carries six more M6 straps of 0.544 um beside its own, three on each side at a pitch of 0.704 um, across the whole core. The seven straps of such a band have 0.107 ohm/um, against 1.32 for the single strap, and spread the current along the row between the feed points. The M7 and the M5 straps then carry it from the rows, which stand 20 um apart with the nets alternating, into the core. M5 at 0.312 um (1.48 ohm/um) adds half of M7's vertical conductance.
+
+The technology allows no M6 or M7 wire wider than 0.544 um, so M7 is at its widest and its share of the tracks follows from the pitch. The deck allows no M5 wider than 0.48 um, and pdngen builds no via stack from the M2 rails to an M5 strap of 0.408 um, so M5 stays at 0.312 um. A strap blocks its width plus the 72 nm spacing of wide metal and half a minimum wire on each side (84 nm on M5, 88 nm on M6 and M7), and pdngen drops any strap within 0.144 um of another on its layer, so the band straps leave 0.16 um between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Layer
+     - Straps of each net
+     - Blocked share of the tracks, by width
+     - Grid share by the track check
+   * - M5
+     - 0.312 um every 5.714 um
+     - 17%
+     - 16.5%
+   * - M6
+     - 0.288 um every 5.714 um, and six of 0.544 um beside each feed row
+     - 37%
+     - 34.5%
+   * - M7
+     - 0.544 um every 5.714 um
+     - 25%
+     - 24.9% (at most 30%)
+
+Signals take 6% of the M5 tracks, 14% of M6 and 3% of M7. On the routed layout sign-off reads 15.7 mV (2.2%) on VDD and 16.6 mV (2.4%) on VSS, worst at the descriptor register files, which draw the most current for their size. M7 keeps about 3 points of its budget in hand.
 
 Timing budgets
 --------------

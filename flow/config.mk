@@ -6,6 +6,9 @@ export MACRO_HALO             = 1.0
 # share of a bucket channel that global placement may fill, in percent
 export BUCKET_CHANNEL_DENSITY = 35
 
+# power grid: distance between feed points of one rail, in um, along both axes
+export POWER_FEED_PITCH       = 40.0
+
 # placement
 export PLACE_DENSITY          = 0.60
 

@@ -4,14 +4,34 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M7 carries a VDD and a VSS strap of 0.544 um in every 5.76 um. Each strap and its spacing of
-# 72 nm to signal wires take about 11 of the 90 M7 tracks in that pitch, 25% for the pair.
+# The feed points stand on a square lattice, VDD at half a feed pitch from the core origin and VSS
+# at whole pitches. With straps a seventh of the feed pitch apart, a VDD strap runs through every
+# VDD feed row and column and a VSS strap through every VSS one, so each feed point sits on a
+# crossing of its own net's M6 and M7 straps.
+set feed_pitch $::env(POWER_FEED_PITCH)
+set strap_pitch [expr {double($feed_pitch) / 7}]
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.336 -pitch 5.76 -offset 1.0
+# M5 stays at 0.312 um: the deck allows no M5 wider than 0.48 um, and pdngen silently leaves out
+# the via stacks from the M2 rails to a strap of 0.408 um.
+foreach {layer width} {M5 0.312 M6 0.288 M7 0.544} {
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$strap_pitch / 2 - $width}] \
+        -pitch $strap_pitch -offset [expr {$strap_pitch / 2}] -starts_with POWER
+}
+
+# feed rows
+# Three more M6 straps on each side of every feed row spread a feed point's current along the row
+# before it turns into the M7 and M5 straps. pdngen silently drops a strap that stands less than
+# 0.144 um from another on its layer, so these stand 0.16 um apart.
+set row_step 0.704
+foreach {net first_row} [list VDD [expr {$feed_pitch / 2}] VSS $feed_pitch] {
+    foreach side {-3 -2 -1 1 2 3} {
+        add_pdn_stripe -grid core -layer M6 -width 0.544 -pitch $feed_pitch \
+            -offset [expr {$first_row + $side * $row_step}] -nets $net
+    }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,6 +1,6 @@
-# openroad -exit scripts/power_sources.tcl, with env(POWER_DEF) and env(POWER_OUT)
-# One feed point per rail every 40 um in both directions, VSS offset from VDD by 20 um in both,
-# each moved onto the nearest M7 strap of its own rail.
+# openroad -exit scripts/power_sources.tcl, with env(POWER_DEF), env(POWER_OUT) and env(POWER_FEED_PITCH)
+# One feed point per rail every feed pitch in both directions, VDD at half a pitch from the core
+# origin and VSS at whole pitches, each moved onto the nearest M7 strap of its own rail.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef build/platform/asap7_tech_m7.lef
@@ -15,10 +15,10 @@ read_def $::env(POWER_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set pitch 40.0
+set pitch [expr {double($::env(POWER_FEED_PITCH))}]
 
 set fragment "\[power\]\n"
-foreach {rail offset} {VDD 20.0 VSS 40.0} {
+foreach {rail offset} [list VDD [expr {$pitch / 2}] VSS $pitch] {
     set net [$block findNet $rail]
     if {$net eq "NULL"} { error "power_sources: no net $rail" }
     set straps {}
@@ -32,6 +32,7 @@ foreach {rail offset} {VDD 20.0 VSS 40.0} {
     if {![llength $straps]} { error "power_sources: $rail has no M7 strap" }
 
     set points {}
+    set moved 0.0
     set left [expr {double([$core xMin]) / $dbu}]
     set bottom [expr {double([$core yMin]) / $dbu}]
     set right [expr {double([$core xMax]) / $dbu}]
@@ -46,11 +47,13 @@ foreach {rail offset} {VDD 20.0 VSS 40.0} {
                 if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $strap_x] }
             }
             if {$best eq ""} { error "power_sources: no $rail strap crosses y = $y" }
+            set moved [expr {max($moved, [lindex $best 0])}]
             lappend points [format {["M7", %.3f, %.3f]} [lindex $best 1] $y]
         }
     }
     append fragment "sources.$rail = \[\n    [join $points ",\n    "],\n\]\n"
-    puts "power_sources: [llength $points] points on [llength $straps] M7 straps of $rail"
+    puts [format "power_sources: %d points on %d M7 straps of %s, moved at most %.3f um" \
+              [llength $points] [llength $straps] $rail $moved]
 }
 
 set channel [open $::env(POWER_OUT) w]
