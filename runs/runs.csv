@@ -11,3 +11,7 @@ route_adjustments,85945db,groute,0.057,0.000,0.006,0,,,
 route_bucket_channels,53410f3,groute,0.044,0.000,0.010,0,0,,
 signoff_route,53410f3,final,0.058,0.000,0.011,0,0,17372,16985
 eco_first,53410f3,eco,0.058,0.000,0.012,,0,,
+ir_wide_m5,65249cc,final,0.025,0.000,0.010,1,0,,
+ir_two_band_straps,65249cc,final,0.038,0.000,0.012,0,,,
+ir_wide_m6,65249cc,final,0.051,0.000,0.012,0,,,
+ir_feed_rows,65249cc,final,0.043,0.000,0.009,0,0,,
