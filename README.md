@@ -8,7 +8,7 @@
 
 The RTL, testbench, constraints, stack script and the flow from synthesis to a routed GDS are in place, and the block is **not signed off**. The last whole sign-off run (runs/signoff_full1.rst, layout of commit c4a81b6) passed 25 checks, including setup and hold in both modes, clocks, equivalence, crossings, gate simulation, routing, DRC and LVS. What is still open is listed in signoff/pending and summarised here:
 
-- static IR drop is 6.5% against 3% per rail;
+- static IR drop, 6.5% in that run, is 2.24% (VDD) and 2.38% (VSS) with the strengthened grid (runs/ir_feed_rows.rst); that layout has not yet been through a whole sign-off run;
 - the testbench's ten runs, coverage (at least 90% of lines and branches) and the mutant check pass on the current RTL; two mutants survive and are listed weaknesses: a version bit of the descriptor, which reaches only the overflow tags that nothing reads (plan, section Walks and versions), and the descriptor stage's read-enable register stuck at its hold value, which no run has yet told apart at the ports;
 - a probe of a block of more than 24 entries leaves its first record later than 10 cycles (interface document, section Throughput and latency);
 - the design is about 17,000 placed cells where about 48,000 were planned (the plan's unit estimates were high; nothing is added to reach a size).
@@ -31,9 +31,9 @@ The figures below come from the whole sign-off run on the routed layout of commi
 | Starting utilization | 52% | 52.6% | floorplan_52 |
 | Aspect ratio, long edges north and south | 1.4 | 1.40 (212.8 x 152.0 um core) | floorplan_52 |
 | SLVT share | 32% of instances | 0.7% | signoff_route |
-| Power grid on M7 | 30% of tracks | 24.5% | signoff_route, check-gds-layers |
+| Power grid on M7 | 30% of tracks | 24.9% | ir_feed_rows, check-gds-layers |
 | No shape on M8, M9 and their vias | none | none | check-gds-layers |
-| Static IR drop per rail | 3% | 6.5% VDD, 6.5% VSS (open) | signoff_full1 |
+| Static IR drop per rail | 3% | 2.24% VDD, 2.38% VSS | ir_feed_rows |
 | Placed cells | about 48,000 | 16,985 and 6,354 taps (open) | signoff_route |
 | Match queue depth | 8 to 14 records | 14 (the runs above used 12) | RTL, doc/plan.rst section Sizing |
 
