@@ -148,7 +148,14 @@ Match records and beats
    * - [127:106]
      - Zero
 
-A beat carries the records of one probe only, at most two. Record 0 is always present. A beat with one record has ``m_match_tkeep`` = 0x0000FFFF and zeros in [255:128]. Every beat of a probe but its last carries two records, and the last beat has ``m_match_tlast`` high. Probes leave in the order in which they were accepted. The output holds its beat until it is taken, as AXI4-Stream requires, and ``m_match_tvalid`` never falls without a transfer except by ``rst_n``. While ``m_match_tvalid`` is low, ``m_match_tdata``, ``m_match_tkeep`` and ``m_match_tlast`` are 0.
+A beat carries the records of one probe only, at most two, in record 0 first. A beat with one record has ``m_match_tkeep`` = 0x0000FFFF and zeros in [255:128]. The last beat of a probe has ``m_match_tlast`` high. Probes leave in the order in which they were accepted, and a probe with no match produces no beat. The output holds its beat until it is taken, as AXI4-Stream requires, and ``m_match_tvalid`` never falls without a transfer except by ``rst_n``. While ``m_match_tvalid`` is low, ``m_match_tdata``, ``m_match_tkeep`` and ``m_match_tlast`` are 0.
+
+Records leave as soon as they are compared. The slice compares a probe in results, one a cycle: one result for each row set of eight block entries (a block of n entries has max(1, ceil(n/8)) row sets), where the last row set also holds the first overflow entry, then one result for each further overflow entry. A result holds the records of its entries in block order, then in overflow-chain order. Beats are formed from the list L of the records that wait, followed by those of the current result:
+
+- In the probe's last result, L leaves in beats of two, the last beat with one record when L is odd, and the last beat carries ``m_match_tlast``. When L is empty but an earlier beat of the probe has left, the probe is closed by a null beat: ``m_match_tkeep`` is 0, ``m_match_tdata`` is 0 and ``m_match_tlast`` is high. When L is empty and no beat has left, the probe gives no beat.
+- In any other result, when no beat of the probe has left yet and L holds one or two records, they leave at once as one beat. Otherwise beats of two leave while L holds three or more records, and the one or two records left over wait for the next result.
+
+So a probe's first record never waits for a partner, and a later odd record waits until the next result brings a partner or the probe ends. Every beat but the first and the last carries two records. A null beat is a transfer with no data bytes, which the AMBA 4 AXI4-Stream Protocol Specification permits (chapter Interface Signals, section Byte qualifiers); the receiver must accept it and take its ``m_match_tlast``. MATCH_COUNT does not count it.
 
 Table contents and record order
 -------------------------------
@@ -210,11 +217,13 @@ Throughput and latency
 With ``s_tuple_tvalid`` and ``m_match_tready`` held high, the slice accepts one tuple a cycle when:
 
 - every build tuple is accepted, and
-- a probe whose block holds at most eight entries, whose overflow chain holds at most one entry, and which has at most two matches, occupies one cycle. A probe with m matches occupies ceil(m/2) cycles; a block of n entries occupies ceil(n/8) cycles, and an overflow chain of k entries adds k - 1 cycles, since its first entry is read with the last row of the block.
+- a probe whose block holds at most eight entries, whose overflow chain holds at most one entry, and which has at most two matches, occupies one cycle. A probe with m matches in a block of up to eight entries occupies ceil(m/2) cycles. A block of n entries gives ceil(n/8) results and an overflow chain of k entries k - 1 more, since its first entry is read with the last row of the block, and each result occupies the cycles given below.
 
-The latency of a probe is counted from the cycle of its acceptance to the cycle of its first record's transfer, with the output ready and no older records waiting. It is 8 cycles for a probe whose block holds up to eight entries and whose overflow chain holds at most one entry. A block of 9 to 24 entries adds one cycle for each further eight entries, up to 10 cycles. An overflow chain of k entries adds up to k minus 1 cycles, and a pass started by the probe adds the pass.
+The latency of a probe is counted from the cycle of its acceptance to the cycle of its first record's transfer, with the output ready and no older records waiting. A probe whose first record lies in its result k (1 for the first row set) has a latency of 7 + k cycles. So every probe whose first match lies among the first 24 entries of its block has a latency of 8 to 10 cycles, whatever the block's length, and a first match on the overflow chain of a block of up to eight entries comes 7 + j cycles after acceptance for overflow entry j. A pass started by the probe adds the pass.
 
-A block of more than 24 entries gives a latency of 7 + ceil(n/8) cycles, over the limit of 10 cycles, because the last beat's ``m_match_tlast`` cannot be decided before the last row set is compared. This is a known miss of the latency target.
+A result occupies one cycle, or one cycle for each beat that it sends when it sends more than one. The last result sends ceil(|L|/2) beats, and any other result floor((|L| - 1)/2) beats once L holds three or more records, so a probe with m records over R results occupies at least max(R, ceil(m/2)) cycles.
+
+Two cases lie beyond what eight single-port bank macros can give, since they deliver eight entries a cycle, and both are misses of the latency and throughput limits. A probe whose first match lies beyond entry 24 of its block has a latency of 7 + k cycles, over the limit of 10 cycles (11 for entries 25 to 32, and one cycle more for each further eight entries). A probe of a block of 9 to 24 entries occupies one cycle for each row set, two or three cycles, even with at most two matches, against one cycle in the limit.
 
 A pass takes about one cycle per table entry plus two per bucket (at most about 3,100 cycles). CLEAR takes 128 cycles after the drain.
 
