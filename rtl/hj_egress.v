@@ -4,7 +4,7 @@ module hj_egress (
     input  wire         scan_en,
 
     input  wire         beat_valid,
-    input  wire [140:0] beat,
+    input  wire [141:0] beat,
     output reg          out_space,
 
     output reg          m_match_tvalid,
@@ -19,7 +19,7 @@ module hj_egress (
 );
 
     reg         skid_valid;
-    reg [140:0] skid_beat;
+    reg [141:0] skid_beat;
 
     wire out_free = ~m_match_tvalid | m_match_tready;
     wire skid_valid_next = skid_valid ? (~out_free | beat_valid) : (~out_free & beat_valid);
@@ -34,7 +34,7 @@ module hj_egress (
         end else begin
             skid_valid <= skid_valid_next;
             out_space <= ~skid_valid_next;
-            transfer <= m_match_tvalid & m_match_tready;
+            transfer <= m_match_tvalid & m_match_tready & m_match_tkeep[0];
         end
     end
 
@@ -56,9 +56,10 @@ module hj_egress (
     end
 
     // output register
-    wire [140:0] source = skid_valid ? skid_beat : beat;
+    wire [141:0] source = skid_valid ? skid_beat : beat;
     wire         source_valid = (skid_valid | beat_valid) & ~core_reset;
-    wire         second = source[106];
+    wire         first = source_valid & source[141];
+    wire         second = source_valid & source[106];
 
     wire out_clock;
     hj_clock_gate u_out_gate (
@@ -71,18 +72,18 @@ module hj_egress (
     always @(posedge out_clock) begin
         m_match_tvalid <= source_valid;
         m_match_tlast <= source_valid & source[140];
-        m_match_tkeep <= {{16{source_valid & second}}, {16{source_valid}}};
-        m_match_tdata[31:0] <= source[31:0] & {32{source_valid}};
-        m_match_tdata[63:32] <= source[104:73] & {32{source_valid}};
-        m_match_tdata[95:64] <= source[63:32] & {32{source_valid}};
-        m_match_tdata[104:96] <= source[72:64] & {9{source_valid}};
-        m_match_tdata[105] <= source[105] & source_valid;
+        m_match_tkeep <= {{16{second}}, {16{first}}};
+        m_match_tdata[31:0] <= source[31:0] & {32{first}};
+        m_match_tdata[63:32] <= source[104:73] & {32{first}};
+        m_match_tdata[95:64] <= source[63:32] & {32{first}};
+        m_match_tdata[104:96] <= source[72:64] & {9{first}};
+        m_match_tdata[105] <= source[105] & first;
         m_match_tdata[127:106] <= 22'd0;
-        m_match_tdata[159:128] <= source[31:0] & {32{source_valid & second}};
-        m_match_tdata[191:160] <= source[138:107] & {32{source_valid & second}};
-        m_match_tdata[223:192] <= source[63:32] & {32{source_valid & second}};
-        m_match_tdata[232:224] <= source[72:64] & {9{source_valid & second}};
-        m_match_tdata[233] <= source[139] & source_valid & second;
+        m_match_tdata[159:128] <= source[31:0] & {32{second}};
+        m_match_tdata[191:160] <= source[138:107] & {32{second}};
+        m_match_tdata[223:192] <= source[63:32] & {32{second}};
+        m_match_tdata[232:224] <= source[72:64] & {9{second}};
+        m_match_tdata[233] <= source[139] & second;
         m_match_tdata[255:234] <= 22'd0;
     end
 
@@ -92,7 +93,8 @@ module hj_egress (
     always @(posedge clk) begin
         if (!core_reset) begin
             assert (!(skid_valid && !out_free && beat_valid));
-            assert (!(m_match_tvalid && !m_match_tkeep[0]));
+            assert (!(m_match_tvalid && m_match_tkeep[16] && !m_match_tkeep[0]));
+            assert (!(m_match_tvalid && !m_match_tkeep[0] && !m_match_tlast));
         end
     end
 

@@ -31,7 +31,7 @@ module hj_pack #(
     // egress
     input  wire         out_space,
     output wire         beat_valid,
-    output wire [140:0] beat
+    output wire [141:0] beat
 );
 
     localparam [2:0] SLOTS = MATCH_QUEUE_DEPTH[3:1];
@@ -41,10 +41,11 @@ module hj_pack #(
     reg  [32:0]  pending0;
     reg  [32:0]  pending1;
 
+    reg          opened;
     reg          stage_valid;
-    reg  [140:0] stage_beat;
+    reg  [141:0] stage_beat;
 
-    wire [141*SLOTS-1:0] queue;
+    wire [142*SLOTS-1:0] queue;
     reg  [2:0]   write_pointer;
     reg  [2:0]   read_pointer;
     reg  [2:0]   occupancy;
@@ -113,12 +114,15 @@ module hj_pack #(
     reg  [3:0] count;
     wire [3:0] total = count + {2'd0, pending_count};
 
-    // a beat of two, or fewer only on the last result, which then carries tlast
+    // A probe's first records leave at once, and later ones wait for a partner until the last
+    // result. A probe whose last result brings nothing new is closed by a beat without records.
     wire active = result_valid & advance_pack;
-    wire emit_pair = active & (result_last ? (total >= 4'd2) : (total >= 4'd3));
-    wire emit_single = active & result_last & (total == 4'd1);
+    wire leave_all = result_last | ~opened;
+    wire emit_pair = active & (leave_all ? (total >= 4'd2) : (total >= 4'd3));
+    wire emit_single = active & leave_all & (total == 4'd1);
+    wire emit_null = active & result_last & opened & (total == 4'd0);
     wire held = result_valid & (result_last ? (total > 4'd2) : (total > 4'd4));
-    wire keep_all = ~result_last & (total <= 4'd2);
+    wire keep_all = ~result_last & opened & (total <= 4'd2);
     wire keep_rest = ~result_last & (total >= 4'd3) & (total <= 4'd4);
     wire [1:0] pending_after = result_valid ? ((keep_all ? total[1:0] : 2'd0) | (keep_rest ? total[1:0] - 2'd2 : 2'd0)) : pending_count;
     wire [8:0] consumed = (pending_count == 2'd0) ? (pick0 | pick1) : ((pending_count == 2'd1) ? pick0 : 9'd0);
@@ -145,10 +149,14 @@ module hj_pack #(
     always @(posedge pack_clock) begin
         if (core_reset) begin
             pending_count <= 2'd0;
+            opened <= 1'b0;
             stage_valid <= 1'b0;
         end else begin
             pending_count <= advance_compare ? pending_after : 2'd0;
-            stage_valid <= emit_pair | emit_single;
+            if (active) begin
+                opened <= (opened | emit_pair | emit_single) & ~(result_last & ~held);
+            end
+            stage_valid <= emit_pair | emit_single | emit_null;
         end
     end
 
@@ -164,9 +172,9 @@ module hj_pack #(
         end
     end
 
-    // stage 6 beat: row, key, bucket, record 0, record 1 present, record 1, last
+    // stage 6 beat: row, key, bucket, record 0, record 1 present, record 1, last, record 0 present
     always @(posedge pack_clock) begin
-        stage_beat <= {result_last & ~held, list1, emit_pair, list0, result_bucket, result_key, result_row};
+        stage_beat <= {emit_pair | emit_single, result_last & ~held, list1, emit_pair, list0, result_bucket, result_key, result_row};
     end
 
     // match queue, bypassed when empty
@@ -198,7 +206,7 @@ module hj_pack #(
     genvar slot;
     generate
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_slot
-            reg  [140:0] entry;
+            reg  [141:0] entry;
             wire         slot_clock;
             hj_clock_gate u_slot_gate (
                 .clk         (clk),
@@ -211,23 +219,23 @@ module hj_pack #(
                 entry <= stage_beat;
             end
 
-            assign queue[141 * slot +: 141] = entry & {141{read_pointer == slot}};
+            assign queue[142 * slot +: 142] = entry & {142{read_pointer == slot}};
         end
     endgenerate
 
     assign beat_valid = pop | bypass;
-    reg [140:0] head;
+    reg [141:0] head;
     integer     index;
 
     always @(*) begin
-        head = 141'd0;
+        head = 142'd0;
         for (index = 0; index < SLOTS; index = index + 1) begin
-            head = head | queue[141 * index +: 141];
+            head = head | queue[142 * index +: 142];
         end
     end
 
     assign beat = pop ? head : stage_beat;
-    assign pack_idle = (pending_count == 2'd0) & ~stage_valid & empty;
+    assign pack_idle = (pending_count == 2'd0) & ~opened & ~stage_valid & empty;
 
     // key invariants
     always @(posedge clk) begin

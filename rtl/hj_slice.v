@@ -150,7 +150,7 @@ module hj_slice #(
 
     // stage 6 on
     wire         beat_valid;
-    wire [140:0] beat;
+    wire [141:0] beat;
     wire         out_space;
 
     // free pointers
