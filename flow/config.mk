@@ -1,6 +1,9 @@
 # floorplan
-export CORE_UTILIZATION       = 0.52
-export CORE_ASPECT            = 1.4
+# The outline was derived from the first synthesis at 52% utilization and an aspect of 1.4, and
+# is fixed for chip integration: core in um, on whole sites and rows, and a margin of rows.
+export CORE_WIDTH             = 213.570
+export CORE_HEIGHT            = 152.550
+export CORE_MARGIN_ROWS       = 8
 export MACRO_CHANNEL          = 14.0
 export MACRO_HALO             = 1.0
 # share of a bucket channel that global placement may fill, in percent

@@ -98,7 +98,7 @@ set descriptor_pairs {{u_desc_bank0 u_desc_bank1} {u_desc_bank2 u_desc_bank3}}
 set band_west [expr {$channel / 2 + [macro_width u_chain_next_lo] + $channel + [row_width $overflow_pairs]}]
 set band_east [expr {$channel / 2 + [macro_width u_chain_next_hi] + 0.072 + [row_width $descriptor_pairs]}]
 
-# core size
+# core and die, fixed at RTL freeze for chip integration
 # Flops count at the area of their scan twins, which they become below.
 set cell_area 0.0
 set macro_area 0.0
@@ -113,25 +113,17 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [area_um2 $master]}]
 }
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(CORE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
-# The north row and the band set the least width, with a channel's width of logic at each end
-# of the band. Where the cells are too few to fill the target share of that core, the core keeps
-# its aspect and the utilization falls short, which the check reports.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set least_width [expr {max($north_width + 2.0, 2 * (max($band_west, $band_east) + $channel))}]
 if {$core_width < $least_width} {
-    set core_width [expr {$site_width * ceil($least_width / $site_width)}]
-    set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
-    puts [format "floorplan: the macro rows need %.2f um, so the core starts at %.1f%% utilization" \
-              $least_width [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+    error [format "floorplan: the macro rows need %.2f um, more than the core's %.2f um" $least_width $core_width]
 }
-set margin [expr {8 * $row_height}]
+set margin [expr {$::env(CORE_MARGIN_ROWS) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.1f%% before taps" \
+          $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \

@@ -82,6 +82,30 @@ if {abs($aspect - 1.4) > 0.02} {
     pass [format "core aspect %.3f, long edges north and south" $aspect]
 }
 
+# outline frozen for chip integration
+if {![info exists ::env(CORE_WIDTH)] || ![info exists ::env(CORE_HEIGHT)] || ![info exists ::env(CORE_MARGIN_ROWS)]} {
+    fail "the frozen outline (CORE_WIDTH, CORE_HEIGHT, CORE_MARGIN_ROWS) is not set"
+} else {
+    set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
+    set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
+    set margin [expr {$::env(CORE_MARGIN_ROWS) * 0.27}]
+    set frozen [list $margin $margin [expr {$margin + $::env(CORE_WIDTH)}] [expr {$margin + $::env(CORE_HEIGHT)}]]
+    set placed [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+    set same 1
+    foreach want $frozen have $placed {
+        if {abs($want - $have) > 0.001} { set same 0 }
+    }
+    set die_area [box_area $die]
+    if {!$same} {
+        fail [format "core %.3f x %.3f um at (%.3f, %.3f), not the frozen %.3f x %.3f um" $core_width $core_height \
+                  [lindex $placed 0] [lindex $placed 1] $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+    } elseif {abs([microns [$die xMax]] - [lindex $frozen 2] - $margin) > 0.001 || abs([microns [$die yMax]] - [lindex $frozen 3] - $margin) > 0.001} {
+        fail [format "die %.3f x %.3f um does not end one margin beyond the frozen core" [microns [$die xMax]] [microns [$die yMax]]]
+    } else {
+        pass [format "outline as frozen: core %.2f x %.2f um, die %.0f um2" $core_width $core_height $die_area]
+    }
+}
+
 # macros: facing pairs in their rows
 set macros {}
 foreach inst [$block getInsts] {
