@@ -92,8 +92,19 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 
 route: $(BUILD)/route/$(DESIGN).odb
 
+# last fixes on the routed design: timing on extracted wires, and the nets that detailed
+# routing left with a violation; ECO_SPEF_DIR may name sign-off's parasitics
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SDC_FILES) $(FLOW_LIB) flow/eco.tcl tools/tools.mk FORCE
+	$(sums)
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
+	$(PNR_RUN) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/eco/eco.log; exit 1)
+	@grep -E '^(before|after|eco):' $(BUILD)/eco/eco.log
+
+eco: $(BUILD)/eco/$(DESIGN).odb
+
 # final database, DEF and GDS, with timing on extracted wires
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SDC_FILES) $(FLOW_LIB) flow/final.tcl flow/gds.py tools/tools.mk FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb $(SDC_FILES) $(FLOW_LIB) flow/final.tcl flow/gds.py tools/tools.mk FORCE
 	$(sums)
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha256
@@ -103,12 +114,6 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha256
 	@grep '^gds:' $(BUILD)/final/gds.log
 
 final: $(BUILD)/final/$(DESIGN).gds
-
-# last timing fixes on the routed design; ECO_SPEF_DIR may name sign-off's parasitics
-eco: $(BUILD)/route/$(DESIGN).odb
-	@mkdir -p $(BUILD)/eco
-	$(PNR_RUN) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/eco/eco.log; exit 1)
-	@grep -E '^(before|after|eco):' $(BUILD)/eco/eco.log
 
 # floorplan and scan targets on the placed design
 check: $(BUILD)/place/$(DESIGN).odb

@@ -54,6 +54,16 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
+
+# Nets that detailed routing left with a violation are drawn anew as well.
+set channel [open $build/route/reports/drc.rpt]
+foreach line [regexp -all -inline -line {^\s*srcs:.*$} [read $channel]] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $name $net }
+    }
+}
+close $channel
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -63,6 +73,10 @@ global_route -end_incremental
 
 # detailed route of the touched nets, then fill
 detailed_route -output_drc $reports/drc.rpt -verbose 1
+set channel [open $reports/drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "eco: $violations violations after detailed routing"
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
