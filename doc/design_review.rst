@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was worked through on a concrete case, and the plan was fixed. A second reading of the plan raised the cases C1 to C4. The last column names the testbench run, assertion or flow run that covers the case; runs are named by their plusargs.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was worked through on a concrete case, and the plan was fixed. A second reading of the plan raised the cases C1 to C4, and a reading of the first fix of C2 raised L1 to L6. The last column names the testbench run, assertion or flow run that covers the case; runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +60,8 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - R10
      - A probe of a 12-entry block with matches only in its first row set forms its only beat before the second row set is compared, so ``m_match_tlast`` cannot be decided.
      - minor
-     - The packer keeps at least one record of a probe pending until its last compare result is in.
-     - Run ``test=chains`` (12-entry blocks with the probed keys among the newest eight).
+     - First fixed by keeping a record pending until the last result, which case C2 showed to break the latency limit. Now the records leave at once and a probe whose last result adds no record is closed by a null beat (``m_match_tkeep`` zero, ``m_match_tlast`` set).
+     - Run ``test=chains`` (blocks of 9 to 300 entries with the probed key first, in the middle, last and absent, and duplicates over many row sets).
    * - R11
      - With 1,537 builds the last pointer row holds one slot; clearing the staging register at the flush would cut entry 1536's chain after later spills complete the row.
      - minor
@@ -78,10 +78,10 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - A command lowers ``s_tuple_tready`` first and lets every accepted tuple complete, and for CLEAR every record leave, before it acts.
      - Run ``test=commands`` (CLEAR and RELINK in mid-traffic and waiting for the output).
    * - C2
-     - A probe of a block of more than 24 entries whose only match is in the first row set leaves its record 7 + ceil(n/8) cycles after acceptance, over the limit of 10.
+     - A probe of a block of more than 24 entries whose only match is in the first row set left its record 7 + ceil(n/8) cycles after acceptance, over the limit of 10, because the packer kept the record back for ``m_match_tlast``.
      - serious
-     - None yet. The limit holds for blocks of up to 24 entries; longer blocks are a listed miss in the interface document and in the pending list.
-     - Run ``test=chains`` (a block of 30 entries with one key) shows it.
+     - Records leave as soon as they are compared, and a null beat closes a probe whose last result adds no record (rows L1 to L6 record the alternative that was rejected). A first match beyond entry 24 still leaves at 7 + k cycles for row set k, a listed miss.
+     - Run ``test=chains``, which asserts 7 + k for every isolated probe and at most 10 cycles for a first match among the first 24 entries.
    * - C3
      - A reset of the APB side alone while the core drains a CLEAR resets the masks and lets software start a new CLEAR, so the core captures changing masks and the new CLEAR is lost.
      - serious
@@ -92,3 +92,33 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - minor
      - A spill starts no pass. Only the next probe or a RELINK command does, so builds keep one tuple a cycle.
      - Run ``test=overflow`` (builds after a spill go to the main chain at one a cycle and start no pass).
+   * - L1
+     - Bounding the block at 24 entries and walking the rest of the chain: a probe of the 32nd entry of a bucket gives its record in cycle 17, against 11 for the whole block, and the remainder is not an overflow chain, so the limit applies.
+     - serious
+     - The bound was dropped. The cause was the record kept back for ``m_match_tlast``, which the null beat removes.
+     - Run ``test=chains`` (a 30-entry block with the key last).
+   * - L2
+     - With the bound, 48 duplicates of one key take about 35 cycles, because the remainder walk gives one record a cycle, against 24 for two records a cycle.
+     - serious
+     - Whole blocks stay in the bucket store. A block of 9 to 24 entries still occupies one cycle per row set, a listed miss.
+     - Run ``test=chains`` (duplicates over many row sets, cycles per probe checked).
+   * - L3
+     - With the bound, a remainder of a 25-entry bucket plus one late insert is not one linked run after a second pass, so the insert is missed and an entry matched twice.
+     - serious
+     - Dropped with the bound.
+     - None needed.
+   * - L4
+     - With the bound, a remainder walk reads a pointer row that the staging register has not yet written.
+     - serious
+     - Dropped with the bound. The staging row across passes stays covered by R11.
+     - Run ``test=capacity``.
+   * - L5
+     - With the bound, the descriptor word needs 11 more bits for the remainder start.
+     - moderate
+     - Dropped with the bound. The descriptor word is unchanged.
+     - None needed.
+   * - L6
+     - Minor points: a transport register in the probe path would move the 24-entry point down by eight; remainder records would have been flagged as overflow; the north row did not fit the core with the pointer pair in it.
+     - minor
+     - The latency rule is stated against the final pipeline in the interface document; the overflow flag is unchanged; the plan's regions match the built floorplan, with the pointer pair in the band.
+     - The layout runs (pointer pair in the band).

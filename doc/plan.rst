@@ -170,7 +170,7 @@ Bank addresses. For row set i of a block with base B, bank k reads row (B + 8i)[
 
 Overflow walk. The overflow head address is presented in the cycle of the last row set, so that block records come before overflow records in compare order. Each further overflow address comes straight from the pointer macro's output (next field) in the cycle that it arrives, so a walk reads one entry a cycle for the overflow count.
 
-Pack. The packer holds up to two pending records of the current probe. Each cycle it takes the pending records and the records of the compare result, in order, and emits two records, or fewer only when the result is the probe's last (its final row set and overflow entry), in which case the beat carries ``m_match_tlast``. When the result is not the last, at least one record stays pending, because the beat that carries ``m_match_tlast`` must carry a record. Records left over beyond two keep the compare register held.
+Pack. The packer holds up to two pending records of the current probe and a flag that a beat of the probe has left. Each cycle it takes the pending records and the records of the compare result, in order. Before the probe's first beat, one or two records leave at once, so the first record is never kept back. After it, pairs leave while three or more records are at hand and the one or two left over stay pending for the next result, so that the output keeps to two records a beat. In the probe's last result everything leaves, the last beat with ``m_match_tlast``, and when nothing is left a beat without records (``m_match_tkeep`` zero) carries ``m_match_tlast``. The hold condition is the same in both cases: more than four records in a result that is not the last, more than two in the last. Records left over beyond the beat keep the compare register held.
 
 Holds
 ~~~~~
