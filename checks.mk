@@ -15,7 +15,7 @@ include tools/equiv.mk
 include tools/scan_sim.mk
 include tools/xprop.mk
 
-CHECK_TARGETS := equiv check-scan check-xprop check-slvt check-gds-layers check-clock-tree
+CHECK_TARGETS := check equiv check-scan check-xprop check-slvt check-gds-layers check-clock-tree
 
 .PHONY: checks checks-fails $(CHECK_TARGETS) $(addsuffix -fails,$(CHECK_TARGETS))
 

@@ -42,4 +42,4 @@ signoff: final
 	@mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) > build/signoff/full.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF|figures|        fail)' build/signoff/full.log; \
-	    $(MAKE) --no-print-directory checks || status=1; exit $$status
+	    $(MAKE) --no-print-directory checks EQUIV_LAYOUT=$(FINAL_DEF) || status=1; exit $$status
