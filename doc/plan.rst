@@ -299,9 +299,9 @@ In ``shift`` both clocks run at 10 ns from the tester. The functional ports keep
 Floorplan
 ---------
 
-The core is sized so that standard cells and macros fill 52% of it, with an aspect ratio of 1.4 and the long edges north and south. The macros take 14,466 um2: eighteen 256x64 macros of 16.72 x 42 um (12,640 um2), two 256x32 of 8.36 x 42 um (702 um2) and four 128x64 register files of 8.36 x 33.6 um (1,124 um2). Synthesis gives 13,073 cells and 2,354 um2 of standard cells, each flop counted at the area of its scan twin, so the core is (14,466 + 2,354) / 0.52 = 32,350 um2, or 212.8 x 152.0 um. The taps add half a point, and the floorplan starts at 52.6%. The flow recomputes the core from the synthesized area.
+The core is sized so that standard cells and macros fill 52% of it, with an aspect ratio of 1.4 and the long edges north and south. The macros take 14,466 um2: eighteen 256x64 macros of 16.72 x 42 um (12,640 um2), two 256x32 of 8.36 x 42 um (702 um2) and four 128x64 register files of 8.36 x 33.6 um (1,124 um2). Synthesis of the RTL at freeze gives 2,465 um2 of standard cells, each flop counted at the area of its scan twin, so the core is (14,466 + 2,465) / 0.52 = 32,560 um2, or 213.57 x 152.55 um on whole sites and rows. With a margin of eight rows the die is 217.89 x 156.87 um (34,180 um2). The taps add half a point, and the floorplan starts at 52.5%. This outline is fixed for chip integration from RTL freeze on, and the floorplan takes it as given, so a later change of the logic moves the utilization, not the outline.
 
-The 256-word macros are 42 um tall and have all pins on one vertical edge on M4, so they are placed in facing pairs, one mirrored (MY), sharing a 14 um channel for pins, hold buffers and taps. Pairs stand side by side along their pin-free edges. A pair of 256x64 macros with its channel is 47.4 um wide, so the four chain-store pairs make a north row of 190.2 um, centred with 11.3 um to each side. The next-pointer pair sits in the band under the centre of the chain store, because the north row cannot hold it in a 212.8 um core and the relinker's walk loop, from the pointer macros to all ten macros of the chain store, is shortest from there.
+The 256-word macros are 42 um tall and have all pins on one vertical edge on M4, so they are placed in facing pairs, one mirrored (MY), sharing a 14 um channel for pins, hold buffers and taps. Pairs stand side by side along their pin-free edges. A pair of 256x64 macros with its channel is 47.4 um wide, so the four chain-store pairs make a north row of 190.2 um, centred with 11.7 um to each side. The next-pointer pair sits in the band under the centre of the chain store, because the north row cannot hold it in a 213.57 um core and the relinker's walk loop, from the pointer macros to all ten macros of the chain store, is shortest from there.
 
 .. list-table::
    :header-rows: 1
@@ -383,9 +383,14 @@ Flops and the clock tree use LVT. SLVT is used only where setup needs it, at mos
 Sizing
 ------
 
-``MATCH_QUEUE_DEPTH`` is the number of records that the match queue holds, an even number from 8 to 14 (12 planned). The queue holds beats of two records, so its depth in beats is half of it. It costs about 640 cells a record, so the allowed range moves the block from about 2,560 cells fewer (8 records) to 1,280 more (14 records). It is set from the first synthesis count to bring the placed design nearest 48,000 cells. That count was 13,049 synthesized cells (about 17,000 placed with the clock tree and hold buffers, runs/place_first_rtl.rst), a third of the plan's estimate, so the depth is set to its largest allowed value, 14 records; the block stays far under 48,000 cells, and nothing is added to reach a size.
+``MATCH_QUEUE_DEPTH`` is the number of records that the match queue holds, an even number from 8 to 14. The queue holds beats of two records, so its depth in beats is half of it. The requirements estimated the block at about 48,000 placed cells. The first synthesis of the complete RTL gave 13,049 cells (about 17,000 placed with the clock tree and hold buffers, run record First placement of the RTL), a third of that estimate, so the depth is set to its largest allowed value, 14 records, and the planned size is corrected to about 17,000 placed cells, with 34,000 as the planned figure of the size check. A record of queue costs about 640 cells, so a depth of 8 would take about 3,800 cells fewer. The RTL at freeze gives 13,673 synthesized and 17,471 placed cells, besides taps and fill (run record Whole sign-off of the null-beat packer). Nothing is added to reach a size.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7f5dda1, after the whole sign-off run of that commit (run record Whole sign-off of the null-beat packer). A later change of the RTL needs a reason from a sign-off report, a review row or a failing test, named in its commit message.
 
 Verification
 ------------
 
-A reference model (``tb/hj_model.sv``, transaction level) implements the table model of the interface document and is the testbench's scoreboard. The self-checking testbench was written from the interface document and this plan, separately from the RTL. Its sustained workload builds 1,536 tuples with no bucket over eight entries, issues RELINK and waits for it, and probes 4,096 keys with at most two matches each, with ``s_tuple_tvalid`` and ``m_match_tready`` held high. It prints ``FIGURE build_tuples_per_kcycle``, ``FIGURE probe_tuples_per_kcycle`` and ``FIGURE probe_latency_cycles``.
+A reference model (``tb/hj_model.sv``, transaction level) implements the table model of the interface document and is the testbench's scoreboard. The self-checking testbench was written from the interface document and this plan, separately from the RTL. Its sustained workload builds 1,536 tuples with no bucket over eight entries, issues RELINK and waits for it, and probes 4,096 keys with at most two matches each, with ``s_tuple_tvalid`` and ``m_match_tready`` held high. It prints ``FIGURE build_tuples_per_kcycle``, ``FIGURE probe_tuples_per_kcycle`` and ``FIGURE probe_latency_cycles``. The run ``test=chains`` probes blocks of 8 to 300 entries and prints ``FIGURE block_latency_cycles``, the largest latency of a probe whose first match lies among the first 24 entries, and ``FIGURE block_latency_beyond_24_cycles`` for the others.
