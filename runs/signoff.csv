@@ -1,0 +1,19 @@
+name,figure,value
+hj_slice,bench_block_latency_beyond_24_cycles,45
+hj_slice,bench_block_latency_cycles,10
+hj_slice,bench_build_tuples_per_kcycle,1000
+hj_slice,bench_probe_latency_cycles,8
+hj_slice,bench_probe_tuples_per_kcycle,1000
+hj_slice,cell_area_um2,2824.85
+hj_slice,core_area_um2,32580.1
+hj_slice,die_area_um2,34180.4
+hj_slice,excepted_endpoints,1900
+hj_slice,exceptions,20
+hj_slice,hold_slack_ns,0.012458
+hj_slice,max_delays_ns,15.938
+hj_slice,period_ns,0.938
+hj_slice,power_mw,139.251
+hj_slice,setup_slack_ns,0.049421
+hj_slice,synth_cells,13673
+hj_slice,timed_endpoints,21556
+hj_slice,wire_length_um,248296
