@@ -9,3 +9,6 @@ PNR_RUN       = laypnr -threads $(THREADS) -no_splash -exit
 
 SIM_VERSION   = poppy --version
 EQUIV_VERSION = eqcheck --version
+
+# the synthesis log's summary notes: cells, area, slack estimate and the latest path
+SYNTH_NOTES   = grep -E 'FLOW-04[06]'
