@@ -47,7 +47,7 @@ $(BUILD)/synth/inputs.sha256: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/to
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256 $(STACK)/stamp
 	@mkdir -p $(dir $@)
 	$(SYNTH_RUN) $@ constraints/$(DESIGN).func.sdc $(BUILD)/synth/reports $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
-	@grep -E 'FLOW-04[06]' $(BUILD)/synth/synth.log || true
+	@$(SYNTH_NOTES) $(BUILD)/synth/synth.log || true
 
 synth: $(BUILD)/synth/$(DESIGN).v
 
@@ -158,3 +158,4 @@ clean:
 
 include checks.mk
 include ci.mk
+include views.mk
