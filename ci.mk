@@ -36,10 +36,11 @@ ci-early: place
 ci: ci-function ci-flow ci-early
 	@echo "ci: 9 passed, 0 failed"
 
-# the whole sign-off of a layout built from this checkout, then the project's own checks
+# the whole sign-off of a layout built from this checkout, then the project's own checks and the views
 .PHONY: signoff
 signoff: final
 	@mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) > build/signoff/full.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF|figures|        fail)' build/signoff/full.log; \
-	    $(MAKE) --no-print-directory checks EQUIV_LAYOUT=$(FINAL_DEF) || status=1; exit $$status
+	    $(MAKE) --no-print-directory checks EQUIV_LAYOUT=$(FINAL_DEF) || status=1; \
+	    $(MAKE) --no-print-directory views || status=1; exit $$status
