@@ -1,58 +1,445 @@
 Integration notes
 =================
 
-``hj_slice`` is delivered as a hard block: a routed database and GDS on the seven-metal ASAP7 stack (M1 to M7), with its LEF, Liberty views at the slow, typical and fast corners, the final netlist, SPEF and the SDC of each mode. The accelerator places 32 copies, one per partition.
+``hj_slice`` is delivered to the chip as a hard block, routed on the seven-metal ASAP7 stack (M1 to M7, with no shape on V7, M8, V8, M9 or V9). It holds 24 SRAM macros and 4,275 scan flops and is closed at 0.938 ns (1.066 GHz) at SS, 0.63 V, 100 C. The accelerator places 32 copies, one per partition. What the block does at its ports and registers is specified in the interface document, and these notes give what the chip needs to place, connect, time, power and test it.
 
-Clocks and resets
------------------
+Every figure below comes from the whole sign-off run of commit 7f5dda1 (run record Whole sign-off of the null-beat packer), which is the RTL freeze, unless another run is named. That run passed 28 checks, and its verdict is OPEN because the sign-off record has not been written yet. The block is therefore not signed off, and the misses that remain are listed under Known misses.
 
-``clk`` is the core clock at 1.066 GHz and ``pclk`` the APB clock at 200 MHz. They are asynchronous, and the block contains every synchronizer between them. In shift mode both run at 100 MHz. ``rst_n`` and ``presetn`` are asynchronous active-low inputs, each synchronized inside its own domain. Each can be asserted alone. Their minimum lengths are given in the interface document, section Resets: 32 ``clk`` cycles and 4 ``pclk`` cycles for ``rst_n``, and 4 ``pclk`` cycles for ``presetn``. Both clocks must run during a reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-The clock pins sit on the south edge: ``clk`` at the centre channel of the bucket store, ``pclk`` at the west end with the APB pins.
+   * - Item
+     - Value
+   * - Die
+     - 217.89 x 156.87 um (34,180 um2), origin at its lower-left corner
+   * - Core
+     - 213.57 x 152.55 um, 2.16 um (eight rows) inside each edge of the die
+   * - Macros
+     - eighteen 256x64, two 256x32 and four 128x64 register files, 14,466 um2
+   * - Cells
+     - 13,673 synthesized and 17,471 placed, 4,275 of them flops
+   * - Utilization after routing
+     - 53.6%
+   * - Clocks
+     - ``clk`` at 0.938 ns and ``pclk`` at 5.0 ns in function mode, both at 10 ns in shift mode
+   * - Worst setup slack, function mode, SS
+     - +49.4 ps (tuple port)
+   * - Worst hold slack, FF
+     - +12.5 ps (a scan connection in the ingress)
+   * - Power at the workload, TT
+     - 139.3 mW, of which the macros draw 129.2 mW
+   * - Static drop, worst rail, TT
+     - 2.44% (17.1 mV, VSS)
+
+Outline and pins
+----------------
+
+The outline has been fixed since RTL freeze (plan, section Floorplan), so a later change of the logic moves the utilization and not the die. The long edges face north and south. The tuple input is on the west edge, the match output on the east edge, and the clocks, resets, APB and scan ports on the south edge. The north edge has no pins. Coordinates are given in the block's frame, orientation N, from the final DEF of the run.
+
+Every signal pin is a rectangle of 0.024 x 0.084 um that touches the die edge, on M4 on the west and east edges and on M5 on the south edge. Adjacent pins stand at least 0.096 um apart. The supply pins are the M7 straps described under Power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 7 8 7 28
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Position along the edge
+   * - Tuple input
+     - ``s_tuple_tvalid``, ``s_tuple_tready``, ``s_tuple_tdata[63:0]``, ``s_tuple_tuser``
+     - 67
+     - west
+     - M4
+     - y from 53.100 to 89.388 um
+   * - Match output
+     - ``m_match_tvalid``, ``m_match_tready``, ``m_match_tdata[255:0]``, ``m_match_tkeep[31:0]``, ``m_match_tlast``
+     - 291
+     - east
+     - M4
+     - y from 38.508 to 75.180 um
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - 2
+     - south
+     - M5
+     - x 91.980 um (``clk``) and 99.852 um (``rst_n``), in the bucket-store channel under the root of the clock tree
+   * - APB
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - 90
+     - south
+     - M5
+     - x from 3.180 to 24.396 um, with ``pclk`` at 15.468 um and ``presetn`` at 18.156 um
+   * - Scan
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 33
+     - south
+     - M5
+     - among the APB pins, with ``scan_in`` from 3.660 to 5.100 um, ``scan_en`` at 15.372 um and ``scan_out`` from 16.620 to 18.060 um
+   * - Supplies
+     - ``VDD``, ``VSS``
+     - 2
+     - over the core
+     - M7
+     - vertical straps, see Power
+
+The block uses every layer from M1 to M7 over the whole die, so the chip cannot route across it. Its LEF blocks each layer everywhere but at the pins.
 
 Port timing
 -----------
 
-Every port is registered inside the block. The budgets below are the ones the block was closed to, counted from the mean clock arrival at the block's registers, with a BUFx4 driver and a 4 fF load on each port.
+Every output is driven straight from a flip-flop, and every input is captured at its edge of the block. The tuple and match handshakes also reach the enables of the clock gates of their skid buffers, which is where the tuple port's worst path ends. The budgets are those of the specification. They count from the mean clock arrival at the block's registers, with a ``BUFx4_ASAP7_75t_L`` driving each input and 4 fF on each output. A weaker driver or a larger load moves the block's port paths, so the chip times them with the Liberty models.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 10 20 20 34
 
    * - Interface
-     - Edge
-     - Input delay
-     - Output delay
-   * - Tuple input (``s_tuple_*``)
-     - west
-     - 610 ps
-     - 610 ps
-   * - Match output (``m_match_*``)
-     - east
-     - 420 ps
-     - 420 ps
-   * - APB (``apb_*``)
-     - south, west end
-     - 2.0 ns
-     - 2.0 ns
-   * - Scan (``scan_*``)
-     - south, west end
-     - shift mode only
-     - shift mode only
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+     - Left inside the block
+   * - Tuple input
+     - ``clk``
+     - 610 ps, 0
+     - 610 ps, 0 (``s_tuple_tready``)
+     - about 300 ps
+   * - Match output
+     - ``clk``
+     - 420 ps, 0 (``m_match_tready``)
+     - 420 ps, 0
+     - about 490 ps
+   * - APB
+     - ``pclk``
+     - 2.0 ns, 0
+     - 2.0 ns, 0
+     - about 2.85 ns
+   * - Scan
+     - by chain
+     - 2.0 ns in shift mode, none in function mode
+     - 2.0 ns in shift mode, none in function mode
+     - about 7.9 ns
 
-The partitioner's crossbar drives ``s_tuple_tready`` unregistered from across the die, which is why the tuple port keeps only about 300 ps inside the block.
+The tuple budget assumes that the partitioner launches ``s_tuple_tvalid``, ``s_tuple_tdata`` and ``s_tuple_tuser`` from registers on the same clock, so that they reach the block's pins within 610 ps of the mean clock arrival at the block's registers, clock skew between the two included. It also assumes that the partitioner's crossbar takes ``s_tuple_tready`` unregistered across the die to its registers within 610 ps of that edge as well. The tuple input is the tightest path of the block at +49.4 ps, so the partitioner must keep within 610 ps.
+
+The match budget assumes that the consumer drives ``m_match_tready`` to the east pin within 420 ps of the mean arrival, and that it captures ``m_match_tvalid``, ``m_match_tdata``, ``m_match_tkeep`` and ``m_match_tlast`` with at most 420 ps from the pins to its registers. ``m_match_tready`` enables only the output register and its skid buffer, so the consumer can derive it from its logic within that budget. The APB budget leaves 2.0 ns of the 5.0 ns period to the APB interconnect on each side.
+
+The mean arrival follows the clock pin by the insertion delay of the block's tree (see Clocks). At SS an input that meets 610 ps therefore reaches the pin no later than 825 ps after the edge at the ``clk`` pin. The Liberty models include the insertion delay, and the integration SDC of each mode notes it at each corner.
+
+Margins at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold at the port registers is checked against a minimum delay of 0 on each port. An input hold slack of 21.3 ps means that the input may change up to 21.3 ps before the block's mean clock arrival, with the 8 ps hold uncertainty still kept. An output hold slack of 41.0 ps means that the output stays unchanged for 41.0 ps beyond the mean arrival plus 8 ps, which covers the hold time of the chip's capturing register together with its clock lateness against the block's. The worst port of each group, with the block's extracted wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Ports
+     - Setup slack, SS
+     - Hold slack, FF
+   * - Tuple inputs
+     - +49.4 ps (``s_tuple_tvalid``)
+     - +21.3 ps (``s_tuple_tdata[25]``)
+   * - ``s_tuple_tready``
+     - +155.8 ps
+     - +51.1 ps
+   * - ``m_match_tready``
+     - +172.1 ps
+     - +20.6 ps
+   * - Match outputs
+     - +226.8 ps (``m_match_tvalid``)
+     - +41.0 ps (``m_match_tdata[242]``)
+   * - APB inputs
+     - +2,208.4 ps (``apb_paddr[5]``)
+     - +13.0 ps (``apb_pwdata[4]``)
+   * - APB outputs
+     - +2,661.0 ps (``apb_prdata[6]``)
+     - +42.1 ps (``apb_prdata[5]``)
+   * - ``scan_in``, shift mode
+     - +7,724.4 ps
+     - +14.3 ps (``scan_in[14]``)
+   * - ``scan_out``, shift mode
+     - +7,708.8 ps
+     - +36.6 ps (``scan_out[14]``)
+
+The scan ports are timed in shift mode and the others in function mode, whose hold figures shift mode repeats. Paths that touch a macro are estimates, since the macros have typical timing views only.
+
+Match port
+----------
+
+The records and beats are specified in the interface document, section Match records and beats, and the latency and cycle counts in section Throughput and latency. For the chip they mean the following:
+
+- The consumer must accept a null beat (``m_match_tkeep`` all zero, ``m_match_tdata`` zero, ``m_match_tlast`` high) and take its ``m_match_tlast``. It closes a probe when nothing is left to send in the probe's last compare result and an earlier beat of the probe has already left. An interconnect or width converter between the block and the consumer must pass such beats, since dropping them loses the end of the probe. Records must be counted by ``m_match_tkeep``, as MATCH_COUNT does, not by beats.
+- The partitioner's reorder window of 10 cycles covers every probe that starts no pass and whose first match lies among the first 24 entries of its block, whatever the length of the block (10 cycles at most in the run ``test=chains``, 8 on the workload). A first match further into a block comes later, which is the first miss below. Probes leave in the order of acceptance, so the records of later probes wait behind a late one.
+- The block takes one tuple a cycle while blocks hold at most eight entries, overflow chains at most one, and probes at most two matches. Longer blocks and more matches lower ``s_tuple_tready`` for the extra cycles, and blocks of 9 to 24 entries do so even with two matches or fewer, which is the second miss below.
+- A probe that finds build tuples appended since the last pass runs a pass of up to about 3,100 cycles first. Software avoids it by writing RELINK after the build (see Bring-up).
+- The consumer may hold ``m_match_tready`` low for any number of cycles. The match queue then fills (14 records, CONFIG.MATCH_QUEUE_DEPTH) and ``s_tuple_tready`` falls, and nothing is lost. A CLEAR waits until all records have left, so the consumer must keep draining while software clears the table.
+
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous. Every crossing between them is a synchronized handshake inside the block, so the chip needs no phase or frequency relation between them. The age of the status copies given in the interface document, section Registers, holds at the function-mode rates. In shift mode both clocks come from the tester at 100 MHz. The block has no clock multiplexer, so the chip selects the tester clocks onto ``clk`` and ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 18 24 16
+
+   * - Clock
+     - Period, function and shift
+     - Uncertainty, setup and hold
+     - Sinks
+     - Mean arrival after the pin, SS, TT, FF
+     - Port registers from the mean, SS
+   * - ``clk``
+     - 0.938 ns, 10 ns
+     - 30 ps, 8 ps
+     - 3,769 flops and 28 macro clock pins
+     - 215.2, 159.0, 127.4 ps
+     - within 7.4 ps
+   * - ``pclk``
+     - 5.0 ns, 10 ns
+     - 150 ps, 8 ps
+     - 506 flops
+     - 107.5, 79.1, 63.2 ps
+     - within 4.1 ps
+
+Sign-off reads a clock skew of 19.8 ps, and the largest clock slew at TT is 33.0 ps against the limit of 60 ps. The uncertainties are margins of the block and must cover the jitter of the chip's clocks at the block's pins.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low and asynchronous to their clocks, and each passes a two-flop synchronizer in its own domain before it acts synchronously. The chip may assert and release either one at any time and in either order, and a reset of one domain leaves the other running. The lengths below are those of the interface document, section Resets, which also gives what each reset does. They count cycles of running clocks, so both clocks must run while ``rst_n`` is low, and ``pclk`` must run while ``presetn`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 24 44
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Wire from the pin
+   * - ``rst_n``
+     - ``clk``
+     - 32 ``clk`` cycles and 4 ``pclk`` cycles
+     - one ``clk`` period (938 ps) to the first synchronizer stage, 880 ps of it spare at SS
+   * - ``presetn``
+     - ``pclk``
+     - 4 ``pclk`` cycles
+     - one ``pclk`` period (5.0 ns), 4,956 ps of it spare at SS
+
+No hold check applies to either reset. After ``rst_n`` rises the core sweeps its descriptors for 128 cycles and keeps ``s_tuple_tready`` low until software has cleared the table. After ``presetn`` rises ``apb_pready`` goes high within three ``pclk`` cycles.
+
+Bring-up
+--------
+
+#. Release ``presetn`` and ``rst_n``, then wait until STATUS.CORE_RESET and STATUS.CMD_BUSY are both 0.
+#. Write MASK0 to MASK8.
+#. Write CLEAR to COMMAND and wait until STATUS.CMD_BUSY falls.
+#. Stream the build tuples of the partition.
+#. Write RELINK and wait until STATUS.CMD_BUSY falls.
+#. Stream the probes. Late build tuples may be mixed in, and later probes find them.
+#. Write CLEAR for the next partition once the last records have been taken.
+
+Scan
+----
+
+Every flop is a scan flop, stitched into 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds one clock domain, so no chain needs a lockup latch, and the chip must not join chains of the two domains without one. The chains were stitched by location after placement and put in order by clock leaf after the tree was built. Each flop feeds the next one from its inverting output, so a chain of odd length returns its data inverted at ``scan_out``. All chain flops shift on the rising edge. The project's shift simulation on the final netlist shifted all 16 chains and compared 5,360 bits with none differing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Data at ``scan_out``
+   * - 0 to 12
+     - ``clk``
+     - 270
+     - as shifted in
+   * - 13
+     - ``clk``
+     - 259
+     - inverted
+   * - 14 and 15
+     - ``pclk``
+     - 253
+     - inverted
+
+``scan_en`` must be held at 0 in function mode and at 1 in shift mode, where every clock gate passes its clock through its test enable. Sign-off constrains it as a constant in each mode, so no path from ``scan_en`` is timed, and the test sequence must let it settle before the first clock edge after it changes. The functional ports keep their function-mode budgets in shift mode, and the tester takes 2.0 ns of each 10 ns period outside the block on the scan ports. In function mode ``scan_out`` follows the last flop of each chain and is not timed, so the chip must not capture it there.
 
 Power
 -----
 
-The block's grid ends on M7, with vertical VDD and VSS straps. The chip's grid must connect to these straps; the block was analysed for static drop with feed points every 40 um in each direction per rail, offset by 20 um between the rails, and the chip's feed pattern should be at least that dense. The block's share of the drop is at most 3% of the supply per rail. Where the chip's own grid adds drop above the block, the two add, so the chip budget must leave that 3% to the block.
+The block has one supply pair, ``VDD`` and ``VSS``, and its grid ends on M7. The cell rails run on M1 and M2. Vertical straps on M5 and M7 and horizontal straps on M6 cover the whole core, and the M5 straps take vias down to the macros' M4 supply rails. Each layer has one strap of each net every 40/7 = 5.714 um, VDD at half that pitch from the core origin and VSS at whole pitches. Each feed row of a rail carries six more M6 straps of 0.544 um, three on each side of its own at 0.704 um steps, which spread the current of the feed points along the row (plan, section Power). A chip grid that joins the block's must keep these layers, widths, pitches and positions.
 
-Software sequence
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 32 32
 
-#. Release ``presetn`` and ``rst_n``, then wait until STATUS.CORE_RESET is 0 and STATUS.CMD_BUSY is 0.
-#. Write MASK0 to MASK8.
-#. Write CLEAR to COMMAND and wait for STATUS.CMD_BUSY to fall.
-#. Stream the build tuples of the partition.
-#. Write RELINK and wait for STATUS.CMD_BUSY to fall.
-#. Stream the probes. Late build tuples may be mixed in; they are found by later probes.
-#. For the next partition, write CLEAR once the last records have been taken.
+   * - Layer
+     - Direction
+     - Width
+     - Straps of each net
+     - Share of the layer's tracks
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - on every cell row
+     -
+   * - M5
+     - vertical
+     - 0.312 um
+     - 37, VDD at x = 5.017 + 5.714 i um, VSS at x = 7.874 + 5.714 i um
+     - 16.5%
+   * - M6
+     - horizontal
+     - 0.288 um
+     - VDD at y = 5.017 + 5.714 j um (27), VSS at y = 7.874 + 5.714 j um (26)
+     - 34.5%, bands included
+   * - M6 bands
+     - horizontal
+     - 0.544 um
+     - six beside each feed row, VDD rows at y = 22.16, 62.16, 102.16 and 142.16 um, VSS rows at y = 42.16, 82.16 and 122.16 um
+     -
+   * - M7
+     - vertical
+     - 0.544 um
+     - 37, at the same x as on M5, from y = 2.151 to 154.719 um
+     - 24.9%, against 30% for the chip's power plan
+
+The M7 straps are the supply pins. In the LEF each supply pin keeps only the straps that hold a feed point.
+
+Feed points
+~~~~~~~~~~~
+
+The chip supplies each rail at a square lattice of feed points, one every 40 um in both directions, each a 0.544 um square on an M7 strap of its rail. The VSS lattice is offset from the VDD lattice by 20 um in x and in y. Because 40 um is seven strap pitches, each feed point sits where an M6 and an M7 strap of its net cross. The drop below was computed with an ideal supply at exactly these 35 points and nowhere else, so the chip must deliver each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Rail
+     - Points
+     - x (um)
+     - y (um)
+   * - VDD
+     - 20
+     - 22.159, 62.157, 102.155, 142.153, 182.151
+     - 22.160, 62.160, 102.160, 142.160
+   * - VSS
+     - 15
+     - 42.158, 82.156, 122.154, 162.152, 202.150
+     - 42.160, 82.160, 122.160
+
+At 139.3 mW and 0.7 V each rail carries about 199 mA, or 9.9 mA a VDD point and 13.3 mA a VSS point on average.
+
+Drop budget
+~~~~~~~~~~~
+
+The specification limits the static drop to 3% of the supply on each rail at full load. In a hierarchy that limit is shared out between the levels, since their drops add. Sign-off judges the block alone, from the feed points to every cell and macro pin, at TT (0.7 V).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 62
+
+   * - Rail
+     - Drop in the block
+     - Worst point
+   * - VDD
+     - 2.23% (15.6 mV)
+     - ``u_desc_bank2.u_ram`` at (159.508, 94.032) um
+   * - VSS
+     - 2.44% (17.1 mV)
+     - a buffer at (11.934, 153.360) um, 31 um north of the last VSS feed row
+
+The block takes 2.5% of the supply on each rail, which covers both figures. That leaves 0.5% (3.5 mV at 0.7 V) to the chip, for the drop from the supply through the package and the chip's grid to the feed points, at the block's full load. More feed points than these only lower the drop in the block.
+
+Power used for the drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The activity is that of the testbench's workload run (``test=workload``) on the final netlist in function mode, with ``clk`` at 0.938 ns and ``pclk`` at 5 ns. It builds 1,536 tuples, writes RELINK and probes 4,096 keys with at most two matches each, with ``s_tuple_tvalid`` and ``m_match_tready`` held high, in 9,261.5 ns. It measures 1,000 build and 1,000 probe tuples a thousand cycles, which is the full load. The run annotates all 72,832 pins, and since it runs without cell delays, glitch power is left out. Each macro draws the figure of the specification on top of its Liberty power at that activity:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Macro
+     - Instances
+     - Added
+     - Liberty, at the workload
+     - In all, each
+   * - ``fakeram_256x64``
+     - 18
+     - 2.0 mW
+     - 3.0 mW
+     - 5.0 mW
+   * - ``fakeram7_256x32``
+     - 2
+     - 1.2 mW
+     - 3.0 mW
+     - 4.2 mW
+   * - ``fakeregfile_128x64``
+     - 4
+     - 1.8 mW
+     - 5.9 mW
+     - 7.7 mW
+
+The macros draw 129.2 mW of the block's 139.3 mW. The macros' power is only what their Liberty and these figures state, so power and drop are estimates.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/hj_slice/views/`` from the final database in ``build/hj_slice/final/``. It never rebuilds a stage, so the final database must be made first. From a clean checkout of the delivered commit:
+
+::
+
+    make signoff
+    make views
+
+``make signoff`` rebuilds everything from an empty build folder to the GDS and runs sign-off and the project's own checks. ``make final`` alone gives the same layout without the checks. The views are:
+
+- the GDS, checked again for shapes above M7;
+- the LEF abstract, with the signal pins and the fed M7 straps as pins and every layer blocked elsewhere;
+- a Liberty timing model for each corner (SS, TT, FF) and mode (function, shift), made from the final database with its extracted parasitics;
+- the netlist for timing and equivalence, without taps and fill, and the netlist for LVS, with every cell and its supplies;
+- the SPEF for each corner, extracted as sign-off extracts, and alike at all corners because the kit has one set of RC rules;
+- the SDC of each mode, written out from the project's constraints with all values spelled out and with the mean clock arrivals at each corner noted where the port budgets count from them;
+- the routed database in the router's own format, and its DEF for other tools;
+- a manifest that records the commit, whether the checkout had changes, the checksums of the database that the views came from, and the checksum and the command of each view.
+
+The Liberty models treat the macros by their typical views at all corners, so timing through them is an estimate there too. The manifest holds the exact list of files.
+
+Known misses
+------------
+
+Sign-off's pending list holds two misses of the specification's probe limits and the sign-off record. Both misses come from the bucket store, whose eight single-port banks give eight entries of a block a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Miss
+     - Figure
+     - What the chip sees
+   * - Latency of a first match beyond entry 24 of its block
+     - The first record leaves 7 + k cycles after acceptance for a first match in row set k, against the limit of 10 cycles. That is 11 cycles for entries 25 to 32, one more for each further eight entries, and 45 cycles at worst in ``test=chains``, for the last entry of a 300-entry block.
+     - Such a probe overruns a reorder window of 10 cycles, and the probes behind it wait with it.
+   * - Cycles of a probe of a block of 9 to 24 entries
+     - One cycle for each row set, 2 or 3 cycles, even with at most two matches, against one cycle in the limit (``test=chains``).
+     - ``s_tuple_tready`` falls for one or two cycles on each such probe, so probes of such buckets arrive at less than one a cycle.
+   * - Sign-off record
+     - Not written yet, so the verdict is OPEN with every other check passed.
+     - Nothing in the layout. The block is not signed off until the record stands.
+
+Sign-off left some things out, and the figures above rest on these limits:
+
+- The macros are black boxes taken as their LEF pins in DRC and LVS, their timing views are typical only, and their power is what Liberty and the figures above state.
+- The DRC deck ran on 71 of the die's 352 windows and found no violation beyond the rules that stock blocks break too.
+- The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device.
+- The kit has no antenna rules, so antennas were not checked.
+- Equivalence was proved with ``scan_en`` at 0 and without the scan outputs, which the project's shift simulation covers instead.
