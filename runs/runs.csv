@@ -17,3 +17,4 @@ ir_wide_m6,65249cc,final,0.051,0.000,0.012,0,,,
 ir_feed_rows,65249cc,final,0.043,0.000,0.009,0,0,,
 signoff_full2,51d164c,signoff,0.043,0.000,0.009,0,0,17320,17885
 signoff_full3,7f5dda1,signoff,0.049,0.000,0.012,0,0,17291,17471
+release_1_0,adc0ff8,signoff,0.049,0.000,0.012,0,0,17291,17471

@@ -3,10 +3,9 @@ Hand-off views read back
 
 ``make views`` writes the views that chip integration takes into ``build/hj_slice/views/``, all
 from the final routed database and its DEF, and ``make views-readback`` reads each view once with
-the tool that takes it. This run used the final database whose tracked inputs match commit
-65e064d (``hj_slice.odb`` sha256 2d34f6d0), which the manifest finds by matching the inputs that
-every stage recorded. With four threads the views took 71 s and the read-back about three
-minutes.
+the tool that takes it. The views here were written by ``make signoff`` on a clean checkout of
+commit adc0ff8, the release build (run record Whole sign-off of release 1.0), and the manifest
+names that commit for the database. The read-back took 3.7 minutes with four threads.
 
 Views
 -----
@@ -21,8 +20,8 @@ hj_slice.lef                     abstract of the block                          
 hj_slice_{ss,tt,ff}_{func,       one timing model for each corner and mode        write_timing_model, one router
 shift}.lib                                                                        session each
 hj_slice.v                       netlist for timing and equivalence, without      the router's write_verilog
-                                 taps and fill (17,909 instances)
-hj_slice.lvs.v                   netlist for LVS, all 479,825 instances with      the router's write_verilog
+                                 taps and fill
+hj_slice.lvs.v                   netlist for LVS, all 480,377 instances with      the router's write_verilog
                                  VDD and VSS
 hj_slice_{ss,tt,ff}.spef         parasitics, the same for every corner            OpenROAD's extract_parasitics
 hj_slice.{func,shift}.sdc        constraints of each mode as plain commands       views_sdc.tcl, from the project's SDC
@@ -45,22 +44,23 @@ typical views, from a run-time copy of the mode's SDC without set_driving_cell. 
 carry no arcs for the scan inputs, and the shift models carry arcs for all 16. The setup and hold
 arcs have the block's derates folded in, while the delay arcs from the clock do not, so a top that
 applies the block's 0.95 and 1.05 cell and net derates reads the block's own clock-to-output
-times. The minimum period of ``clk`` in the model is 830.0 ps at SS, 673.4 ps at TT and 589.3 ps
-at FF, which is the period less the router's register-to-register setup slack.
+times.
 
-The parasitics come from OpenROAD, because the router's own extraction gives 38.489 pF over all
-nets, 7.1% more than sign-off's 35.945 pF, with only 372 of 19,452 nets within 1%.
+The parasitics come from OpenROAD, because the router's own extraction gives 39.288 pF over all
+nets, 7.0% more than OpenROAD's 36.706 pF, with only 385 of 19,042 nets within 1%.
 ``extract_parasitics`` in OpenROAD on the final DEF, with the kit's LEF, the platform's
 rcx_patterns.rules and the cut resistances of setRC.tcl (17.2 ohm on V1 to V3, 11.8 on V4 and V5,
-8.2 on V6), gives the SPEF of ``signoff run --only parasitics`` on the same DEF byte for byte, but
-for its date line. That sign-off run passed its three items. ASAP7 has one rule set, so the three
-corner files differ only in that date line.
+8.2 on V6), gave the SPEF of ``signoff run --only parasitics`` on the same DEF byte for byte, but for its
+date line, on the database of the first read-back (commit 65e064d). That was not repeated on the
+release build. ASAP7 has one rule set, so the three corner files differ only in that date line.
 
 The integration SDC names every collection and value and reads nothing from /opt/signoff. Each
-port delay names its clock (``-clock clk`` or ``-clock pclk``), and a comment above the budgets
-says that they count from the clock's mean arrival at the block's registers. With a sharp edge at
-the pin that arrival follows ``clk`` by 165.4, 125.1 and 103.0 ps and ``pclk`` by 76.1, 58.5 and
-48.8 ps at SS, TT and FF. Every exception keeps the reason that the project's SDC gives it.
+port delay names its clock and, with ``-reference_pin``, the clock pin of the register that stands
+for the clock's mean arrival at the block's registers at every corner, the pin that sign-off's own
+budgets count from on this layout (``u_pack.g_slot[2].entry[47]$_DFF_P_/CLK`` for ``clk`` and
+``u_regs.read_data[20]$_SDFF_PP0_/CLK`` for ``pclk``). A comment above the budgets gives the mean
+arrivals after the clock pins at SS, TT and FF. Every exception keeps the reason that the
+project's SDC gives it.
 
 What was read
 -------------
@@ -77,37 +77,41 @@ LEF signal pins                  global and detailed routing from the   483 of 4
                                  wrapper's pins
 LEF pins                         against the DEF's pins                 485 of 485 equal in direction, layer and
                                                                         shape, 10 of 74 supply shapes kept
-Netlist and SS SPEF              sta                                    linked, 143 drivers unannotated, all
+Netlist and SS SPEF              sta                                    linked, 140 drivers unannotated, all
                                                                         without loads
 Netlist and each SPEF with the   sta, each corner and mode              see below
 integration SDC
 Six Liberty models               sta, as the one cell of the wrapper    port arcs in the table below
-LVS netlist                      OpenROAD, against the cells' LEF       479,825 instances, as in the DEF, every
+LVS netlist                      OpenROAD, against the cells' LEF       480,377 instances, as in the DEF, every
                                                                         supply pin on VDD or VSS
 GDS                              KLayout (check_gds_layers.py)          no shape on V7, M8, V8, M9 or V9
 ================================ ====================================== ==========================================
 
-The 143 unannotated drivers are 84 carry outputs of adders, 52 unused macro outputs
-(``u_desc_bank.u_ram`` and ``u_ovf_next.u_ram``), two repair buffers that drive nothing and the
-five unread inputs ``apb_paddr[1:0]`` and ``apb_pprot[2:0]``.
+The 140 unannotated drivers are 83 carry outputs of adders, 52 unused macro outputs
+(``u_desc_bank*.u_ram`` and ``u_ovf_next.u_ram``) and the five unread inputs ``apb_paddr[1:0]``
+and ``apb_pprot[2:0]``, none of which drives a load.
 
 Register-to-register slack agrees between the timer and the router except for hold in shift:
 
 ====== ===== ============== ============== ============== ==============
 Corner Mode  Router setup   sta setup      Router hold    sta hold
 ====== ===== ============== ============== ============== ==============
-SS     func  108.0 ps       112.7 ps       23.2 ps        23.2 ps
-SS     shift 9089.6 ps      9089.8 ps      23.2 ps        38.9 ps
-TT     func  264.6 ps       265.4 ps       16.4 ps        16.4 ps
-TT     shift 9305.9 ps      9306.4 ps      16.4 ps        23.4 ps
-FF     func  348.7 ps       349.5 ps       10.8 ps        10.8 ps
-FF     shift 9410.7 ps      9411.5 ps      10.8 ps        13.7 ps
+SS     func  94.7 ps        94.7 ps        33.4 ps        33.4 ps
+SS     shift 9052.7 ps      9053.1 ps      33.4 ps        39.3 ps
+TT     func  270.3 ps       269.8 ps       20.8 ps        20.8 ps
+TT     shift 9280.8 ps      9281.1 ps      20.8 ps        23.4 ps
+FF     func  353.1 ps       352.4 ps       12.5 ps        12.5 ps
+FF     shift 9403.9 ps      9404.1 ps      12.5 ps        14.3 ps
 ====== ===== ============== ============== ============== ==============
 
-The setup gap of up to 4.7 ps is the two timers' delay calculation on the same parasitics. In
+The setup gaps of under 1 ps are the two timers' delay calculation on the same parasitics. In
 shift, sta with the kit's clock gate Liberty passes no rising edge through the 20 clock gates that
-scan_en holds open, and leaves the registers behind them untimed: at SS it finds a hold path to
-4,474 register data pins, where the router finds 10,122.
+scan_en holds open, and leaves the registers behind them untimed: on the first read-back it found
+a hold path to 4,474 register data pins at SS, where the router finds 10,122.
+
+With the integration SDC the netlist reads 48.2 ps of setup and 33.4 ps of hold at SS and 12.5 ps
+of hold at FF in sta, against sign-off's 49.4, 33.3 and 12.5 ps. The 1.2 ps of setup is the
+reference pin's arrival against the mean of all registers.
 
 Port arcs
 ---------
@@ -122,50 +126,50 @@ shift. The functional ports read the same in shift, within 0.1 ps.
 =================== =============== ======= ======= ======= ======= ======= =======
 Ports               Check           SS lib  SS blk  TT lib  TT blk  FF lib  FF blk
 =================== =============== ======= ======= ======= ======= ======= =======
-s_tuple_* inputs    setup           68.4    68.4    38.4    38.4    25.1    25.1
-(66)                hold            78.1    78.1    69.7    69.7    64.5    64.5
-s_tuple_tready      late            332.3   332.0   240.0   239.7   188.8   188.5
-                    early           277.7   277.8   204.7   204.7   161.9   162.0
-m_match_tready      setup           129.6   129.6   81.4    81.4    55.2    55.2
-                    hold            109.2   109.2   85.5    85.5    73.7    73.7
-m_match_* outputs   late            383.9   383.6   277.3   277.0   218.2   217.9
-(290)               early           247.0   247.0   182.4   182.4   145.6   145.6
-apb_* inputs (49)   setup           499.0   499.0   353.0   353.0   271.4   271.4
-                    hold            29.7    29.7    26.5    26.5    24.3    24.3
-apb_* outputs (34)  late            280.1   279.6   196.3   196.2   150.9   150.8
-                    early           169.2   169.2   122.8   122.9   95.8    95.8
-scan_in (16)        setup           48.1    48.1    28.4    28.4    18.6    18.6
-                    hold            125.6   125.6   93.7    93.7    78.8    78.8
-scan_out (16)       late            458.2   457.7   349.4   348.9   286.4   286.0
-                    early           158.7   158.7   115.5   115.5   90.5    90.5
+s_tuple_* inputs    setup           33.8    33.8    14.1    14.1    6.5     6.5
+(66)                hold            112.4   112.4   92.3    92.3    81.1    81.1
+s_tuple_tready      late            348.0   347.8   249.9   249.8   195.3   195.1
+                    early           294.5   294.5   214.5   214.5   168.1   168.2
+m_match_tready      setup           102.3   102.3   59.8    59.8    39.8    39.8
+                    hold            112.5   112.5   93.1    93.1    81.6    81.6
+m_match_* outputs   late            467.1   466.9   334.6   334.3   257.6   257.3
+(290)               early           268.0   268.0   198.5   198.6   158.1   158.2
+apb_* inputs (49)   setup           547.0   547.0   386.8   386.8   296.6   296.6
+                    hold            39.8    39.8    34.2    34.2    30.5    30.5
+apb_* outputs (34)  late            284.0   283.6   199.4   199.3   150.9   150.8
+                    early           179.2   179.3   129.4   129.4   100.3   100.3
+scan_in (16)        setup           23.0    23.0    14.0    14.0    9.1     9.1
+                    hold            132.6   132.6   96.3    96.3    80.2    80.2
+scan_out (16)       late            466.1   465.9   349.2   348.8   282.7   282.3
+                    early           168.7   168.7   121.9   122.0   94.8    94.8
 =================== =============== ======= ======= ======= ======= ======= =======
 
 All values are in ps. Over the 5,496 port checks that both sides time, the widest slack gap
-outside the resets is 0.56 ps (``scan_out[13]``, late, SS). The 276 checks that neither side
+outside the resets is 0.47 ps (``apb_prdata[0]``, late, SS, shift). The 276 checks that neither side
 times are those of the unread inputs, of ``scan_en``, of the scan ports in func and the hold of
 the two resets. No check is timed on one side only. The differences and their causes:
 
-- Late clock to output reads up to 0.6 ps later in the model, from the interpolation of its load
+- Late clock to output reads up to 0.5 ps later in the model, from the interpolation of its load
   axis, whose points around 4 fF are 2.88 and 11.52 fF.
-- ``rst_n`` and ``presetn`` get 148.7 ps and 67.3 ps more slack from the model at SS (111.5 and
-  51.8 at TT, 91.1 and 43.3 at FF). The block bounds each reset wire by set_max_delay with
-  -ignore_clock_latency, and the model turns that bound into a setup arc at the clock pin, which
-  credits the early clock arrival at the synchronizer's first stage (148.7 ps at
-  ``u_core_reset_sync.stage1`` at SS). The model's setup arc of ``rst_n`` is -125.1 ps at SS.
+- The setup requirement of ``rst_n`` and ``presetn`` reads 180.1 ps and 77.8 ps lower in the
+  model at SS (-156.8 against 23.2 ps, and -188.8 against -111.0 ps), and about as much at TT and
+  FF. The block bounds each reset wire by set_max_delay with -ignore_clock_latency, and the model
+  turns that bound into a setup arc at the clock pin, which credits the clock arrival at the
+  synchronizer's first stage. A top must bound the reset wires itself.
 - The func models carry clock-to-output arcs for ``scan_out``, which the func SDC declares false:
   write_timing_model leaves out exceptions with -to, and the router warns of it. The same SDC on the wrapper cuts
   those arcs, so a top must carry that false path in func.
-- Under the integration SDC alone the block fails at its ports (setup -59.3 ps on the outputs and
-  hold -138.1 ps on the inputs at SS in sta), because each budget then counts from the clock pin
-  rather than from the registers' mean arrival. Under the project's SDC the router reads 50.8 ps
-  of setup and 23.2 ps of hold at SS.
+- The first read-back wrote the integration SDC with ``-clock`` alone, and the block then failed
+  at its ports (setup -59.3 ps and hold -138.1 ps at SS in sta), because each budget counted from
+  the clock pin rather than from the registers' mean arrival. The budgets now name the reference
+  pin, and the netlist meets them as sign-off does (see above).
 
 Unchecked
 ---------
 
 No chip GDS with the block went through DRC or LVS, and the wrapper was routed by OpenROAD's
 router alone. The models were compared at no input slew and a 4 fF load only. They carry no power
-tables, and their area (17,026 um2) is that of the cells, not the die's 34,180 um2. Neither the
+tables, and their area is that of the cells, not the die's 34,180 um2. Neither the
 abstract nor the kit's cell LEFs carry antenna figures, so nets into the block are not checked for
 antennas at the top. A mirrored copy of the block and flat timing of a top with the block's
 netlist and SPEF were not tried.
