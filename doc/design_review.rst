@@ -100,7 +100,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - L2
      - With the bound, 48 duplicates of one key take about 35 cycles, because the remainder walk gives one record a cycle, against 24 for two records a cycle.
      - serious
-     - Whole blocks stay in the bucket store. A block of 9 to 24 entries still occupies one cycle per row set, a listed miss.
+     - Whole blocks stay in the bucket store. A block of more than eight entries still occupies one cycle per row set, a listed miss.
      - Run ``test=chains`` (duplicates over many row sets, cycles per probe checked).
    * - L3
      - With the bound, a remainder of a 25-entry bucket plus one late insert is not one linked run after a second pass, so the insert is missed and an entry matched twice.

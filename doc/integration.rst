@@ -3,7 +3,7 @@ Integration notes
 
 ``hj_slice`` is delivered to the chip as a hard block, routed on the seven-metal ASAP7 stack (M1 to M7, with no shape on V7, M8, V8, M9 or V9). It holds 24 SRAM macros and 4,275 scan flops and is closed at 0.938 ns (1.066 GHz) at SS, 0.63 V, 100 C. The accelerator places 32 copies, one per partition. What the block does at its ports and registers is specified in the interface document, and these notes give what the chip needs to place, connect, time, power and test it.
 
-Every figure below comes from the whole sign-off run of commit 7f5dda1 (run record Whole sign-off of the null-beat packer), which is the RTL freeze, unless another run is named. That run passed 28 checks, and its verdict is OPEN because the sign-off record has not been written yet. The block is therefore not signed off, and the misses that remain are listed under Known misses.
+Every figure below comes from the whole sign-off run of commit 7f5dda1, the RTL freeze (run record Whole sign-off of the null-beat packer), unless another run is named. Release 1.0, commit adc0ff8, rebuilt the same layout from a clean checkout and gave the same figures and SIGNOFF PASS, in its whole run and in its release run (run record Whole sign-off of release 1.0). Two limits of the specification are still missed, and they are listed under Known misses.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +175,7 @@ The records and beats are specified in the interface document, section Match rec
 
 - The consumer must accept a null beat (``m_match_tkeep`` all zero, ``m_match_tdata`` zero, ``m_match_tlast`` high) and take its ``m_match_tlast``. It closes a probe when nothing is left to send in the probe's last compare result and an earlier beat of the probe has already left. An interconnect or width converter between the block and the consumer must pass such beats, since dropping them loses the end of the probe. Records must be counted by ``m_match_tkeep``, as MATCH_COUNT does, not by beats.
 - The partitioner's reorder window of 10 cycles covers every probe that starts no pass and whose first match lies among the first 24 entries of its block, whatever the length of the block (10 cycles at most in the run ``test=chains``, 8 on the workload). A first match further into a block comes later, which is the first miss below. Probes leave in the order of acceptance, so the records of later probes wait behind a late one.
-- The block takes one tuple a cycle while blocks hold at most eight entries, overflow chains at most one, and probes at most two matches. Longer blocks and more matches lower ``s_tuple_tready`` for the extra cycles, and blocks of 9 to 24 entries do so even with two matches or fewer, which is the second miss below.
+- The block takes one tuple a cycle while blocks hold at most eight entries, overflow chains at most one, and probes at most two matches. Longer blocks and more matches lower ``s_tuple_tready`` for the extra cycles, and blocks of more than eight entries do so even with two matches or fewer, which is the second miss below.
 - A probe that finds build tuples appended since the last pass runs a pass of up to about 3,100 cycles first. Software avoids it by writing RELINK after the build (see Bring-up).
 - The consumer may hold ``m_match_tready`` low for any number of cycles. The match queue then fills (14 records, CONFIG.MATCH_QUEUE_DEPTH) and ``s_tuple_tready`` falls, and nothing is lost. A CLEAR waits until all records have left, so the consumer must keep draining while software clears the table.
 
@@ -394,21 +394,14 @@ The macros draw 129.2 mW of the block's 139.3 mW. The macros' power is only what
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/hj_slice/views/`` from the final database in ``build/hj_slice/final/``. It never rebuilds a stage, so the final database must be made first. From a clean checkout of the delivered commit:
-
-::
-
-    make signoff
-    make views
-
-``make signoff`` rebuilds everything from an empty build folder to the GDS and runs sign-off and the project's own checks. ``make final`` alone gives the same layout without the checks. The views are:
+``make views`` writes the hand-off views into ``build/hj_slice/views/`` from the final database in ``build/hj_slice/final/``. It never rebuilds a stage, so the final database must be made first. ``make signoff`` does both from a clean checkout with an empty build folder: it rebuilds every stage to the GDS, runs sign-off and the project's own checks, and writes the views. ``make final`` followed by ``make views`` gives the same files without the checks, and ``make views-readback`` reads each view back with the tool that takes it. The views are:
 
 - the GDS, checked again for shapes above M7;
 - the LEF abstract, with the signal pins and the fed M7 straps as pins and every layer blocked elsewhere;
 - a Liberty timing model for each corner (SS, TT, FF) and mode (function, shift), made from the final database with its extracted parasitics;
 - the netlist for timing and equivalence, without taps and fill, and the netlist for LVS, with every cell and its supplies;
 - the SPEF for each corner, extracted as sign-off extracts, and alike at all corners because the kit has one set of RC rules;
-- the SDC of each mode, written out from the project's constraints with all values spelled out and with the mean clock arrivals at each corner noted where the port budgets count from them;
+- the SDC of each mode, written out from the project's constraints with all values spelled out, in which each port budget counts from the clock pin of one register (``-reference_pin``) that stands for the mean arrival at the block's registers at every corner, with those arrivals noted;
 - the routed database in the router's own format, and its DEF for other tools;
 - a manifest that records the commit, whether the checkout had changes, the checksums of the database that the views came from, and the checksum and the command of each view.
 
@@ -417,7 +410,7 @@ The Liberty models treat the macros by their typical views at all corners, so ti
 Known misses
 ------------
 
-Sign-off's pending list holds two misses of the specification's probe limits and the sign-off record. Both misses come from the bucket store, whose eight single-port banks give eight entries of a block a cycle.
+Sign-off's pending list holds two misses of the specification's probe limits, under the project's own keys. Both come from the bucket store, whose eight single-port banks give eight entries of a block a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -429,12 +422,9 @@ Sign-off's pending list holds two misses of the specification's probe limits and
    * - Latency of a first match beyond entry 24 of its block
      - The first record leaves 7 + k cycles after acceptance for a first match in row set k, against the limit of 10 cycles. That is 11 cycles for entries 25 to 32, one more for each further eight entries, and 45 cycles at worst in ``test=chains``, for the last entry of a 300-entry block.
      - Such a probe overruns a reorder window of 10 cycles, and the probes behind it wait with it.
-   * - Cycles of a probe of a block of 9 to 24 entries
-     - One cycle for each row set, 2 or 3 cycles, even with at most two matches, against one cycle in the limit (``test=chains``).
-     - ``s_tuple_tready`` falls for one or two cycles on each such probe, so probes of such buckets arrive at less than one a cycle.
-   * - Sign-off record
-     - Not written yet, so the verdict is OPEN with every other check passed.
-     - Nothing in the layout. The block is not signed off until the record stands.
+   * - Cycles of a probe of a block of more than eight entries
+     - One cycle for each row set, ceil(n/8) cycles for n entries (2 or 3 up to 24 entries), even with at most two matches, against one cycle in the limit (``test=chains``).
+     - ``s_tuple_tready`` falls for ceil(n/8) - 1 cycles on each such probe, so probes of such buckets arrive at less than one a cycle.
 
 Sign-off left some things out, and the figures above rest on these limits:
 

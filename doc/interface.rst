@@ -221,9 +221,9 @@ With ``s_tuple_tvalid`` and ``m_match_tready`` held high, the slice accepts one 
 
 The latency of a probe is counted from the cycle of its acceptance to the cycle of its first record's transfer, with the output ready and no older records waiting. A probe whose first record lies in its result k (1 for the first row set) has a latency of 7 + k cycles. So every probe whose first match lies among the first 24 entries of its block has a latency of 8 to 10 cycles, whatever the block's length, and a first match on the overflow chain of a block of up to eight entries comes 7 + j cycles after acceptance for overflow entry j. A pass started by the probe adds the pass.
 
-A result occupies one cycle, or one cycle for each beat that it sends when it sends more than one. The last result sends ceil(|L|/2) beats, and any other result floor((|L| - 1)/2) beats once L holds three or more records, so a probe with m records over R results occupies at least max(R, ceil(m/2)) cycles.
+A result occupies one cycle, or one cycle for each beat that it sends when it sends more than one. With n records in L, the last result sends ceil(n/2) beats (one, the null beat, when L is empty after an earlier beat), and any other result floor((n - 1)/2) beats once L holds three or more records, so a probe with m records over R results occupies at least max(R, ceil(m/2)) cycles.
 
-Two cases lie beyond what eight single-port bank macros can give, since they deliver eight entries a cycle, and both are misses of the latency and throughput limits. A probe whose first match lies beyond entry 24 of its block has a latency of 7 + k cycles, over the limit of 10 cycles (11 for entries 25 to 32, and one cycle more for each further eight entries). A probe of a block of 9 to 24 entries occupies one cycle for each row set, two or three cycles, even with at most two matches, against one cycle in the limit.
+Two cases lie beyond what eight single-port bank macros can give, since they deliver eight entries a cycle, and both are misses of the latency and throughput limits. A probe whose first match lies beyond entry 24 of its block has a latency of 7 + k cycles, over the limit of 10 cycles (11 for entries 25 to 32, and one cycle more for each further eight entries). A probe of a block of more than eight entries occupies one cycle for each row set, ceil(n/8) cycles for n entries (two or three up to 24 entries), even with at most two matches, against one cycle in the limit.
 
 A pass takes about one cycle per table entry plus two per bucket (at most about 3,100 cycles). CLEAR takes 128 cycles after the drain.
 
