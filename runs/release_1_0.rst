@@ -23,6 +23,18 @@ The project's own checks passed on the same layout::
     check_grid_tracks: the grid keeps within 30.0% of the M7 tracks
     checks: all passed
 
+The grid track check gave the use of M5 to M7 by the grid and by signal wires, inside the core:
+
+===== ========== ======== ====== =========== ====== ========== ========
+Layer Direction  Pitch    Tracks Grid tracks Grid   Signal     Signal
+===== ========== ======== ====== =========== ====== ========== ========
+M5    vertical   0.048 um 4,450  738         16.5%  39,512 um  5.8%
+M6    horizontal 0.064 um 2,384  852         34.5%  71,705 um  14.1%
+M7    vertical   0.064 um 3,337  830         24.9%  15,442 um  3.0%
+===== ========== ======== ====== =========== ====== ========== ========
+
+The grid takes 24.9% of the M7 tracks, against the chip power plan's 30%.
+
 ``make views`` wrote the 17 views and the manifest, which names commit adc0ff8 for the database, and ``make views-readback`` read them back (run record Hand-off views read back).
 
 The layout is the one of the run record Whole sign-off of the null-beat packer, built again: the router, the ECO stage and sign-off gave the same figures to the last digit. The worst setup path is the tuple port, ``s_tuple_tvalid`` into the enable of the ingress skid's clock gate, and the worst hold path lies inside the ingress skid at FF.

@@ -22,19 +22,20 @@ Every figure comes from the runs of commit adc0ff8 (run record Whole sign-off of
 | Hold at SS and FF, both modes | 0 ps | +33.3 ps (SS), +12.5 ps (FF) | release 1.0 |
 | Setup in shift | 0 ps | +7.21 ns | release 1.0 |
 | Tuple, match and APB port budgets | 610, 420, 2,000 ps | met at every corner | release 1.0 |
+| Clock uncertainty, setup and hold | 30 ps core, 150 ps APB, 8 ps | as specified | release 1.0, sdc check |
 | Build throughput | 1,000 tuples per kcycle | 1,000 | release 1.0, bench workload |
 | Probe throughput | 1,000 tuples per kcycle | 1,000 | release 1.0, bench workload |
 | Probe latency, workload | 10 cycles | 8 | release 1.0, bench workload |
 | Probe latency, first match among the first 24 entries of any block | 10 cycles | 10 | release 1.0, bench test=chains |
 | Probe latency, first match beyond entry 24 | 10 cycles | 7 + k, up to 45 (**missed**) | release 1.0, bench test=chains |
 | One cycle for a probe with at most two matches | 1 cycle | 1 for blocks up to 8 entries, ceil(n/8) for n entries beyond (**missed**) | bench test=chains |
-| Match queue depth | 8 to 14 records | 14 | RTL |
-| Starting utilization | 52% | 52.5% | floorplan check |
-| Aspect ratio, long edges north and south | 1.4 | 1.400 (213.57 x 152.55 um core) | floorplan check |
+| Match queue depth | 8 to 14 records | 14 | RTL, CONFIG register |
+| Starting utilization | 52% | 52.5% | release 1.0, floorplan check |
+| Aspect ratio, long edges north and south | 1.4 | 1.400 (213.57 x 152.55 um core) | release 1.0, floorplan check |
 | Die area (frozen outline) | 35,000 um2 | 34,180 um2 (217.89 x 156.87 um) | release 1.0 |
-| SLVT share | 32% of instances | 1.3% | SLVT check |
-| Power grid on M7 | 30% of tracks | 24.9% | grid track check |
-| No shape on M8, M9 and their vias | none | none | GDS layer check |
+| SLVT share | 32% of instances | 1.3% | release 1.0, SLVT check |
+| Power grid on M7 | 30% of tracks | 24.9% (M5 16.5%, M6 34.5%) | release 1.0, grid track check |
+| No shape on M8, M9 and their vias | none | none | release 1.0, GDS layer check |
 | Static IR drop per rail | 3% | 2.23% VDD, 2.44% VSS | release 1.0 |
 | Planned cells (size check at 1.5 times 34,000) | 51,000 synthesized | 13,673 synthesized, 17,471 placed | release 1.0 |
 | Clock tree slew | 60 ps at TT | 33.0 ps | release 1.0, clock tree check |
