@@ -79,6 +79,7 @@ The project needs the machine's sign-off command `signoff`, the team's synthesis
 | `make place` | Stack, synthesis, floorplan, power grid, scan swap, placement and stitching |
 | `make final` | Clock trees, routing, the ECO stage, fill, the final database and the GDS |
 | `make views` | The hand-off views from the final database: GDS, LEF, Liberty by corner and mode, netlists, SPEF, SDC by mode, the database and a manifest |
+| `make views-readback` | Each view read back by the tool that takes it, and the Liberty models' port arcs compared with the block's own timing |
 | `make signoff` | The layout from a clean build to GDS, the whole `signoff run`, the project's own checks and the views |
 | `make checks` | The project's own checks on the final layout: floorplan and scan targets, equivalence, scan shift through every chain, four-state reset check, SLVT share, GDS layers and grid track use, clock tree |
 
