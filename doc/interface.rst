@@ -155,7 +155,7 @@ Records leave as soon as they are compared. The slice compares a probe in result
 - In the probe's last result, L leaves in beats of two, the last beat with one record when L is odd, and the last beat carries ``m_match_tlast``. When L is empty but an earlier beat of the probe has left, the probe is closed by a null beat: ``m_match_tkeep`` is 0, ``m_match_tdata`` is 0 and ``m_match_tlast`` is high. When L is empty and no beat has left, the probe gives no beat.
 - In any other result, when no beat of the probe has left yet and L holds one or two records, they leave at once as one beat. Otherwise beats of two leave while L holds three or more records, and the one or two records left over wait for the next result.
 
-So a probe's first record never waits for a partner, and a later odd record waits until the next result brings a partner or the probe ends. Every beat but the first and the last carries two records. A null beat is a transfer with no data bytes, which the AMBA 4 AXI4-Stream Protocol Specification permits (chapter Interface Signals, section Byte qualifiers); the receiver must accept it and take its ``m_match_tlast``. MATCH_COUNT does not count it.
+So a probe's first record never waits for a partner, and a later odd record waits until the next result brings a partner or the probe ends. Each record carries its own overflow flag, so a beat can pair the last block record with the first overflow record. Every beat but the first and the last carries two records. A null beat is a transfer with no data bytes, which the AMBA 4 AXI4-Stream Protocol Specification permits (chapter Interface Signals, section Byte qualifiers); the receiver must accept it and take its ``m_match_tlast``. MATCH_COUNT does not count it.
 
 Table contents and record order
 -------------------------------
