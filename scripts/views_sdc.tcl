@@ -160,7 +160,7 @@ proc clock_edge {clock} {
     list -clock $clock
 }
 
-proc read_helper {path} {
+proc check_source {path} {
     if {$path ne "/opt/signoff/sdc.tcl"} { fail "source $path is not handled" }
 }
 
@@ -172,7 +172,7 @@ foreach kind {all_inputs all_outputs all_clocks} {
     child alias $kind collection $kind
 }
 child alias at_mean_arrival clock_edge
-child alias source read_helper
+child alias source check_source
 child eval {
     proc unknown {name args} { error "no rule for the command $name" }
 }
