@@ -164,6 +164,16 @@ the two resets. No check is timed on one side only. The differences and their ca
   the clock pin rather than from the registers' mean arrival. The budgets now name the reference
   pin, and the netlist meets them as sign-off does (see above).
 
+Bad inputs
+----------
+
+Each script of the views and the read-back was seen to stop on a bad input once, by hand, on the
+first read-back's database: the SDC writer on an exception whose reason was cut to a bare label
+and on a command it has no rule for, the LEF script on a feed point moved off its strap, the pin
+comparison on a LEF pin moved by 48 nm, the OpenROAD read-back on a LEF with one pin removed, the
+LVS read-back on one VDD pin tied to VSS, and the manifest on a file with no recorded command.
+These cases are not kept as files.
+
 Unchecked
 ---------
 
