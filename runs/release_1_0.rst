@@ -56,4 +56,6 @@ Mutants, all and control         26 of 30, 14 of 20   28 of 30, 20 of 20
 Probe latency, workload, blocks  10 cycles            8, 10 (45 beyond 24)
 ================================ ==================== ====================
 
+Sign-off's DRC runs the deck on a draw of 71 of the die's 352 windows. Five more draws on the release build, ``signoff run --only drc --seed N`` for N from 2 to 6, passed as well, each on 71 windows, with 91,223 to 103,256 markers in the 13 rules that stock blocks break too. Sign-off does not say which windows a draw takes, so the share of the die that the six draws checked together is not known; six independent draws of 71 windows would cover about three quarters of the die on average.
+
 What sign-off left out or estimated: the deck ran on 71 of the die's 352 windows, the macros are black boxes taken as their LEF pins in DRC and LVS, ASAP7 has no LVS deck (the GDS's metal and vias were traced to the cells' pins), the macros' timing views are typical only, and their power is Liberty's with the figures of the specification on top, so power and drop are estimates. The two misses of the probe limits beyond entry 24 and for blocks of 9 to 24 entries stand on the pending list under the project's own keys, which the verdict does not judge.

@@ -50,7 +50,7 @@ The requirements estimated about 48,000 placed cells. The complete RTL gives abo
 - A probe of a block of more than eight entries occupies one cycle for each row set, ceil(n/8) cycles for n entries (2 or 3 up to 24 entries), even with at most two matches, for the same reason.
 - Two mutants survive, both shown by simulation to change nothing at the ports, so no test at the ports can catch them: a version bit of the descriptor word, which reaches only the tags of overflow entries that nothing reads, since the overflow count ends a walk (plan, section Walks and versions), and the descriptor stage's read enable stuck at its initial value, which with the mutant check's start of all ones only adds descriptor reads whose data nothing uses.
 - The macros have typical timing views only, so paths through them carry a 10% derate and are estimates, and their power is the figure of the specification on top of Liberty's.
-- The kit has no LVS deck and no antenna rules: LVS traced the GDS's metal and vias to the cells' pins, and antennas are not checked. Sign-off's DRC ran the deck on 71 of the die's 352 windows, drawn by its seed.
+- The kit has no LVS deck and no antenna rules: LVS traced the GDS's metal and vias to the cells' pins, and antennas are not checked. Sign-off's DRC runs the deck on a draw of 71 of the die's 352 windows; the release build passed six draws, whose union sign-off does not report.
 
 Both misses stand in signoff/pending under keys of the project's own.
 
