@@ -199,7 +199,9 @@ Cases where requests meet
    * - A command written while another is in flight
      - Completes with ``apb_pslverr`` and has no effect.
    * - A mask written while a command is in flight
-     - Completes with ``apb_pslverr`` and has no effect.
+     - Completes with ``apb_pslverr`` and has no effect. This holds while CMD_BUSY reads 1, the wait for fresh copies after a command included.
+   * - A command written in the first ``pclk`` cycle after CMD_BUSY falls
+     - Accepted as any other command.
    * - A command written while the core is in reset (STATUS.CORE_RESET = 1)
      - Completes with ``apb_pslverr`` and has no effect.
    * - ``rst_n`` asserted while a command is in flight
@@ -312,7 +314,7 @@ The counters wrap. They, OCCUPANCY and the drop error are cleared by ``rst_n`` a
      - A build tuple was dropped since the last CLEAR
    * - [8]
      - CMD_BUSY
-     - A command is in flight, or the APB side does not yet know that the core is idle
+     - A command is in flight, the copies do not yet hold core state taken after the last command ended, or the APB side does not yet know that the core is idle
    * - [9]
      - CORE_RESET
      - The core is in reset
@@ -320,7 +322,9 @@ The counters wrap. They, OCCUPANCY and the drop error are cleared by ``rst_n`` a
      - CMD_ABORTED
      - The last command was abandoned by ``rst_n``; cleared by the next accepted command and by ``presetn``
 
-Bits [4:0], OCCUPANCY and the counters are copies of core state that are refreshed continuously. A value read is at most 24 ``pclk`` cycles old while both clocks run at their function-mode rates. Bits [10:8] are APB-side state. When CMD_BUSY falls after a command, the copies may still show the state from before its end for up to 24 ``pclk`` cycles.
+Bits [4:0], OCCUPANCY and the counters are copies of core state that are refreshed continuously. A value read is at most 24 ``pclk`` cycles old while both clocks run at their function-mode rates. Bits [10:8] are APB-side state.
+
+After CLEAR or RELINK, CMD_BUSY stays 1 until the copies hold core state taken after the command ended. The first read of STATUS, OCCUPANCY or a counter after CMD_BUSY falls therefore shows the command's outcome, together with whatever tuples accepted after the command have changed since: after CLEAR, INITIALIZED set and OCCUPANCY and the counters counting only tuples accepted after the CLEAR (all 0 when none was sent); after RELINK, PASS_COUNT advanced by one and, when no tuple has spilled since, STATE 3 (COMPACTED). Neither shows STATE 0 (CLEARING) or 2 (RELINKING) of the command itself. While both clocks run at their function-mode rates, CMD_BUSY falls within 12 ``pclk`` cycles after ``s_tuple_tready`` rises at the end of the command. CMD_BUSY falls without a fresh copy only when ``rst_n`` abandons the command or ``presetn`` resets the APB side, as the table of cases above gives. Release 1.0 let CMD_BUSY fall as soon as the core had acknowledged the command, so the copies could still show the state from before its end for up to 24 ``pclk`` cycles.
 
 Resets
 ------

@@ -87,12 +87,21 @@ Each wrapper (``hj_sram_256x64``, ``hj_sram_256x32``, ``hj_rf_128x64``) holds it
 
 Each field is written under the macro's write mask, so the append path and the relinker never rewrite a field that they do not own. The sweep and the relinker write whole words. The 256-word macros have no write mask and are single-port: the chain store is read only by the relinker, the bucket store is written only by the relinker, and no stage of the pipeline shares a port with another in one cycle.
 
+The macros draw most of the block's power (129 of the 139 mW of the workload, run record Whole sign-off of release 1.0), so a store is read in a cycle only when a tuple, a walk, the relinker or a row held for a waiting tuple needs the word:
+
+- a descriptor macro, for the bucket of the tuple that enters the read stage, and for the relinker's next bucket in each cycle of a pass;
+- a bucket bank, for each row set of a probe in which the bank holds one of the probe's block entries;
+- the overflow macros, for the head entry in a probe's last row set when its overflow count is not zero, for each further entry of its walk, and for the relinker's overflow walk;
+- a chain bank and the pointer macros, for the relinker's chain walk.
+
+A stage held with its tuple reads its last address again. In every other cycle, the idle cycles after reset, between tuples and after a command included, no macro is read.
+
 The project's models of the three macros (``models/``) replace the word on a write, give an undefined output while the macro is not enabled and in a write cycle, and give an undefined read when a read and a write of the register file meet on one row. Sign-off is given these models.
 
 Walks and versions
 ~~~~~~~~~~~~~~~~~~
 
-The descriptor's overflow count ends every overflow walk, in the probe and in the relinker. Every overflow entry reachable from a descriptor was written after that bucket's last pass, because each pass clears every overflow head and count and returns the overflow free pointer to zero. A comparison of an entry's tag with the descriptor's version would therefore never fail, so none is built. Each pass writes the version plus one (modulo 16) into every descriptor, and each late insert writes the bucket's version into its entry's tag, so that a dump of the stores shows which pass an entry belongs to. Because nothing reads the tags, a fault in the version bits cannot be seen at the ports, and a mutant there survives every test.
+The descriptor's overflow count ends every overflow walk, in the probe and in the relinker. Every overflow entry reachable from a descriptor was written after that bucket's last pass, because each pass clears every overflow head and count and returns the overflow free pointer to zero. A comparison of an entry's tag with the descriptor's version would therefore never fail, so none is built. Each pass writes the version plus one (modulo 16) into every descriptor, and each late insert writes the bucket's version into its entry's tag, so that a dump of the stores shows which pass an entry belongs to. Nothing in the block reads the tags, so a fault in the version bits is not seen at the ports. The testbench therefore reads the overflow pointer store as a dump, through the macro model, and compares every stored tag with the reference model after late inserts and after each pass.
 
 Units
 -----
