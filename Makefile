@@ -159,3 +159,4 @@ clean:
 include checks.mk
 include ci.mk
 include views.mk
+include eco.mk

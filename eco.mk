@@ -1,0 +1,48 @@
+# release 1.1: the functional change on release 1.0's routed database
+# The frozen sources stay as they are; the change is a set of patches applied to a copy.
+ECO         := build/$(DESIGN)_eco
+ECO_SOURCE  := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-source eco-synth eco-layout eco-gds
+
+$(ECO_SOURCE)/inputs.sha256: $(RTL_FILES) $(wildcard tb/*) $(wildcard models/*) $(ECO_PATCHES) FORCE
+	$(sums)
+
+$(ECO_SOURCE)/stamp: $(ECO_SOURCE)/inputs.sha256
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/models
+	cp -r rtl tb models $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
+	@touch $@
+
+eco-source: $(ECO_SOURCE)/stamp
+
+# synthesis of the patched copy, for equivalence and to read the cells that the change adds
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+
+$(ECO)/synth/inputs.sha256: $(ECO_SOURCE)/stamp $(SDC_FILES) tools/synth.tcl tools/tools.mk $(STACK_FILES) FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(STACK_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha256 $(STACK)/stamp
+	$(SYNTH_RUN) $@ constraints/$(DESIGN).func.sdc $(ECO)/synth/reports $(ECO_RTL) > $(ECO)/synth/synth.log 2>&1 || (tail -20 $(ECO)/synth/synth.log; exit 1)
+	@$(SYNTH_NOTES) $(ECO)/synth/synth.log || true
+
+eco-synth: $(ECO)/synth/$(DESIGN).v
+
+# the change on release 1.0's final database
+$(ECO)/layout/inputs.sha256: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).odb $(SDC_FILES) $(FLOW_LIB) flow/eco_status_copy.tcl tools/tools.mk FORCE
+	$(sums)
+
+$(ECO)/layout/$(DESIGN).odb: $(ECO)/layout/inputs.sha256
+	$(PNR_RUN) flow/eco_status_copy.tcl > $(ECO)/layout/eco.log 2>&1 || (tail -20 $(ECO)/layout/eco.log; exit 1)
+	@grep -E '^eco:' $(ECO)/layout/eco.log | cut -c1-200
+
+eco-layout: $(ECO)/layout/$(DESIGN).odb
+
+$(ECO)/layout/$(DESIGN).gds: $(ECO)/layout/$(DESIGN).odb flow/gds.py
+	klayout -zz -rd def=$(ECO)/layout/$(DESIGN).def -rd out=$@ -r flow/gds.py > $(ECO)/layout/gds.log 2>&1 || (tail -5 $(ECO)/layout/gds.log; exit 1)
+	@grep '^gds:' $(ECO)/layout/gds.log
+
+eco-gds: $(ECO)/layout/$(DESIGN).gds
