@@ -116,8 +116,10 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha256
 final: $(BUILD)/final/$(DESIGN).gds
 
 # floorplan and scan targets on the placed design
+FLOORPLAN_LAYOUT ?= $(BUILD)/place/$(DESIGN).def
+
 check: $(BUILD)/place/$(DESIGN).odb
-	CHECK_START=$(BUILD)/floorplan/$(DESIGN).def CHECK_PLACED=$(BUILD)/place/$(DESIGN).def \
+	CHECK_START=$(BUILD)/floorplan/$(DESIGN).def CHECK_PLACED=$(FLOORPLAN_LAYOUT) \
 	CHECK_ROUTER=$(STACK)/fastroute.tcl openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/check_floorplan.log; exit $$status
 

@@ -4,7 +4,7 @@ ECO         := build/$(DESIGN)_eco
 ECO_SOURCE  := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-source eco-synth eco-layout eco-gds
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-checks eco-views
 
 $(ECO_SOURCE)/inputs.sha256: $(RTL_FILES) $(wildcard tb/*) $(wildcard models/*) $(ECO_PATCHES) FORCE
 	$(sums)
@@ -46,3 +46,18 @@ $(ECO)/layout/$(DESIGN).gds: $(ECO)/layout/$(DESIGN).odb flow/gds.py
 	@grep '^gds:' $(ECO)/layout/gds.log
 
 eco-gds: $(ECO)/layout/$(DESIGN).gds
+
+# the project's own checks and the hand-off views, on the changed layout
+ECO_CHECKS := CHECKS=$(ECO)/checks EQUIV_RTL="$(ECO_RTL)" EQUIV_LAYOUT=$(ECO)/layout/$(DESIGN).def \
+              FLOORPLAN_LAYOUT=$(ECO)/layout/$(DESIGN).def SCAN_LAYOUT=$(ECO)/layout/$(DESIGN).def \
+              XPROP_NETLIST=$(ECO)/layout/$(DESIGN).def XPROP_DESIGN=designs/$(DESIGN)_eco.json \
+              SLVT_LAYOUT=$(ECO)/layout/$(DESIGN).def GDS_LAYOUT=$(ECO)/layout/$(DESIGN).gds \
+              GDS_DEF=$(ECO)/layout/$(DESIGN).def CLOCK_LAYOUT=$(ECO)/layout/$(DESIGN).def \
+              CLOCK_SPEF=$(ECO)/layout/$(DESIGN).spef
+
+eco-checks: $(ECO)/layout/$(DESIGN).gds
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+eco-views: $(ECO)/layout/$(DESIGN).gds
+	$(MAKE) --no-print-directory views VIEWS=$(ECO)/views VIEWS_WORK=$(ECO)/views-work \
+	    VIEWS_FINAL=$(ECO)/layout/$(DESIGN) VIEWS_STAGE_INPUTS=$(ECO)/layout/inputs.sha256

@@ -4,6 +4,12 @@ VIEWS_WORK    := build/views-work
 VIEWS_FINAL   := $(BUILD)/final/$(DESIGN)
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES   := func shift
+VIEWS_STAGE_INPUTS := $(BUILD)/final/inputs.sha256
+
+# the view scripts take their folders and database from these
+export VIEWS_DIR = $(VIEWS)
+export VIEWS_WORK
+export VIEWS_DB = $(VIEWS_FINAL).odb
 
 VIEWS_LIBS     := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN)_$(corner)_$(mode).lib))
 VIEWS_SPEFS    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
@@ -115,7 +121,7 @@ $(VIEWS)/$(DESIGN).odb $(VIEWS)/$(DESIGN).def: $(VIEWS)/$(DESIGN).%: $(VIEWS_WOR
 
 # manifest
 VIEWS_MANIFEST_RUN = $(PYTHON_EXE) scripts/views_manifest.py --views $(VIEWS) --records $(VIEWS_WORK)/commands \
-                     --source $(VIEWS_WORK)/source.sha256 --stage-inputs $(BUILD)/final/inputs.sha256 --out $(VIEWS)/manifest.json
+                     --source $(VIEWS_WORK)/source.sha256 --stage-inputs $(VIEWS_STAGE_INPUTS) --out $(VIEWS)/manifest.json
 
 views: $(VIEWS_FILES)
 	$(VIEWS_MANIFEST_RUN)
@@ -154,3 +160,34 @@ views-readback: $(VIEWS_FILES)
 	        --out $(VIEWS_READBACK)/compare_$$case.tsv > $(VIEWS_READBACK)/compare_$$case.txt || exit 1; \
 	done; done
 	@echo "views-readback: port arcs in $(VIEWS_READBACK)/compare_*.txt"
+
+# settling of scan_en at its enables, from the final layout at SS and FF
+SCAN_ENABLE_LAYOUT  ?= $(VIEWS_FINAL).def
+SCAN_ENABLE_SDC     ?= constraints/$(DESIGN).func.sdc
+SCAN_ENABLE_CORNERS := SS FF
+SCAN_ENABLE_SPEF_SS ?= $(VIEWS_FINAL).spef
+SCAN_ENABLE_SPEF_FF ?= $(VIEWS_FINAL).spef
+SCAN_ENABLE_FOLDER  ?= $(BUILD)/scan_enable
+SCAN_ENABLE_LINES   := 'corner' 'scan_en driven by' 'slew at the port' 'latest arrival' 'worst slew' \
+                       'clk [0-9]+ enables, settle' 'pclk [0-9]+ enables, settle' '[A-Z]+ done'
+
+.PHONY: scan-enable-report
+scan-enable-report: $(STACK)/stamp
+	@rm -rf $(SCAN_ENABLE_FOLDER) && mkdir -p $(SCAN_ENABLE_FOLDER)
+	@test -f "$(SCAN_ENABLE_LAYOUT)" || { echo "scan-enable-report: no layout $(SCAN_ENABLE_LAYOUT)"; exit 1; }
+	@$(foreach corner,$(SCAN_ENABLE_CORNERS),test -f "$(SCAN_ENABLE_SPEF_$(corner))" || \
+	    { echo "scan-enable-report: no $(corner) parasitics '$(SCAN_ENABLE_SPEF_$(corner))'"; exit 1; };)
+	@status=0; sessions=""; \
+	$(foreach corner,$(SCAN_ENABLE_CORNERS), \
+	    SCAN_ENABLE_DEF=$(SCAN_ENABLE_LAYOUT) SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF_$(corner)) SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC) \
+	    SCAN_ENABLE_CORNER=$(corner) openroad -no_splash -exit scripts/report_scan_enable.tcl \
+	    > $(SCAN_ENABLE_FOLDER)/$(corner).log 2>&1 & sessions="$$sessions $$!";) \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+	    log=$(SCAN_ENABLE_FOLDER)/$$corner.log; \
+	    grep -E '^(FAIL|report_scan_enable:)' $$log || tail -5 $$log; \
+	    for line in $(SCAN_ENABLE_LINES); do \
+	        grep -Eq "^report_scan_enable: $$line" $$log || { echo "scan-enable-report: no line '$$line' for $$corner"; status=1; }; \
+	    done; \
+	done; \
+	exit $$status

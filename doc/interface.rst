@@ -208,6 +208,10 @@ Cases where requests meet
      - The command is abandoned: CMD_BUSY clears and CMD_ABORTED is set. The core starts from reset and needs a new CLEAR.
    * - ``presetn`` asserted while a command is in flight
      - The core still completes a command whose request it had seen. CMD_BUSY reads 1 after ``presetn`` until the core is known to be idle, so a new command or mask write in that time completes with ``apb_pslverr``. The masks keep their values through ``presetn``.
+   * - ``rst_n`` asserted after a command has completed, while CMD_BUSY waits for fresh copies
+     - CMD_ABORTED stays 0, since the command completed. CMD_BUSY clears as the APB side sees the core reset, and CORE_RESET reads 1. The copies show the core's state after the reset once the next copy arrives.
+   * - ``presetn`` asserted while CMD_BUSY waits for fresh copies, or late in a command
+     - As for ``presetn`` during a command: CMD_BUSY falls once the APB side knows that the core is idle, without waiting for a copy taken after the command. The copies read 0 until the first copy after ``presetn`` and can then show, for up to one copy cycle, a snapshot taken before the command ended (for example STATE 2 and the old PASS_COUNT after RELINK). Software that resets the APB side during a command must read STATUS again after 24 ``pclk`` cycles.
    * - Main and overflow entries reach 2,048
      - Further build tuples are dropped as described above; probes are unaffected.
    * - Overflow store full in COMPACTED
@@ -324,7 +328,7 @@ The counters wrap. They, OCCUPANCY and the drop error are cleared by ``rst_n`` a
 
 Bits [4:0], OCCUPANCY and the counters are copies of core state that are refreshed continuously. A value read is at most 24 ``pclk`` cycles old while both clocks run at their function-mode rates. Bits [10:8] are APB-side state.
 
-After CLEAR or RELINK, CMD_BUSY stays 1 until the copies hold core state taken after the command ended. The first read of STATUS, OCCUPANCY or a counter after CMD_BUSY falls therefore shows the command's outcome, together with whatever tuples accepted after the command have changed since: after CLEAR, INITIALIZED set and OCCUPANCY and the counters counting only tuples accepted after the CLEAR (all 0 when none was sent); after RELINK, PASS_COUNT advanced by one and, when no tuple has spilled since, STATE 3 (COMPACTED). Neither shows STATE 0 (CLEARING) or 2 (RELINKING) of the command itself. While both clocks run at their function-mode rates, CMD_BUSY falls within 12 ``pclk`` cycles after ``s_tuple_tready`` rises at the end of the command. CMD_BUSY falls without a fresh copy only when ``rst_n`` abandons the command or ``presetn`` resets the APB side, as the table of cases above gives. Release 1.0 let CMD_BUSY fall as soon as the core had acknowledged the command, so the copies could still show the state from before its end for up to 24 ``pclk`` cycles.
+After CLEAR or RELINK, CMD_BUSY stays 1 until the copies hold core state taken after the command ended. The first read of STATUS, OCCUPANCY or a counter after CMD_BUSY falls therefore shows the command's outcome, together with whatever tuples accepted after the command have changed since: after CLEAR, INITIALIZED set and OCCUPANCY and the counters counting only tuples accepted after the CLEAR (all 0 when none was sent); after RELINK, PASS_COUNT advanced by one and, when no tuple has spilled since, STATE 3 (COMPACTED). Neither shows STATE 0 (CLEARING) or 2 (RELINKING) of the command itself. While both clocks run at their function-mode rates, CMD_BUSY falls within 12 ``pclk`` cycles after ``s_tuple_tready`` rises at the end of the command. CMD_BUSY falls without a fresh copy only when ``rst_n`` resets the core or ``presetn`` resets the APB side during the command or the wait that follows it, as the table of cases above gives. Release 1.0 let CMD_BUSY fall as soon as the core had acknowledged the command, so the copies could still show the state from before its end for up to 24 ``pclk`` cycles.
 
 Resets
 ------

@@ -227,7 +227,9 @@ The overflow free pointer returns to zero at the end of the pass, the table ente
 Commands
 --------
 
-The core takes a command when it sees the synchronized request rise and no pass runs. It lowers ``s_tuple_tready``, lets every accepted tuple complete (for CLEAR also every record leave the output), and then runs the command. CLEAR captures the masks (frozen on the APB side from request to acknowledge), sweeps the 128 rows of the four descriptor macros in parallel, clears the pointer staging row, the free pointers, counters and drop error, and enters BUILD. RELINK flushes the staging row and runs a pass. The acknowledge rises when the command has completed.
+The core takes a command when it sees the synchronized request rise and no pass runs. It lowers ``s_tuple_tready``, lets every accepted tuple complete (for CLEAR also every record leave the output), and then runs the command. CLEAR captures the masks (frozen on the APB side from request to acknowledge), sweeps the 128 rows of the four descriptor macros in parallel, clears the pointer staging row, the free pointers, counters and drop error, and enters BUILD. RELINK flushes the staging row and runs a pass. The acknowledge rises when the command has completed. The table state, PASS_COUNT, the cleared counters and INITIALIZED take their new values on the edge at which the core ends the command, so every status snapshot that the core loads after its acknowledge holds the outcome.
+
+From release 1.1 the APB side keeps CMD_BUSY high after the acknowledge until the mirror holds such a snapshot. A two-bit state (``copy_wait``) follows the command: it waits for the synchronized acknowledge, then for the next fall of the status acknowledge, after which the core loads a fresh snapshot, and then for the load of that snapshot into the mirror. ``rst_n`` (seen as the core going down) and ``presetn`` return it to idle. It reads only signals that are already synchronized in the APB domain, so the change adds no crossing. Release 1.0, whose database the change is applied to, let CMD_BUSY fall with the acknowledge.
 
 Clocks, resets and crossings
 ----------------------------

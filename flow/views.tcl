@@ -1,9 +1,9 @@
 set design hj_slice
-set views build/$design/views
-set work build/views-work
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/$design/views"}]
+set work [expr {[info exists ::env(VIEWS_WORK)] ? $::env(VIEWS_WORK) : "build/views-work"}]
 file mkdir $views $work
 
-read_db build/$design/final/$design.odb
+read_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "build/$design/final/$design.odb"}]
 set block [ord::get_db_block]
 
 # abstract, finished by scripts/views_lef.py

@@ -1,6 +1,6 @@
 set design hj_slice
 set platform $::env(FLOW_HOME)/platforms/asap7
-set views build/$design/views
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/$design/views"}]
 
 foreach name {VIEWS_CORNER VIEWS_MODE} {
     if {![info exists ::env($name)]} { error "views: env($name) is not set" }
@@ -21,5 +21,5 @@ foreach cell {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
     read_liberty $platform/lib/NLDM/$cell.lib
 }
 
-read_db build/$design/final/$design.odb
+read_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "build/$design/final/$design.odb"}]
 read_spef $views/${design}_$corner.spef

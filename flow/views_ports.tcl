@@ -1,7 +1,7 @@
 source flow/views_corner.tcl
 source scripts/views_port_figures.tcl
 set mode $::env(VIEWS_MODE)
-set work build/views-work/readback
+set work [expr {[info exists ::env(VIEWS_WORK)] ? $::env(VIEWS_WORK) : "build/views-work"}]/readback
 
 # constraints as plain commands and without the drivers, as the models are read back
 read_sdc $work/$design.$mode.ports.sdc

@@ -1,7 +1,7 @@
 set design hj_slice
 set platform $::env(FLOW_HOME)/platforms/asap7
-set views build/$design/views
-set work build/views-work/timing
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/$design/views"}]
+set work [expr {[info exists ::env(VIEWS_WORK)] ? $::env(VIEWS_WORK) : "build/views-work"}]/timing
 file mkdir $work
 
 # every corner at once
@@ -20,7 +20,7 @@ foreach corner {ss tt ff} {
     }
 }
 
-read_db build/$design/final/$design.odb
+read_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "build/$design/final/$design.odb"}]
 foreach corner {ss tt ff} {
     read_spef -corner $corner $views/${design}_$corner.spef
 }

@@ -1,6 +1,6 @@
 source flow/views_corner.tcl
 set mode $::env(VIEWS_MODE)
-set work build/views-work/timing
+set work [expr {[info exists ::env(VIEWS_WORK)] ? $::env(VIEWS_WORK) : "build/views-work"}]/timing
 file mkdir $work
 
 # constraints without the drivers

@@ -195,7 +195,7 @@ foreach inst [$block getInsts] {
             if {$intruders <= 3} { fail "[$inst getName] lies within 1 um of [$macro getName]" }
         }
     }
-    if {[regexp {^(BUF|HB|INV|TAPCELL|TIE)} [$master getName]]} continue
+    if {[regexp {^(BUF|HB|INV|TAPCELL|TIE|FILLER)} [$master getName]]} continue
     foreach channel $pin_channels {
         lassign $channel - - x1 x2 y1 y2
         if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
