@@ -84,9 +84,21 @@ dict for {row cells} $fill {
     dict set fill $row [lsort -integer -index 0 $cells]
 }
 
+set keepouts [lmap blockage [$block getBlockages] { $blockage getBBox }]
+
+proc in_keepout {x1 y1 x2 y2} {
+    global keepouts
+    foreach box $keepouts {
+        if {$x2 > [$box xMin] && $x1 < [$box xMax] && $y2 > [$box yMin] && $y1 < [$box yMax]} { return 1 }
+    }
+    return 0
+}
+
+# The placement blockages over the macro channels stay free of the new logic, as of the rest.
 proc place_in_fill {inst x y} {
     global fill
     set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
     set best {}
     set best_distance inf
     dict for {row cells} $fill {
@@ -107,6 +119,7 @@ proc place_in_fill {inst x y} {
             }
             if {$run_width >= $width} {
                 set start [lindex $run 0 0]
+                if {[in_keepout $start $row [expr {$start + $width}] [expr {$row + $height}]]} continue
                 set distance [expr {abs($start + $width / 2 - $x) + abs($row - $y)}]
                 if {$distance < $best_distance} {
                     set best [list $row $start $run]
@@ -362,17 +375,24 @@ check_placement -verbose
 # what changed
 set added 0
 set moved 0
+set listing [open $reports/added.tsv w]
+puts $listing "cell\tmaster\txmin_um\tymin_um\txmax_um\tymax_um"
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match FILLER* [[$inst getMaster] getName]]} continue
     if {![dict exists $before $name]} {
         incr added
         puts "eco: added $name [[$inst getMaster] getName] at [$inst getLocation]"
+        set box [$inst getBBox]
+        puts $listing [join [list $name [[$inst getMaster] getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            format %.3f [expr {$value / double($dbu)}]
+        }]] \t]
     } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
         incr moved
         puts "eco: moved $name"
     }
 }
+close $listing
 puts "eco: $added cells added, $moved moved, [dict size $touched] nets routed again"
 if {$moved} { error "eco: $moved released cells moved" }
 

@@ -81,6 +81,12 @@ mode, at 10 ns, it takes about a tenth of the period. The worst ``clk`` case was
 time, and the clock at the flop's CLK 196.1 ps after the edge at the pin, through the clock gate
 ``u_pack.g_slot[0].u_slot_gate.u_icg``.
 
+The same report on the layout of release 1.1 (the status copy change, whose two new flops sit on
+the scan enable net of their chain neighbour), with ``SCAN_ENABLE_LAYOUT``, both
+``SCAN_ENABLE_SPEF_*`` and ``SCAN_ENABLE_FOLDER`` set to build/hj_slice_eco/layout/ and
+build/hj_slice_eco/scan_enable, reached 4,297 enables and gave the same pins and figures within
+0.1 ps: 1,089.9 ps before ``clk`` and 946.9 ps before ``pclk`` at SS, 587.3 ps and 526.7 ps at FF.
+
 Commands
 --------
 
