@@ -122,3 +122,45 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - minor
      - The latency rule is stated against the final pipeline in the interface document; the overflow flag is unchanged; the plan's regions match the built floorplan, with the pointer pair in the band.
      - The layout runs (pointer pair in the band).
+
+Release 1.1: the status copy change
+-----------------------------------
+
+The change of the register file for release 1.1 was reviewed before its layout by a reviewer who was given only the requirements, the plan and the change (the patch of the register file and the new rule in the interface document). The reviewer worked the crossing, each reset alone during the wait, a command abandoned by ``rst_n`` and a second command right after CMD_BUSY falls through the RTL cycle by cycle, and ran a scratch simulation of the patched register file at several clock ratios with random phases. E0 is the failing case that the change fixes. The runs named below are those of the patched testbench, whose ``+copies`` sequence and first-read check are described in the plan, section Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - E0
+     - Software writes RELINK, polls STATUS until CMD_BUSY reads 0 and reads STATUS again: release 1.0 can still show STATE 2 and the old PASS_COUNT for up to 24 ``pclk`` cycles, because CMD_BUSY falls with the command's acknowledge.
+     - serious
+     - CMD_BUSY stays high until the mirror has loaded a snapshot taken after the acknowledge (two flops of state, plan section Commands).
+     - Every command of every run checks its first reads after CMD_BUSY falls against the reference model. The patched testbench fails each of its twelve runs on release 1.0's RTL.
+   * - E1
+     - ``presetn`` near the end of a RELINK: a snapshot taken during the APB reset still shows STATE 2, CMD_BUSY falls once the APB side knows the core is idle, and STATUS reads 0 and then, for one copy cycle, STATE 2 with the old PASS_COUNT.
+     - minor
+     - None in the design: ``presetn`` must behave as in release 1.0. The interface document now gives the case and tells software to read STATUS again 24 ``pclk`` cycles after such a reset.
+     - ``+copies`` rounds with ``presetn`` alone 2 to 7 ``pclk`` cycles after the command ends, in the runs ``test=commands,seed=5,copies``, ``test=random,seed=12,pclk_ns=25,copies`` and ``test=random,seed=13,clk_ns=4.73,copies``.
+   * - E2
+     - ``rst_n`` after the command has completed, while CMD_BUSY waits for the copies: CMD_BUSY falls without a fresh copy and CMD_ABORTED stays 0, which the first wording of the rule ("only when ``rst_n`` abandons the command") did not allow.
+     - minor
+     - The rule now says "when ``rst_n`` resets the core", and the table of cases in the interface document has a row for it. No change of the RTL.
+     - ``+copies`` rounds with ``rst_n`` alone in the wait, in the same three runs (STATUS[10:8] checked during and after the reset).
+   * - E3
+     - The rule holds only if the core's status shows the command's outcome from the edge at which it ends the command, which no document stated.
+     - minor
+     - The plan states it (section Commands); the table state, PASS_COUNT, the counters and INITIALIZED change on the same edge as the command's end.
+     - The first-read check of every command in every run.
+   * - E4
+     - The bound of 12 ``pclk`` cycles needs each half of the status handshake to cross within one ``pclk`` cycle, which holds only if the wires of the crossing are short.
+     - minor
+     - None needed: the constraints bound every wire between the clocks to one core period (0.938 ns), and sign-off times that bound.
+     - ``FIGURE cmd_busy_tail_pclk`` (12) and its assertion in ``test=commands,seed=5,copies``; sign-off's constrained check.
+
+The reviewer found the crossing sound (the change reads only signals already synchronized in the APB domain and adds no crossing, and its one-cycle edge detects neither miss nor double-count an event), the snapshot always taken at least three ``clk`` cycles after the acknowledge, a second command in the first transfer after CMD_BUSY falls accepted and run, ``rst_n`` before and after the core took a command handled as in release 1.0, and the copies no more than about ten ``pclk`` cycles old while no command is in flight. An APB transfer takes two ``pclk`` cycles, so no master can see CMD_BUSY high on one edge and write on the next: the testbench checks the second command to within one cycle.

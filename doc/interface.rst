@@ -63,7 +63,7 @@ Every output comes straight from a flip-flop. All ports except ``pclk``, ``prese
    * - ``pclk``
      - in
      - 1
-     - APB clock, 200 MHz, asynchronous to ``clk``
+     - APB clock, 200 MHz at most, asynchronous to ``clk``; either clock may run slower than its function-mode rate, never faster
    * - ``presetn``
      - in
      - 1
@@ -328,7 +328,7 @@ The counters wrap. They, OCCUPANCY and the drop error are cleared by ``rst_n`` a
 
 Bits [4:0], OCCUPANCY and the counters are copies of core state that are refreshed continuously. A value read is at most 24 ``pclk`` cycles old while both clocks run at their function-mode rates. Bits [10:8] are APB-side state.
 
-After CLEAR or RELINK, CMD_BUSY stays 1 until the copies hold core state taken after the command ended. The first read of STATUS, OCCUPANCY or a counter after CMD_BUSY falls therefore shows the command's outcome, together with whatever tuples accepted after the command have changed since: after CLEAR, INITIALIZED set and OCCUPANCY and the counters counting only tuples accepted after the CLEAR (all 0 when none was sent); after RELINK, PASS_COUNT advanced by one and, when no tuple has spilled since, STATE 3 (COMPACTED). Neither shows STATE 0 (CLEARING) or 2 (RELINKING) of the command itself. While both clocks run at their function-mode rates, CMD_BUSY falls within 12 ``pclk`` cycles after ``s_tuple_tready`` rises at the end of the command. CMD_BUSY falls without a fresh copy only when ``rst_n`` resets the core or ``presetn`` resets the APB side during the command or the wait that follows it, as the table of cases above gives. Release 1.0 let CMD_BUSY fall as soon as the core had acknowledged the command, so the copies could still show the state from before its end for up to 24 ``pclk`` cycles.
+After CLEAR or RELINK, CMD_BUSY stays 1 until the copies hold core state taken after the command ended. The first read of STATUS, OCCUPANCY or a counter after CMD_BUSY falls therefore shows the command's outcome, together with whatever tuples accepted after the command have changed since: after CLEAR, INITIALIZED set and OCCUPANCY and the counters counting only tuples accepted after the CLEAR (all 0 when none was sent); after RELINK, PASS_COUNT advanced by one and, when no tuple has spilled since, STATE 3 (COMPACTED). Neither shows STATE 0 (CLEARING) or 2 (RELINKING) of the command itself. While both clocks run at their function-mode rates, CMD_BUSY falls on one of the first 12 rising edges of ``pclk`` after ``s_tuple_tready`` rises at the end of the command, so a read whose setup phase starts on the 12th edge or later sees it low. A command is accepted in the first transfer that can see CMD_BUSY low. CMD_BUSY falls without a fresh copy only when ``rst_n`` resets the core or ``presetn`` resets the APB side during the command or the wait that follows it, as the table of cases above gives. Release 1.0 let CMD_BUSY fall as soon as the core had acknowledged the command, so the copies could still show the state from before its end for up to 24 ``pclk`` cycles.
 
 Resets
 ------

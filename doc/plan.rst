@@ -405,3 +405,5 @@ Verification
 ------------
 
 A reference model (``tb/hj_model.sv``, transaction level) implements the table model of the interface document and is the testbench's scoreboard. The self-checking testbench was written from the interface document and this plan, separately from the RTL. Its sustained workload builds 1,536 tuples with no bucket over eight entries, issues RELINK and waits for it, and probes 4,096 keys with at most two matches each, with ``s_tuple_tvalid`` and ``m_match_tready`` held high. It prints ``FIGURE build_tuples_per_kcycle``, ``FIGURE probe_tuples_per_kcycle`` and ``FIGURE probe_latency_cycles``. The run ``test=chains`` probes blocks of 8 to 300 entries and prints ``FIGURE block_latency_cycles``, the largest latency of a probe whose first match lies among the first 24 entries, and ``FIGURE block_latency_beyond_24_cycles`` for the others.
+
+Release 1.1's testbench is the same file with a patch (eco/hj_slice_tb.patch). In every run it checks the first reads after CMD_BUSY falls: STATUS must show neither STATE 0 nor STATE 2 of the command itself and must show INITIALIZED, and OCCUPANCY and the counters must lie between the reference model's values at the command's end and at the read. ``+pclk_ns`` and ``+clk_ns`` set the clock periods, and ``+copies`` runs a sequence of commands on an idle core and with tuples in flight, second commands written as CMD_BUSY falls, and ``rst_n`` or ``presetn`` alone while CMD_BUSY waits for the copies. It prints ``FIGURE cmd_busy_tail_pclk``, the largest count of ``pclk`` edges from ``s_tuple_tready`` rising at a command's end to CMD_BUSY falling.
