@@ -7,7 +7,7 @@ FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 LATEST_DEF    := $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
 
 CELL_MODELS   := $(filter-out %/dff.v %/empty.v,$(wildcard $(PLATFORM)/verilog/stdcell/*.v))
-MACRO_MODELS  := models/fakeram_256x64.v models/fakeram7_256x32.v models/fakeregfile_128x64.v
+MACRO_MODELS  := models/hj_macro_trace.sv models/fakeram_256x64.v models/fakeram7_256x32.v models/fakeregfile_128x64.v
 CELL_LEFS     := $(foreach vt,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
 
@@ -54,9 +54,10 @@ define equiv_run
 endef
 
 EQUIV_LAYOUT ?= $(PLACED_DEF)
+EQUIV_RTL    ?= $(RTL_FILES)
 
 equiv: $(STACK)/stamp
-	$(call equiv_run,$(CHECKS)/equiv,$(DESIGN),$(RTL_FILES),$(EQUIV_LAYOUT),$(EQUIV_HINTS))
+	$(call equiv_run,$(CHECKS)/equiv,$(DESIGN),$(EQUIV_RTL),$(EQUIV_LAYOUT),$(EQUIV_HINTS))
 	@test "$$(cat $(CHECKS)/equiv/status)" = 0
 
 # a netlist whose core flop takes a NOR where the RTL has an AND
