@@ -59,13 +59,13 @@
       "+test=overflow +seed=2",
       "+test=capacity +seed=3",
       "+test=registers +seed=4",
-      "+test=commands +seed=5",
+      "+test=commands +seed=5 +copies",
       "+test=core_reset +seed=6",
       "+test=apb_reset +seed=7",
       "+test=stall +seed=8",
       "+test=random +seed=11",
-      "+test=random +seed=12",
-      "+test=random +seed=13"
+      "+test=random +seed=12 +pclk_ns=25 +copies",
+      "+test=random +seed=13 +clk_ns=4.73 +copies"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,15 +8,15 @@ gds = "build/hj_slice_eco/layout/hj_slice.gds"
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["models/fakeram_256x64.v"]
+model = ["models/hj_macro_trace.sv", "models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.v"]
+model = ["models/hj_macro_trace.sv", "models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
+model = ["models/hj_macro_trace.sv", "models/fakeregfile_128x64.v"]
 
 [[mode]]
 name = "func"
