@@ -17,3 +17,22 @@ hj_slice,setup_slack_ns,0.049421
 hj_slice,synth_cells,13673
 hj_slice,timed_endpoints,21556
 hj_slice,wire_length_um,248296
+hj_slice_eco,bench_block_latency_beyond_24_cycles,45
+hj_slice_eco,bench_block_latency_cycles,10
+hj_slice_eco,bench_build_tuples_per_kcycle,1000
+hj_slice_eco,bench_cmd_busy_tail_pclk,12
+hj_slice_eco,bench_probe_latency_cycles,8
+hj_slice_eco,bench_probe_tuples_per_kcycle,1000
+hj_slice_eco,cell_area_um2,2826.71
+hj_slice_eco,core_area_um2,32580.1
+hj_slice_eco,die_area_um2,34180.4
+hj_slice_eco,excepted_endpoints,1900
+hj_slice_eco,exceptions,20
+hj_slice_eco,hold_slack_ns,0.012458
+hj_slice_eco,max_delays_ns,15.938
+hj_slice_eco,period_ns,0.938
+hj_slice_eco,power_mw,139.26
+hj_slice_eco,setup_slack_ns,0.04838
+hj_slice_eco,synth_cells,13521
+hj_slice_eco,timed_endpoints,21564
+hj_slice_eco,wire_length_um,248550
