@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-``hj_slice`` is delivered to the chip as a hard block, routed on the seven-metal ASAP7 stack (M1 to M7, with no shape on V7, M8, V8, M9 or V9). It holds 24 SRAM macros and 4,275 scan flops and is closed at 0.938 ns (1.066 GHz) at SS, 0.63 V, 100 C. The accelerator places 32 copies, one per partition. What the block does at its ports and registers is specified in the interface document, and these notes give what the chip needs to place, connect, time, power and test it.
+``hj_slice`` is delivered to the chip as a hard block, routed on the seven-metal ASAP7 stack (M1 to M7, with no shape on V7, M8, V8, M9 or V9). It holds 24 SRAM macros and 4,277 scan flops and is closed at 0.938 ns (1.066 GHz) at SS, 0.63 V, 100 C. The accelerator places 32 copies, one per partition. What the block does at its ports and registers is specified in the interface document, and these notes give what the chip needs to place, connect, time, power and test it.
 
-Every figure below comes from the whole sign-off run of commit 7f5dda1, the RTL freeze (run record Whole sign-off of the null-beat packer), unless another run is named. Release 1.0, commit adc0ff8, rebuilt the same layout from a clean checkout and gave the same figures and SIGNOFF PASS, in its whole run and in its release run (run record Whole sign-off of release 1.0). Two limits of the specification are still missed, and they are listed under Known misses.
+The block is delivered as release 1.1, commit 92bd252: release 1.0's routed database (commit adc0ff8) with one functional change applied as an ECO, under which CMD_BUSY reads 1 until the status copies hold the state after the command. Every figure below comes from the whole sign-off run of release 1.1 (run record Release 1.1: the status copy change) unless another run is named. Two limits of the specification are still missed, and they are listed under Known misses.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Every figure below comes from the whole sign-off run of commit 7f5dda1, the RTL 
    * - Macros
      - eighteen 256x64, two 256x32 and four 128x64 register files, 14,466 um2
    * - Cells
-     - 13,673 synthesized and 17,471 placed, 4,275 of them flops
+     - 17,487 placed, 4,277 of them flops (release 1.0's 17,471 and the 16 cells of the change)
    * - Utilization after routing
      - 53.6%
    * - Clocks
@@ -31,6 +31,13 @@ Every figure below comes from the whole sign-off run of commit 7f5dda1, the RTL 
      - 139.3 mW, of which the macros draw 129.2 mW
    * - Static drop, worst rail, TT
      - 2.44% (17.1 mV, VSS)
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes one register rule. In release 1.0 CMD_BUSY fell when the core acknowledged a command, and STATUS, OCCUPANCY and the counters could still show the state from before the command's end for up to 24 ``pclk`` cycles, so a driver that polled CMD_BUSY and then read STATUS could see STATE 2 (RELINKING) and the old PASS_COUNT after RELINK. From release 1.1 CMD_BUSY reads 1 until those copies hold the state taken after the command ended, and falls within 12 ``pclk`` cycles after ``s_tuple_tready`` rises at the end of the command (interface document, section Registers). Commands and mask writes are refused while CMD_BUSY reads 1, as before. A reset of either domain during the command or the wait still lets CMD_BUSY fall without a fresh copy, as the interface document's table of cases gives.
+
+The change was made on release 1.0's routed database: two scan flops and fourteen gates were put into the fill beside the register file, 28 nets were routed again, and no other cell moved. The outline, the pins, their order and their shapes are unchanged, so the LEF abstract's pins, the port budgets and the integration SDC are those of release 1.0. The views are rebuilt from the changed database. The two new flops lengthen scan chain 15 from 253 to 255 flops.
 
 Outline and pins
 ----------------
@@ -238,7 +245,7 @@ Bring-up
 
 #. Release ``presetn`` and ``rst_n``, then wait until STATUS.CORE_RESET and STATUS.CMD_BUSY are both 0.
 #. Write MASK0 to MASK8.
-#. Write CLEAR to COMMAND and wait until STATUS.CMD_BUSY falls.
+#. Write CLEAR to COMMAND and wait until STATUS.CMD_BUSY falls. The first read after it shows the table after the CLEAR.
 #. Stream the build tuples of the partition.
 #. Write RELINK and wait until STATUS.CMD_BUSY falls.
 #. Stream the probes. Late build tuples may be mixed in, and later probes find them.
@@ -265,12 +272,34 @@ Every flop is a scan flop, stitched into 16 chains from ``scan_in[i]`` to ``scan
      - ``clk``
      - 259
      - inverted
-   * - 14 and 15
+   * - 14
      - ``pclk``
      - 253
      - inverted
+   * - 15
+     - ``pclk``
+     - 255
+     - inverted
 
-``scan_en`` must be held at 0 in function mode and at 1 in shift mode, where every clock gate passes its clock through its test enable. Sign-off constrains it as a constant in each mode, so no path from ``scan_en`` is timed, and the test sequence must let it settle before the first clock edge after it changes. The functional ports keep their function-mode budgets in shift mode, and the tester takes 2.0 ns of each 10 ns period outside the block on the scan ports. In function mode ``scan_out`` follows the last flop of each chain and is not timed, so the chip must not capture it there.
+``scan_en`` must be held at 0 in function mode and at 1 in shift mode, where every clock gate passes its clock through its test enable. Sign-off constrains it as a constant in each mode, so no path from ``scan_en`` is timed. It reaches the 4,277 scan flops and 20 clock gates through a buffer tree. With a BUFx4_ASAP7_75t_L driving the pin and the clocks propagated through the block's tree, a change of ``scan_en`` at the pin settles at every enable, setup time included, in the times below before the next edge of each clock at the block's pins (run record Settling time of scan_en, on the layout of release 1.1). The test sequence must leave at least that time, plus the clock uncertainty and the tester's own skew, between a change of ``scan_en`` and the next edge of either clock. At SS the time before ``clk`` exceeds the function-mode period, so a capture at 0.938 ns cannot follow the fall of ``scan_en`` in the next ``clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Corner
+     - Before ``clk``
+     - Before ``pclk``
+     - Latest arrival and worst slew at an enable
+   * - SS
+     - 1,089.9 ps
+     - 946.9 ps
+     - 1,240.0 ps (``u_pack.read_pointer[2]``), 205.9 ps (``u_desc.read_bucket[7]``)
+   * - FF
+     - 587.3 ps
+     - 526.7 ps
+     - 669.9 ps, 143.7 ps (``u_regs.read_data[8]``)
+ The functional ports keep their function-mode budgets in shift mode, and the tester takes 2.0 ns of each 10 ns period outside the block on the scan ports. In function mode ``scan_out`` follows the last flop of each chain and is not timed, so the chip must not capture it there.
 
 Power
 -----
@@ -394,7 +423,7 @@ The macros draw 129.2 mW of the block's 139.3 mW. The macros' power is only what
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/hj_slice/views/`` from the final database in ``build/hj_slice/final/``. It never rebuilds a stage, so the final database must be made first. ``make signoff`` does both from a clean checkout with an empty build folder: it rebuilds every stage to the GDS, runs sign-off and the project's own checks, and writes the views. ``make final`` followed by ``make views`` gives the same files without the checks, and ``make views-readback`` reads each view back with the tool that takes it. The views are:
+The views of release 1.1 are made from the changed database. ``make signoff`` rebuilds release 1.0's layout from a clean checkout with an empty build folder, applies the change, runs sign-off on both, runs the project's own checks on the changed layout and writes its views into ``build/hj_slice_eco/views/`` (``make eco-views``). ``make views`` writes release 1.0's views into ``build/hj_slice/views/`` from ``build/hj_slice/final/``. Neither target rebuilds a stage, so the database must be made first, and ``make views-readback`` reads release 1.0's views back with the tool that takes each. The views are:
 
 - the GDS, checked again for shapes above M7;
 - the LEF abstract, with the signal pins and the fed M7 straps as pins and every layer blocked elsewhere;
