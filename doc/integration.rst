@@ -3,7 +3,7 @@ Integration notes
 
 ``hj_slice`` is delivered to the chip as a hard block, routed on the seven-metal ASAP7 stack (M1 to M7, with no shape on V7, M8, V8, M9 or V9). It holds 24 SRAM macros and 4,277 scan flops and is closed at 0.938 ns (1.066 GHz) at SS, 0.63 V, 100 C. The accelerator places 32 copies, one per partition. What the block does at its ports and registers is specified in the interface document, and these notes give what the chip needs to place, connect, time, power and test it.
 
-The block is delivered as release 1.1, commit 92bd252: release 1.0's routed database (commit adc0ff8) with one functional change applied as an ECO, under which CMD_BUSY reads 1 until the status copies hold the state after the command. Every figure below comes from the whole sign-off run of release 1.1 (run record Release 1.1: the status copy change) unless another run is named. Two limits of the specification are still missed, and they are listed under Known misses.
+The block is delivered as release 1.1, commit 92bd252: release 1.0's routed database (commit adc0ff8) with one functional change applied as an ECO, under which CMD_BUSY reads 1 until the status copies hold the state after the command. The figures of the table below come from the whole sign-off run of release 1.1's configuration (run record Release 1.1: the status copy change). The sections after it keep the figures of release 1.0's runs where they name them: the change moved the worst setup slack by 1.0 ps (through the mean clock arrival that the port budgets count from) and no other figure of the run by more than 0.1 ps. Two limits of the specification are still missed, and they are listed under Known misses.
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +24,11 @@ The block is delivered as release 1.1, commit 92bd252: release 1.0's routed data
    * - Clocks
      - ``clk`` at 0.938 ns and ``pclk`` at 5.0 ns in function mode, both at 10 ns in shift mode
    * - Worst setup slack, function mode, SS
-     - +49.4 ps (tuple port)
+     - +48.4 ps (tuple port)
    * - Worst hold slack, FF
      - +12.5 ps (a scan connection in the ingress)
    * - Power at the workload, TT
-     - 139.3 mW, of which the macros draw 129.2 mW
+     - 139.26 mW, of which the macros draw 129.23 mW
    * - Static drop, worst rail, TT
      - 2.44% (17.1 mV, VSS)
 
