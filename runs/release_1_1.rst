@@ -53,7 +53,7 @@ The figures, before (release 1.0, run record Whole sign-off of release 1.0) and 
 Figure                         Release 1.0     Release 1.1
 ============================== =============== ===============
 Setup slack, func, SS          +49.4 ps        +48.4 ps
-Hold slack, SS                 +33.4 ps        +33.4 ps
+Hold slack, SS                 +33.3 ps        +33.4 ps
 Hold slack, FF                 +12.5 ps        +12.5 ps
 Static drop, VDD               2.23%           2.23%
 Static drop, VSS               2.44%           2.44%
@@ -69,7 +69,27 @@ Own checks and function
 
 ``make eco-checks`` passed on the changed layout: floorplan and scan targets, equivalence of the layout's netlist with the patched RTL, the scan shift (16 chains, 4,277 flops, 5,360 bits compared, none differing), the four-state reset check (0 of 5 outputs unknown), the SLVT share (1.3%), the GDS layers and grid tracks (M7 24.9%) and the clock tree. The floorplan check counted fill cells as logic in the pin channels on a routed layout and now leaves them out. The patched bench passes all twelve runs, fails all twelve on release 1.0's RTL, and gives ``FIGURE cmd_busy_tail_pclk 12``. Mutants on the patched RTL are 29 of 30 and 20 of 20: the survivor, the term ``~status_request_synced`` of ``status_release`` stuck at 1, changes no output (README, Known misses and weaknesses).
 
+Clean rebuild
+-------------
+
+``make signoff`` on a clean checkout of commit 92bd252 with an empty build folder took 29 minutes. It rebuilt release 1.0's layout, which gave the same figures as release 1.0's run, ran both configurations side by side, then the own checks and the views of the changed layout::
+
+    signoff: full
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hj_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: eco
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS hj_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    check_floorplan: all rules hold
+    check_scan: 16 chains shifted, 5360 bits compared, 0 differ
+    check_xprop: 0 of 5 outputs unknown after the resets
+    checks: all passed
+    views_manifest: build/hj_slice_eco/views/manifest.json, 17 files, database of commit 92bd252
+
+Release 1.0's configuration caught 30 of 30 and 20 of 20 mutants with the new read and tag checks, and the change's 29 of 30 and 20 of 20. The change's figures equal those of the working-build run above. CI (``bash .ci/run`` with an empty HOME, on a clean clone of 92bd252) passed in 4.6 minutes.
+
 Not run here
 ------------
 
-``signoff run --release`` on the change's configuration, more draws of the DRC windows, and ``make views-readback`` on release 1.1's views.
+
+``signoff run --release`` on either configuration, more draws of the DRC windows, ``make views-readback`` on release 1.1's views, and a comparison of release 1.1's LEF and Liberty views with release 1.0's (the frozen check holds the pins and outline).

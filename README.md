@@ -6,7 +6,7 @@
 
 ## Status
 
-Release 1.1 is commit 92bd252: release 1.0's routed database with one functional change made as an ECO, under which CMD_BUSY reads 1 until the status copies hold the core's state after the command (interface document, section Registers). The change's configuration (`signoff/hj_slice_eco.toml`) gave SIGNOFF PASS in a whole run on the working build of commit 1e73ba2, whose sources 92bd252 keeps, and every own check passed on the changed layout (run record Release 1.1: the status copy change). The figures below come from that run. A clean-checkout `make signoff` of 92bd252, which also reruns release 1.0's configuration on the rebuilt layout, is recorded in that run record once it has finished; until then release 1.1 is not signed off by that run.
+Release 1.1 is commit 92bd252, and it is signed off: release 1.0's routed database with one functional change made as an ECO, under which CMD_BUSY reads 1 until the status copies hold the core's state after the command (interface document, section Registers). `make signoff` on a clean checkout of 92bd252 with an empty build folder rebuilt release 1.0's layout and gave SIGNOFF PASS in its configuration (`signoff/hj_slice.toml`, 29 checks, record within its bounds), applied the change and gave SIGNOFF PASS in the change's configuration (`signoff/hj_slice_eco.toml`, 30 checks with frozen, goals and record), passed every own check on the changed layout and built its views, in 29 minutes (run record Release 1.1: the status copy change). The figures below come from that run.
 
 Release 1.0, commit adc0ff8, is signed off (run record Whole sign-off of release 1.0). The RTL and the flow scripts are frozen since commit 7f5dda1, and the outline is fixed for chip integration at 217.89 x 156.87 um.
 
@@ -24,12 +24,12 @@ Release 1.0 is still built by `make final` (its RTL, testbench and flow scripts 
 
 ## Targets and results
 
-Figures are those of release 1.1's layout in `signoff/hj_slice_eco.toml` and the own checks on it (working build of commit 1e73ba2), unless another run is named.
+Figures are those of release 1.1's layout in `signoff/hj_slice_eco.toml` and the own checks on it, in the clean-checkout `make signoff` of commit 92bd252, unless another run is named.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Setup at SS, func, 5% OCV (10% on the macros) | 0 ps | +48.4 ps (release 1.0: +49.4 ps; the tuple port's budget counts from the mean clock arrival, which the two new flops moved by 1.0 ps) | release 1.1 |
-| Hold at SS and FF, both modes | 0 ps | +33.4 ps (SS), +12.5 ps (FF) | release 1.1 |
+| Hold at SS and FF, both modes | 0 ps | +33.4 ps (SS), +12.5 ps (FF) (release 1.0: +33.3, +12.5 ps) | release 1.1 |
 | Setup in shift | 0 ps | +7.21 ns | release 1.1 |
 | Tuple, match and APB port budgets | 610, 420, 2,000 ps | met at every corner | release 1.1 |
 | Clock uncertainty, setup and hold | 30 ps core, 150 ps APB, 8 ps | as specified | release 1.1, sdc check |
