@@ -1,14 +1,24 @@
 DESIGN    := hj_slice
-BUILD     := build/$(DESIGN)
+RELEASE   := build/$(DESIGN)
+BUILD     := $(RELEASE)
 STACK     := build/platform
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
+FROZEN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.v)
+RTL_FILES  := $(FROZEN_RTL)
+
 include tools/tools.mk
 include flow/config.mk
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.v)
+# A speed grade (GRADE=1200) is another implementation with its own build folder, sources and
+# settings, which its settings file gives; without GRADE the released design is built.
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
+export FLOW_BUILD = $(BUILD)
 SDC_FILES := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 FLOW_LIB  := flow/setup.tcl flow/scan.tcl flow/report.tcl flow/config.mk
 
@@ -53,7 +63,7 @@ synth: $(BUILD)/synth/$(DESIGN).v
 
 # floorplan: die, macros, scan swap, taps, grid and pins
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v $(SDC_FILES) $(FLOW_LIB) flow/floorplan.tcl \
-                                  flow/pdn.tcl flow/pins.tcl tools/tools.mk $(STACK_FILES) FORCE
+                                  flow/pdn.tcl flow/pins.tcl tools/tools.mk $(STACK_FILES) $(PIN_SOURCE_DEF) FORCE
 	$(sums)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256

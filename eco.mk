@@ -4,9 +4,9 @@ ECO         := build/$(DESIGN)_eco
 ECO_SOURCE  := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-checks eco-views
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-checks eco-views eco-views-readback
 
-$(ECO_SOURCE)/inputs.sha256: $(RTL_FILES) $(wildcard tb/*) $(wildcard models/*) $(ECO_PATCHES) FORCE
+$(ECO_SOURCE)/inputs.sha256: $(FROZEN_RTL) $(wildcard tb/*) $(wildcard models/*) $(ECO_PATCHES) FORCE
 	$(sums)
 
 $(ECO_SOURCE)/stamp: $(ECO_SOURCE)/inputs.sha256
@@ -18,7 +18,10 @@ $(ECO_SOURCE)/stamp: $(ECO_SOURCE)/inputs.sha256
 eco-source: $(ECO_SOURCE)/stamp
 
 # synthesis of the patched copy, for equivalence and to read the cells that the change adds
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(FROZEN_RTL))
+
+$(ECO_RTL): $(ECO_SOURCE)/stamp
+	@test -f $@
 
 $(ECO)/synth/inputs.sha256: $(ECO_SOURCE)/stamp $(SDC_FILES) tools/synth.tcl tools/tools.mk $(STACK_FILES) FORCE
 	@mkdir -p $(dir $@)
@@ -32,7 +35,7 @@ $(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha256 $(STACK)/stamp
 eco-synth: $(ECO)/synth/$(DESIGN).v
 
 # the change on release 1.0's final database
-$(ECO)/layout/inputs.sha256: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).odb $(SDC_FILES) $(FLOW_LIB) flow/eco_status_copy.tcl tools/tools.mk FORCE
+$(ECO)/layout/inputs.sha256: $(RELEASE)/final/$(DESIGN).gds $(RELEASE)/final/$(DESIGN).odb $(SDC_FILES) $(FLOW_LIB) flow/eco_status_copy.tcl tools/tools.mk FORCE
 	$(sums)
 
 $(ECO)/layout/$(DESIGN).odb: $(ECO)/layout/inputs.sha256
@@ -58,6 +61,11 @@ ECO_CHECKS := CHECKS=$(ECO)/checks EQUIV_RTL="$(ECO_RTL)" EQUIV_LAYOUT=$(ECO)/la
 eco-checks: $(ECO)/layout/$(DESIGN).gds
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 
+ECO_VIEWS := VIEWS=$(ECO)/views VIEWS_WORK=$(ECO)/views-work VIEWS_FINAL=$(ECO)/layout/$(DESIGN) \
+             VIEWS_STAGE_INPUTS=$(ECO)/layout/inputs.sha256
+
 eco-views: $(ECO)/layout/$(DESIGN).gds
-	$(MAKE) --no-print-directory views VIEWS=$(ECO)/views VIEWS_WORK=$(ECO)/views-work \
-	    VIEWS_FINAL=$(ECO)/layout/$(DESIGN) VIEWS_STAGE_INPUTS=$(ECO)/layout/inputs.sha256
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+eco-views-readback: $(ECO)/layout/$(DESIGN).gds
+	$(MAKE) --no-print-directory views-readback $(ECO_VIEWS)

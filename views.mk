@@ -1,6 +1,6 @@
 # hand-off views of the final routed database
 VIEWS         := $(BUILD)/views
-VIEWS_WORK    := build/views-work
+VIEWS_WORK    := $(if $(GRADE),$(BUILD)/views-work,build/views-work)
 VIEWS_FINAL   := $(BUILD)/final/$(DESIGN)
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES   := func shift

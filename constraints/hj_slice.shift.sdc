@@ -3,6 +3,16 @@ set_units -time ps -capacitance fF
 set clk_period 10000
 set pclk_period 10000
 
+# speed grade
+# A grade's configuration gives its port budgets and clock-path slew limit in each mode's vars, and
+# the flow's settings file of the grade exports the same; without them the budgets are those of
+# releases 1.0 and 1.1. In shift the crossings stay bounded by the 10 ns shift period.
+set tuple_budget 610
+set match_budget 420
+if {[info exists ::env(TUPLE_BUDGET_PS)]} { set tuple_budget $::env(TUPLE_BUDGET_PS) }
+if {[info exists ::env(MATCH_BUDGET_PS)]} { set match_budget $::env(MATCH_BUDGET_PS) }
+set crossing_bound $clk_period
+
 # core clock
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -12,6 +22,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 150 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# The grade limits the slew at every pin of the clock trees: buffers, gates and clock pins.
+if {[info exists ::env(CLOCK_PATH_SLEW_PS)]} {
+    set_max_transition $::env(CLOCK_PATH_SLEW_PS) -clock_path [all_clocks]
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -50,15 +65,15 @@ set core_edge [at_mean_arrival clk]
 set apb_edge [at_mean_arrival pclk]
 
 # tuple input
-set_input_delay {*}$core_edge -max 610 $tuple_in
+set_input_delay {*}$core_edge -max $tuple_budget $tuple_in
 set_input_delay {*}$core_edge -min 0 $tuple_in
-set_output_delay {*}$core_edge -max 610 $tuple_out
+set_output_delay {*}$core_edge -max $tuple_budget $tuple_out
 set_output_delay {*}$core_edge -min 0 $tuple_out
 
 # match output
-set_input_delay {*}$core_edge -max 420 $match_in
+set_input_delay {*}$core_edge -max $match_budget $match_in
 set_input_delay {*}$core_edge -min 0 $match_in
-set_output_delay {*}$core_edge -max 420 $match_out
+set_output_delay {*}$core_edge -max $match_budget $match_out
 set_output_delay {*}$core_edge -min 0 $match_out
 
 # apb
@@ -105,7 +120,7 @@ set_output_delay {*}$apb_edge -min 0 $apb_scan_out
 # clock crossings
 # The core and APB clocks are asynchronous. Every crossing is a synchronized handshake or data held
 # stable under one, so its wires are bounded to one core period and hold does not apply.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,4 +1,4 @@
-set start_db build/hj_slice/place/hj_slice.odb
+set start_stage place
 source flow/setup.tcl
 source flow/scan.tcl
 source flow/report.tcl
@@ -10,11 +10,13 @@ file mkdir $reports
 # The SRAM clock pins stay sinks of the core tree, which the tree builder balances with the flops
 # to within 10 ps. Taken off before the tree and hung on its leaves after, they came 40 to 60 ps
 # late, and the tree under the nets that fed them lost its balance.
-# Clock nets keep the default rule. Sign-off reads the DEF against the kit's nine-metal LEF, and a
-# rule made on the seven-metal stack has no width for M8 and M9, which stops that reader.
+# CTS_NDR is the tree builder's non-default rule (double spacing) on the clock nets: none, on the
+# root only, on the upper half of the tree's levels, or on all. The releases keep the default rule,
+# since their sign-off reads the DEF against the kit's nine-metal LEF, and a rule made on the
+# seven-metal stack has no width for M8 and M9, which stops that reader.
 set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr $::env(CTS_NDR)
 
 scan_restitch
 

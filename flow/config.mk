@@ -8,6 +8,8 @@ export MACRO_CHANNEL          = 14.0
 export MACRO_HALO             = 1.0
 # share of a bucket channel that global placement may fill, in percent
 export BUCKET_CHANNEL_DENSITY = 35
+# width of the M5 keepout inside each register file's pin edge, in um, 0 for none
+export REGFILE_PIN_KEEPOUT    = 0
 
 # power grid: distance between feed points of one rail, in um, along both axes
 export POWER_FEED_PITCH       = 40.0
@@ -18,6 +20,8 @@ export PLACE_DENSITY          = 0.60
 # clock tree and repair, times in ps
 export CTS_MAX_SKEW           = 25
 export CTS_MAX_SLEW           = 60
+# non-default rule on the clock nets: none, root_only, half or full (flow/clock.tcl)
+export CTS_NDR                = none
 export HOLD_MARGIN            = 15
 
 # routing: global routing capacity taken off each layer, and the least setup slack, in ps, from

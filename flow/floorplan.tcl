@@ -201,6 +201,30 @@ foreach pair $south_channels {
     blockage $west_edge $bottom $east_edge $top 0 $::env(BUCKET_CHANNEL_DENSITY)
 }
 
+# M5 keepout inside the register files' pin edges
+# The register files' M4 supply stripes end 48 nm inside their pin edge. A router that reaches
+# those pins over the macro on M5 drops its vias beside the stripes and breaks their spacing, so
+# REGFILE_PIN_KEEPOUT (um, 0 for none) keeps M5 off a strip that ends 30 nm short of the pins.
+set keepout $::env(REGFILE_PIN_KEEPOUT)
+if {$keepout > 0} {
+    set m5 [[ord::get_db_tech] findLayer M5]
+    set inset [expr {round(0.030 * $dbu)}]
+    set width [expr {round($keepout * $dbu)}]
+    foreach inst [dict values $macros] {
+        if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] in {MY R180}} {
+            set x2 [expr {[$box xMax] - $inset}]
+            set x1 [expr {$x2 - $width}]
+        } else {
+            set x1 [expr {[$box xMin] + $inset}]
+            set x2 [expr {$x1 + $width}]
+        }
+        odb::dbObstruction_create $block $m5 $x1 [$box yMin] $x2 [$box yMax]
+        puts [format "floorplan: M5 keepout of %.3f um inside the pins of %s" $keepout [$inst getName]]
+    }
+}
+
 source flow/pdn.tcl
 source flow/pins.tcl
 

@@ -1,4 +1,4 @@
-set start_db build/hj_slice/floorplan/hj_slice.odb
+set start_stage floorplan
 source flow/setup.tcl
 source flow/scan.tcl
 

@@ -1,4 +1,4 @@
-set start_db build/hj_slice/cts/hj_slice.odb
+set start_stage cts
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/report.tcl

@@ -1,7 +1,9 @@
 set design hj_slice
 set platform $::env(FLOW_HOME)/platforms/asap7
 set stack build/platform
-set build build/$design
+# The build folder is the released design's unless the Makefile names a speed grade's.
+set build [expr {[info exists ::env(FLOW_BUILD)] && $::env(FLOW_BUILD) ne "" ? $::env(FLOW_BUILD) : "build/$design"}]
+if {[info exists start_stage]} { set start_db $build/$start_stage/$design.odb }
 
 # libraries at the slow and fast corners
 # The macros have one typical view, read again for the fast corner (STA-1140 warns of that).

@@ -1,6 +1,7 @@
 set design hj_slice
 set platform $::env(FLOW_HOME)/platforms/asap7
-set netlist [expr {[info exists ::env(VIEWS_NETLIST)] ? $::env(VIEWS_NETLIST) : "build/$design/views/$design.lvs.v"}]
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/$design/views"}]
+set netlist [expr {[info exists ::env(VIEWS_NETLIST)] ? $::env(VIEWS_NETLIST) : "$views/$design.lvs.v"}]
 
 # the netlist for LVS, linked against the cells' LEF alone
 read_lef build/platform/asap7_tech_m7.lef

@@ -1,7 +1,7 @@
 set design hj_slice
 set platform $::env(FLOW_HOME)/platforms/asap7
-set views build/$design/views
-set work build/views-work/readback
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/$design/views"}]
+set work [expr {[info exists ::env(VIEWS_WORK)] ? $::env(VIEWS_WORK) : "build/views-work"}]/readback
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : "tt"}]
 set lef [expr {[info exists ::env(VIEWS_LEF)] ? $::env(VIEWS_LEF) : "$views/$design.lef"}]
 

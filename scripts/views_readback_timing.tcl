@@ -3,8 +3,8 @@ foreach name {VIEWS_CORNER VIEWS_MODE VIEWS_SIDE} {
 }
 set design hj_slice
 set platform $::env(FLOW_HOME)/platforms/asap7
-set views build/$design/views
-set work build/views-work/readback
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/$design/views"}]
+set work [expr {[info exists ::env(VIEWS_WORK)] ? $::env(VIEWS_WORK) : "build/views-work"}]/readback
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 set process [string toupper $corner]
