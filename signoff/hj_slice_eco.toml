@@ -18,13 +18,17 @@ model = ["models/hj_macro_trace.sv", "models/fakeram7_256x32.v"]
 name = "fakeregfile_128x64"
 model = ["models/hj_macro_trace.sv", "models/fakeregfile_128x64.v"]
 
+# the release's figures in ps, which the constraints read: core period, tuple and match budgets
+# and the crossings' bound of one core period; no clock-path slew limit is set
 [[mode]]
 name = "func"
 sdc = ["constraints/hj_slice.func.sdc"]
+vars = { CORE_PERIOD_PS = "938", TUPLE_BUDGET_PS = "610", MATCH_BUDGET_PS = "420", CROSSING_BOUND_PS = "938" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/hj_slice.shift.sdc"]
+vars = { TUPLE_BUDGET_PS = "610", MATCH_BUDGET_PS = "420" }
 
 # ports that the specification's budgets leave out: clocks, resets and scan in
 # func, and every port in shift, where the tester runs both clocks at 10 ns
