@@ -190,4 +190,14 @@ if {$failures} {
     puts "check_clock_tree: $mode $corner, $failures faults"
     exit 1
 }
-puts "check_clock_tree: $mode $corner, every clock within its limits"
+set unlimited {}
+foreach clock [all_clocks] {
+    if {![dict exists $clock_limits [get_name $clock]]} { lappend unlimited [get_name $clock] }
+}
+if {[llength $unlimited] == [llength [all_clocks]]} {
+    puts "check_clock_tree: $mode $corner, the SDC sets no clock-path slew limit, so no slew is judged"
+} elseif {[llength $unlimited]} {
+    puts "check_clock_tree: $mode $corner, every limited clock within its SDC limit; no limit set on [join $unlimited {, }]"
+} else {
+    puts "check_clock_tree: $mode $corner, every clock within its SDC limit"
+}
