@@ -4,7 +4,14 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_OUT         := build/ci
 CI_FUNCTION    ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci-function ci-eco-function ci-early ci-flow check-placed check-placed-fails
+GRADE_CONFIG   := signoff/$(DESIGN)_1200.toml
+GRADE_BUILD    := build/$(DESIGN)_1200
+GRADE_MAKE     := $(MAKE) --no-print-directory GRADE=1200
+GRADE_CHECKS   := EQUIV_LAYOUT=$(GRADE_BUILD)/final/$(DESIGN).def FLOORPLAN_LAYOUT=$(GRADE_BUILD)/final/$(DESIGN).def \
+                  XPROP_NETLIST=$(GRADE_BUILD)/final/$(DESIGN).def XPROP_DESIGN=designs/$(DESIGN)_1200.json
+
+.PHONY: ci-function ci-eco-function ci-early ci-flow ci-grade-function ci-grade-flow ci-grade-early \
+        check-placed check-placed-fails
 
 # macros legal, cells legal, every supply pin connected, on the placed layout
 check-placed: $(BUILD)/place/$(DESIGN).odb
@@ -30,7 +37,7 @@ endef
 ci-function:
 	$(call signoff_gate,--only $(CI_FUNCTION) --out $(CI_OUT)/function,$(CI_OUT)/function.log)
 
-ci-flow: place check check-fails check-placed check-placed-fails equiv
+ci-flow: place check check-fails check-placed check-placed-fails equiv check-lef-compare-fails
 
 ci-early: place
 	$(call signoff_gate,--early $(BUILD)/place/$(DESIGN).def,$(CI_OUT)/early.log)
@@ -39,24 +46,59 @@ ci-early: place
 ci-eco-function: eco-source
 	$(call signoff_gate_config,signoff/$(DESIGN)_eco.toml,--only $(CI_FUNCTION) --out $(CI_OUT)/eco_function,$(CI_OUT)/eco_function.log)
 
-ci: ci-function ci-eco-function ci-flow ci-early
-	@echo "ci: 10 passed, 0 failed"
+# the 1.2 GHz grade: its function checks, its flow through placement with the floorplan and scan
+# check, the macro and supply check and equivalence of the placed netlist, and its early sign-off;
+# its floorplan takes the pins of the released floorplan, which ci-flow builds
+ci-grade-function: eco-source
+	$(call signoff_gate_config,$(GRADE_CONFIG),--only $(CI_FUNCTION) --out $(CI_OUT)/grade_function,$(CI_OUT)/grade_function.log)
 
-# the whole sign-off: release 1.0's layout rebuilt and run in its configuration, and beside it the
-# status copy change applied to that layout, run in its own; then the project's own checks and the
-# hand-off views on the changed layout
+ci-grade-flow: floorplan eco-source
+	$(GRADE_MAKE) place check check-placed equiv
+
+ci-grade-early: ci-grade-flow
+	$(call signoff_gate_config,$(GRADE_CONFIG),--early $(GRADE_BUILD)/place/$(DESIGN).def --out $(CI_OUT)/grade_early,$(CI_OUT)/grade_early.log)
+
+CI_STEPS := ci-function ci-eco-function ci-flow ci-early ci-grade-function ci-grade-flow ci-grade-early
+
+ci: $(CI_STEPS)
+	@echo "ci: every step ran and passed: $^"
+
+# the whole sign-off of release 2.0: release 1.0's layout rebuilt and run in its configuration,
+# the status copy change applied to it and run in its own (release 1.1), and the 1.2 GHz grade
+# built from synthesis to GDS and run in its own; then the project's own checks and the hand-off
+# views on the layouts of release 1.1 and the grade, and the grade's abstract compared with
+# release 1.1's
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+SIGNOFF_RUNS := full eco grade
 
 .PHONY: signoff
 signoff: final
 	@mkdir -p build/signoff
-	$(MAKE) --no-print-directory eco-synth eco-gds
-	@(signoff run $(SIGNOFF_CONFIG) > build/signoff/full.log 2>&1; echo $$? > build/signoff/full.status) & \
-	    signoff run $(ECO_CONFIG) > build/signoff/eco.log 2>&1; echo $$? > build/signoff/eco.status; wait
-	@status=0; for run in full eco; do \
+	@($(GRADE_MAKE) final > build/signoff/grade_flow.log 2>&1; echo $$? > build/signoff/grade_flow.status) & grade=$$!; \
+	    $(MAKE) --no-print-directory eco-synth eco-gds || { wait; exit 1; }; \
+	    (signoff run $(SIGNOFF_CONFIG) > build/signoff/full.log 2>&1; echo $$? > build/signoff/full.status) & \
+	    (signoff run $(ECO_CONFIG) > build/signoff/eco.log 2>&1; echo $$? > build/signoff/eco.status) & \
+	    wait $$grade; grep -E '^(final|route|groute|repaired|eco):' build/signoff/grade_flow.log; \
+	    if [ "$$(cat build/signoff/grade_flow.status)" = 0 ]; then \
+	        signoff run $(GRADE_CONFIG) > build/signoff/grade.log 2>&1; echo $$? > build/signoff/grade.status; \
+	    else tail -20 build/signoff/grade_flow.log; echo 1 > build/signoff/grade.status; fi; wait
+	@status=0; for run in $(SIGNOFF_RUNS); do \
 	    echo "signoff: $$run"; grep -E '^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF|figures|        fail)' build/signoff/$$run.log; \
 	    test "$$(cat build/signoff/$$run.status)" = 0 || status=1; \
 	    grep -q '^SIGNOFF PASS' build/signoff/$$run.log || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-views || status=1; exit $$status
+	($(MAKE) --no-print-directory eco-checks > build/signoff/eco_checks.log 2>&1; echo $$? > build/signoff/eco_checks.status) & \
+	($(GRADE_MAKE) checks $(GRADE_CHECKS) > build/signoff/grade_checks.log 2>&1; echo $$? > build/signoff/grade_checks.status) & \
+	wait; \
+	for run in eco_checks grade_checks; do \
+	    echo "signoff: $$run"; cat build/signoff/$$run.log; test "$$(cat build/signoff/$$run.status)" = 0 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(GRADE_MAKE) views || status=1; \
+	$(MAKE) --no-print-directory check-lef-compare LEF_REFERENCE=$(RELEASE)/views/$(DESIGN).lef \
+	    LEF_CANDIDATE=$(ECO)/views/$(DESIGN).lef LEF_COMPARE_FOLDER=build/signoff/lef_1_0_1_1 || status=1; \
+	$(MAKE) --no-print-directory check-lef-compare LEF_REFERENCE=$(ECO)/views/$(DESIGN).lef \
+	    LEF_CANDIDATE=$(GRADE_BUILD)/views/$(DESIGN).lef LEF_COMPARE_FOLDER=build/signoff/lef_1_1_1200 || status=1; \
+	$(MAKE) --no-print-directory eco-views-readback || status=1; \
+	$(GRADE_MAKE) views-readback || status=1; \
+	exit $$status
