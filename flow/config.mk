@@ -31,3 +31,5 @@ export ROUTE_SETUP_FLOOR      = -20
 
 # last fixes on the routed design, in ps
 export ECO_HOLD_MARGIN        = 5
+# rounds that route the nets still in violation again, first of all
+export ECO_ROUTE_ROUNDS       = 2

@@ -72,11 +72,37 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # detailed route of the touched nets, then fill
+proc drc_nets {report} {
+    global block
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets $name $net }
+        }
+    }
+    list [regexp -all -line {^violation type:} $text] $nets
+}
 detailed_route -output_drc $reports/drc.rpt -verbose 1
-set channel [open $reports/drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $channel]]
-close $channel
+lassign [drc_nets $reports/drc.rpt] violations left
 puts "eco: $violations violations after detailed routing"
+
+# Nets still in violation are drawn anew ahead of every other net, for up to ECO_ROUTE_ROUNDS
+# more rounds.
+for {set round 1} {$violations > 0 && $round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
+    global_route -start_incremental
+    foreach net [dict values $left] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/drc.rpt -verbose 1 -first_nets [dict keys $left]
+    lassign [drc_nets $reports/drc.rpt] violations left
+    puts "eco: round $round, [llength [dict keys $left]] nets, $violations violations after detailed routing"
+}
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
