@@ -156,8 +156,10 @@ build/flow/place.png: $(BUILD)/place/$(DESIGN).odb scripts/layout_image.py
 	klayout -zz -rd def=$(BUILD)/place/$(DESIGN).def -rd out=$@ -r scripts/layout_image.py
 
 # the routed block's wires, for the documents
+ROUTED_IMAGE := doc/layout$(if $(GRADE),_$(GRADE)).png
+
 routed-image: $(BUILD)/final/$(DESIGN).gds scripts/layout_image.py
-	klayout -zz -rd def=$(BUILD)/final/$(DESIGN).def -rd out=doc/layout.png -rd layers=M3,M4,M5,M6 -rd width=1000 \
+	klayout -zz -rd def=$(BUILD)/final/$(DESIGN).def -rd out=$(ROUTED_IMAGE) -rd layers=M3,M4,M5,M6 -rd width=1000 \
 	    -r scripts/layout_image.py
 
 ci: place check check-fails

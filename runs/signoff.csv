@@ -17,6 +17,24 @@ hj_slice,setup_slack_ns,0.049421
 hj_slice,synth_cells,13673
 hj_slice,timed_endpoints,21556
 hj_slice,wire_length_um,248296
+hj_slice_1200,bench_block_latency_beyond_24_cycles,45
+hj_slice_1200,bench_block_latency_cycles,10
+hj_slice_1200,bench_build_tuples_per_kcycle,1000
+hj_slice_1200,bench_probe_latency_cycles,8
+hj_slice_1200,bench_probe_tuples_per_kcycle,1000
+hj_slice_1200,cell_area_um2,2873.62
+hj_slice_1200,core_area_um2,32580.1
+hj_slice_1200,die_area_um2,34180.4
+hj_slice_1200,excepted_endpoints,1900
+hj_slice_1200,exceptions,20
+hj_slice_1200,hold_slack_ns,0.012633
+hj_slice_1200,max_delays_ns,15.833
+hj_slice_1200,period_ns,0.833
+hj_slice_1200,power_mw,156.516
+hj_slice_1200,setup_slack_ns,0.02089
+hj_slice_1200,synth_cells,13567
+hj_slice_1200,timed_endpoints,21564
+hj_slice_1200,wire_length_um,243510
 hj_slice_eco,bench_block_latency_beyond_24_cycles,45
 hj_slice_eco,bench_block_latency_cycles,10
 hj_slice_eco,bench_build_tuples_per_kcycle,1000
