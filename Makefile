@@ -174,3 +174,4 @@ include checks.mk
 include ci.mk
 include views.mk
 include eco.mk
+include grade_reports.mk

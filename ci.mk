@@ -66,8 +66,8 @@ ci: $(CI_STEPS)
 # the whole sign-off of release 2.0: release 1.0's layout rebuilt and run in its configuration,
 # the status copy change applied to it and run in its own (release 1.1), and the 1.2 GHz grade
 # built from synthesis to GDS and run in its own; then the project's own checks and the hand-off
-# views on the layouts of release 1.1 and the grade, and the grade's abstract compared with
-# release 1.1's
+# views on the layouts of release 1.1 and the grade, the abstracts compared, and the grade's port
+# margins, SLVT cells and scan_en settling
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF_RUNS := full eco grade
 
@@ -101,4 +101,5 @@ signoff: final
 	    LEF_CANDIDATE=$(GRADE_BUILD)/views/$(DESIGN).lef LEF_COMPARE_FOLDER=build/signoff/lef_1_1_1200 || status=1; \
 	$(MAKE) --no-print-directory eco-views-readback || status=1; \
 	$(GRADE_MAKE) views-readback || status=1; \
+	$(GRADE_MAKE) report-port-margins report-slvt scan-enable-report || status=1; \
 	exit $$status
