@@ -49,7 +49,8 @@ $(VIEWS_NETLISTS) $(VIEWS_WORK)/abstract.lef: $(VIEWS_WORK)/views.stamp
 	@test -f $@
 
 # parasitics, extracted as sign-off extracts them
-VIEWS_EXTRACT_RUN = EXTRACT_DEF=$(VIEWS_FINAL).def EXTRACT_SPEFS="$(VIEWS_SPEFS)" \
+VIEWS_TECH_LEF ?=
+VIEWS_EXTRACT_RUN = EXTRACT_DEF=$(VIEWS_FINAL).def EXTRACT_SPEFS="$(VIEWS_SPEFS)" EXTRACT_TECH_LEF=$(VIEWS_TECH_LEF) \
                     openroad -threads $(THREADS) -no_splash -exit scripts/views_extract.tcl
 
 $(VIEWS_WORK)/extract.stamp: $(VIEWS_WORK)/source.sha256 scripts/views_extract.tcl

@@ -29,3 +29,9 @@ export PIN_SOURCE_DEF     = $(RELEASE)/floorplan/$(DESIGN).def
 
 $(PIN_SOURCE_DEF):
 	@echo "grade: no $@, which 'make floorplan' writes for the released design"; exit 1
+
+# views: parasitics extracted through the seven-metal technology LEF, as sign-off reads the grade
+VIEWS_TECH_LEF := $(STACK)/asap7_tech_m7.lef
+
+# the stages, not the pin source above, are what make builds by default
+.DEFAULT_GOAL := all

@@ -4,8 +4,14 @@ foreach name {EXTRACT_DEF EXTRACT_SPEFS} {
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # The router's own extraction reads 7% more capacitance than sign-off's on this layout, so the
-# parasitics come from OpenROAD, on the layout as sign-off reads it with the kit's technology LEF.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
+# parasitics come from OpenROAD, on the layout as sign-off reads it: with the kit's technology LEF,
+# or with the one that EXTRACT_TECH_LEF names where sign-off is given another (a grade whose clock
+# rule only the seven-metal LEF takes).
+if {[info exists ::env(EXTRACT_TECH_LEF)] && $::env(EXTRACT_TECH_LEF) ne ""} {
+    read_lef $::env(EXTRACT_TECH_LEF)
+} else {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+}
 foreach vt {L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
