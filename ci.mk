@@ -67,13 +67,15 @@ ci: $(CI_STEPS)
 # the status copy change applied to it and run in its own (release 1.1), and the 1.2 GHz grade
 # built from synthesis to GDS and run in its own; then the project's own checks and the hand-off
 # views on the layouts of release 1.1 and the grade, the abstracts compared, and the grade's port
-# margins, SLVT cells and scan_en settling
+# margins, SLVT cells and scan_en settling. The patched sources are written once, ahead of the
+# parallel parts, since both read them.
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF_RUNS := full eco grade
 
 .PHONY: signoff
 signoff: final
 	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory eco-source
 	@($(GRADE_MAKE) final > build/signoff/grade_flow.log 2>&1; echo $$? > build/signoff/grade_flow.status) & grade=$$!; \
 	    $(MAKE) --no-print-directory eco-synth eco-gds || { wait; exit 1; }; \
 	    (signoff run $(SIGNOFF_CONFIG) > build/signoff/full.log 2>&1; echo $$? > build/signoff/full.status) & \
