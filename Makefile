@@ -26,11 +26,12 @@ FLOW_LIB  := flow/setup.tcl flow/scan.tcl flow/report.tcl flow/config.mk
 all: place check
 
 # A stage is redone only when the content of its inputs changes: each writes the checksums of its
-# inputs to a file that is replaced only when they differ, and the stage depends on that file.
+# inputs to a file that is replaced only when they differ, and the stage depends on that file. The
+# new sums go to a file of the shell's own, since make signoff runs two builds that share stages.
 define sums
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # seven-metal stack

@@ -25,8 +25,8 @@ $(ECO_RTL): $(ECO_SOURCE)/stamp
 
 $(ECO)/synth/inputs.sha256: $(ECO_SOURCE)/stamp $(SDC_FILES) tools/synth.tcl tools/tools.mk $(STACK_FILES) FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(STACK_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(STACK_FILES) > $@.new.$$$$ && \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha256 $(STACK)/stamp
 	$(SYNTH_RUN) $@ constraints/$(DESIGN).func.sdc $(ECO)/synth/reports $(ECO_RTL) > $(ECO)/synth/synth.log 2>&1 || (tail -20 $(ECO)/synth/synth.log; exit 1)
