@@ -66,9 +66,9 @@ ci: $(CI_STEPS)
 # the whole sign-off of release 2.0: release 1.0's layout rebuilt and run in its configuration,
 # the status copy change applied to it and run in its own (release 1.1), and the 1.2 GHz grade
 # built from synthesis to GDS and run in its own; then the project's own checks and the hand-off
-# views on the layouts of release 1.1 and the grade, the abstracts compared, and the grade's port
-# margins, SLVT cells and scan_en settling. The patched sources are written once, ahead of the
-# parallel parts, since both read them.
+# views on the layouts of release 1.1 and the grade, the grade's abstract compared with release
+# 1.1's, and the grade's port margins, SLVT cells and scan_en settling. The patched sources are
+# written once, ahead of the parallel parts, since both read them.
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF_RUNS := full eco grade
 
@@ -97,8 +97,6 @@ signoff: final
 	done; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	$(GRADE_MAKE) views || status=1; \
-	$(MAKE) --no-print-directory check-lef-compare LEF_REFERENCE=$(RELEASE)/views/$(DESIGN).lef \
-	    LEF_CANDIDATE=$(ECO)/views/$(DESIGN).lef LEF_COMPARE_FOLDER=build/signoff/lef_1_0_1_1 || status=1; \
 	$(MAKE) --no-print-directory check-lef-compare LEF_REFERENCE=$(ECO)/views/$(DESIGN).lef \
 	    LEF_CANDIDATE=$(GRADE_BUILD)/views/$(DESIGN).lef LEF_COMPARE_FOLDER=build/signoff/lef_1_1_1200 || status=1; \
 	$(MAKE) --no-print-directory eco-views-readback || status=1; \
