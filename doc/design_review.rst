@@ -164,3 +164,38 @@ The change of the register file for release 1.1 was reviewed before its layout b
      - ``FIGURE cmd_busy_tail_pclk`` (12) and its assertion in ``test=commands,seed=5,copies``; sign-off's constrained check.
 
 The reviewer found the crossing sound (the change reads only signals already synchronized in the APB domain and adds no crossing, and its one-cycle edge detects neither miss nor double-count an event), the snapshot always taken at least three ``clk`` cycles after the acknowledge, a second command in the first transfer after CMD_BUSY falls accepted and run, ``rst_n`` before and after the core took a command handled as in release 1.0, and the copies no more than about ten ``pclk`` cycles old while no command is in flight. An APB transfer takes two ``pclk`` cycles, so no master can see CMD_BUSY high on one edge and write on the next: the testbench checks the second command to within one cycle.
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+The grade implements release 1.1's RTL again at 0.833 ns (plan, section Speed grade of 1.2 GHz) and changes no RTL. The findings of the review of the grade's plan therefore concern its budgets, constraints and outline. G1 to G4 below are those findings, with how each is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The tuple port's path inside the slice, ``s_tuple_tvalid`` into the enable of the ingress skid's clock gate (``u_ingress.u_skid_gate``), took 248.6 ps on the released layout. With the partitioner's 610 ps unchanged, the boundary path would need 610 + 248.6 + 30 = 888.6 ps, 55.6 ps over the period of 833 ps.
+     - serious
+     - The tuple budget is 542 ps in and out, because the requirements state it as 65% of the period and the whole chip closes by the same split at 1.2 GHz. The partitioner must close its side 68 ps faster than for release 1.1. The match budget keeps its share of the period, 373 ps.
+     - The integration notes state 542 ps and 373 ps as the chip's requirements on the partitioner and the match consumer (section The 1.2 GHz grade (release 2.0)). The run record Release 2.0: the 1.2 GHz grade gives the slice's margin at SS on both ports, the largest input and output delay at which each still closes, 560.8 ps and 650.0 ps on the tuple port and 489.8 ps and 549.4 ps on the match port.
+   * - G2
+     - The crossings' bound of one core period (0.833 ns) is not among the locked limits, so constraints that kept 0.938 ns would still pass sign-off. The finding also took ``scan_en`` to be under such a maximum delay.
+     - minor
+     - The bound is set per grade in the constraints. The grade's function mode gives ``CROSSING_BOUND_PS = 833``, and the bound on ``rst_n`` follows the period. No locked limit is added, because a limit on maximum delays would also cap the 5 ns bound on ``presetn``. The premise on ``scan_en`` does not hold, since case analysis holds it at 0 in function mode and at 1 in shift mode.
+     - The vars of the function mode in the configuration of the grade. The run record Release 2.0: the 1.2 GHz grade quotes the bound as sign-off read it, 0.833 ns (``set_max_delay -ignore_clock_latency -from [get_clocks {clk}] -to [get_clocks {pclk}] 0.833000`` and the reverse, in sign-off's effective SDC).
+   * - G3
+     - A die of 222.0 x 156.87 um (34,825 um2) would pass the area limit of 35,000 um2 and move every east pin by 4.1 um.
+     - minor
+     - The locked limits of the grade hold the outline of release 1.1 as goals, ``die_width_um`` = 217.89 and ``die_height_um`` = 156.87.
+     - Those goals, which the grade's configuration must pass, beside its [frozen] table, which keeps the ports, pins, pin order and outline of release 1.1's final layout.
+   * - G4
+     - The minimum length of ``rst_n`` at the grade's ratio of the clocks, where 32 ``clk`` cycles take less time than in release 1.1.
+     - checked, no fault
+     - None needed. The minimum is 32 ``clk`` cycles and 4 ``pclk`` cycles together, which holds at any ratio.
+     - The reset runs of the locked bench at 0.833 ns, ``test=core_reset`` and the ``rst_n`` rounds of ``test=commands,seed=5,copies``.

@@ -3,7 +3,7 @@ Integration notes
 
 ``hj_slice`` is delivered to the chip as a hard block, routed on the seven-metal ASAP7 stack (M1 to M7, with no shape on V7, M8, V8, M9 or V9). It holds 24 SRAM macros and 4,277 scan flops and is closed at 0.938 ns (1.066 GHz) at SS, 0.63 V, 100 C. The accelerator places 32 copies, one per partition. What the block does at its ports and registers is specified in the interface document, and these notes give what the chip needs to place, connect, time, power and test it.
 
-The block is delivered as release 1.1, commit 92bd252: release 1.0's routed database (commit adc0ff8) with one functional change applied as an ECO, under which CMD_BUSY reads 1 until the status copies hold the state after the command. The figures of the table below come from the whole sign-off run of release 1.1's configuration (run record Release 1.1: the status copy change). The sections after it keep the figures of release 1.0's runs where they name them: the change moved the worst setup slack by 1.0 ps (through the mean clock arrival that the port budgets count from) and no other figure of the run by more than 0.1 ps. Two limits of the specification are still missed, and they are listed under Known misses.
+The block is delivered as release 1.1, commit 92bd252: release 1.0's routed database (commit adc0ff8) with one functional change applied as an ECO, under which CMD_BUSY reads 1 until the status copies hold the state after the command. The figures of the table below come from the whole sign-off run of release 1.1's configuration (run record Release 1.1: the status copy change). The sections after it keep the figures of release 1.0's runs where they name them: the change moved the worst setup slack by 1.0 ps (through the mean clock arrival that the port budgets count from) and no other figure of the run by more than 0.1 ps. Two limits of the specification are still missed, and they are listed under Known misses. Release 2.0, the 1.2 GHz grade, is a second implementation of the same RTL in the same outline and pins, and the last section gives what differs for it.
 
 .. list-table::
    :header-rows: 1
@@ -462,3 +462,188 @@ Sign-off left some things out, and the figures above rest on these limits:
 - The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device.
 - The kit has no antenna rules, so antennas were not checked.
 - Equivalence was proved with ``scan_en`` at 0 and without the scan outputs, which the project's shift simulation covers instead.
+
+The 1.2 GHz grade (release 2.0)
+-------------------------------
+
+Release 2.0 is the 1.2 GHz grade of the block, release 1.1's RTL implemented again from synthesis at 0.833 ns at SS, 0.63 V, 100 C. Its function, registers, resets, bring-up, scan modes and ports are those of release 1.1 (interface document, section Speed grades), and so are its known misses, in the same cycle counts. The die, the pins with their layers, shapes and order, and the supply pins are those of release 1.1, so the grade takes release 1.1's place and the chip floorplan does not change. What differs for the chip is the port budgets, the core clock, a limit on the clock slew, the power and the drop, and the views. The figures of this section come from the run record Release 2.0: the 1.2 GHz grade unless another is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - Die and core
+     - 217.89 x 156.87 um, 213.57 x 152.55 um
+     - the same
+   * - Macros
+     - 24, placed as in section Outline and pins
+     - the same places and orientations
+   * - Cells
+     - 17,487 placed, 4,277 of them flops
+     - 17,820 placed, 4,277 of them flops
+   * - Utilization after routing
+     - 53.6%
+     - 53.8%
+   * - ``clk`` in function mode
+     - 0.938 ns
+     - 0.833 ns
+   * - Tuple and match port budgets
+     - 610 ps, 420 ps
+     - 542 ps, 373 ps
+   * - Worst setup slack, function mode, SS
+     - +48.4 ps
+     - +20.9 ps
+   * - Worst hold slack, SS and FF
+     - +33.4 ps, +12.5 ps
+     - +31.7 ps, +12.6 ps
+   * - Clock slew at any pin of the trees, SS
+     - 59.4 ps, with no limit set
+     - 57.5 ps, against 60 ps
+   * - Power at the workload, TT
+     - 139.26 mW
+     - 156.52 mW
+   * - Static drop, TT, VDD and VSS
+     - 2.23%, 2.44%
+     - 2.51%, 2.67%
+   * - SLVT share of instances
+     - 1.3%
+     - 1.2% (221 cells)
+
+Outline and pins of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan of the grade is made by the same scripts as that of release 1.1, with the same macro places and orientations and placement blockages, and its pins are copied shape for shape from the released floorplan. The frozen check of sign-off compares the final layout of the grade with that of release 1.1 and keeps the ports, pins, pin order and outline, which shows the grade pin-compatible, and the locked limits of the grade hold the die at a width of 217.89 um and a height of 156.87 um. A project check compares the grade's LEF abstract with release 1.1's, outline, pin names and order and every pin shape, the supply pins included ("485 pins compared (483 signal, 2 supply), outline 217.89 BY 156.87, same outline and pins"). The section Outline and pins therefore holds for the grade as written. The obstructions of the abstract are made from the grade's layout, and every layer from M1 to M7 is blocked over the die except at the pins, as in release 1.1.
+
+Port timing of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the block's registers, with the driver and load of section Port timing. The tuple budget is 65% of the core period and the match budget keeps the share of the period that it has in release 1.1 (plan, section Speed grade of 1.2 GHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 20 20 34
+
+   * - Interface
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+     - Left inside the block
+   * - Tuple input
+     - ``clk``
+     - 542 ps, 0
+     - 542 ps, 0 (``s_tuple_tready``)
+     - 261 ps
+   * - Match output
+     - ``clk``
+     - 373 ps, 0 (``m_match_tready``)
+     - 373 ps, 0
+     - 430 ps
+   * - APB
+     - ``pclk``
+     - 2.0 ns, 0
+     - 2.0 ns, 0
+     - about 2.85 ns
+   * - Scan
+     - by chain
+     - 2.0 ns in shift mode, none in function mode
+     - 2.0 ns in shift mode, none in function mode
+     - about 7.9 ns
+
+542 ps is the chip's requirement on the partitioner. It must launch ``s_tuple_tvalid``, ``s_tuple_tdata`` and ``s_tuple_tuser`` so that they reach the block's pins within 542 ps of the mean clock arrival at the block's registers, clock skew between the two included, and it must take ``s_tuple_tready`` across the die to its registers within 542 ps of that edge. That is 68 ps less than the 610 ps of release 1.1, so the partitioner must close its side 68 ps faster. The block needs most of the 261 ps that the budget leaves inside it for its path behind the tuple pins (design review, section Release 2.0: the 1.2 GHz grade, row G1).
+
+373 ps is the chip's requirement on the match consumer. It must drive ``m_match_tready`` to the east pin within 373 ps of the mean arrival, and it must capture ``m_match_tvalid``, ``m_match_tdata``, ``m_match_tkeep`` and ``m_match_tlast`` with at most 373 ps from the pins to its registers. The APB budget is that of release 1.1.
+
+The block's margin on each port at SS is the largest input or output delay at which its paths still close. The difference from the requirement is the slack of the block's worst path at that port, and the chip must still meet the requirement. The figures come from ``make GRADE=1200 report-port-margins`` on the flow's extraction, which reads about 7% more capacitance than sign-off's, so they err low (run record Release 2.0: the 1.2 GHz grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - Requirement
+     - Largest delay that closes, SS
+   * - Tuple inputs
+     - 542 ps
+     - 560.8 ps
+   * - ``s_tuple_tready``
+     - 542 ps
+     - 650.0 ps
+   * - ``m_match_tready``
+     - 373 ps
+     - 489.8 ps
+   * - Match outputs
+     - 373 ps
+     - 549.4 ps
+
+The worst hold slack at a port, at FF against a minimum delay of 0, is +23.3 ps, on an input (sign-off's parasitics), and +42.1 ps on an output.
+
+Clocks and resets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 0.833 ns in function mode. The clocks are asynchronous as in section Clocks, with the same uncertainties, and shift mode runs both at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - Period, function and shift
+     - Uncertainty, setup and hold
+     - Mean arrival after the pin, SS, TT, FF
+   * - ``clk``
+     - 0.833 ns, 10 ns
+     - 30 ps, 8 ps
+     - 253.5, 190.0, 153.9 ps
+   * - ``pclk``
+     - 5.0 ns, 10 ns
+     - 150 ps, 8 ps
+     - 108.0, 79.4, 63.5 ps
+
+The grade limits the slew at every pin of both clock trees (buffers, clock gates and the clock pins of flops and macros) to 60 ps at SS, TT and FF. The SDC of the grade sets the limit on the clock paths, and the project's clock tree check judges it. Release 1.1 sets no such limit.
+
+The trunks of the grade's clock trees are routed under a non-default rule of double spacing. The rule has widths for M1 to M7 only, and the DEF of the grade names it. A tool that reads that DEF therefore needs the seven-metal technology LEF of the flow (``build/platform/asap7_tech_m7.lef``), as sign-off does. The kit's nine-metal LEF refuses the rule.
+
+The wires between the clocks are bounded by one core period, 0.833 ns. The wire from ``rst_n`` to the first synchronizer stage is bounded by one ``clk`` period (833 ps), of which 771.7 ps is spare at SS. The minimum reset lengths of section Resets count both clocks, 32 ``clk`` cycles and 4 ``pclk`` cycles for ``rst_n``, which hold at any ratio of the clocks.
+
+Power and drop of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade draws about 12% more than release 1.1's 139.26 mW at the workload at TT, mostly in the macros, whose clock pins draw power on every edge. Sign-off reads 156.52 mW, of which the macros draw 144.95 mW, and each rail carries 224 mA at 0.7 V. For the drop each macro draws a figure of the specification scaled by 1.2/1.066 on top of its Liberty power, because an access costs the same energy per cycle at either rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Macro
+     - Instances
+     - Added, release 1.1
+     - Added, release 2.0
+   * - ``fakeram_256x64``
+     - 18
+     - 2.0 mW
+     - 2.25 mW
+   * - ``fakeram7_256x32``
+     - 2
+     - 1.2 mW
+     - 1.35 mW
+   * - ``fakeregfile_128x64``
+     - 4
+     - 1.8 mW
+     - 2.03 mW
+
+The grid and the 35 feed points are those of section Power, with the feed points on the M7 straps at the same 40 um pitch and the same supply pins in the LEF. No M5 or M6 strap was added, because straps over the register files, where the drop peaks, moved it by less than 0.1 point and were taken out. M7 takes 24.9% of its tracks, within 30% (run record Static drop of the 1.2 GHz grade).
+
+The drop in the grade is expected at about 2.51% on VDD and 2.75% on VSS, release 1.1's figures scaled by 1.2/1.066, against the specification's 3%. Sign-off reads 2.51% on VDD and 2.67% on VSS at TT. Release 1.1 takes 2.5% of the supply on each rail and leaves 0.5% to the chip (section Drop budget). The VSS drop of the grade is above 2.5%, so where the chip takes the grade it keeps 0.33% of the supply (2.3 mV at 0.7 V) for its own grid, in place of 0.5%.
+
+Scan of the grade
+~~~~~~~~~~~~~~~~~
+
+The grade has the 16 chains of section Scan, each of one clock domain, stitched afresh on the grade's placement. Their lengths and order are given by the grade's scan report (270 flops on chains 0 to 12, 259 on chain 13, 254 on chains 14 and 15). The settling times of ``scan_en`` in section Scan are those of release 1.1's layout. In the grade a change of ``scan_en`` needs 1,043.4 ps (1,115.6 ps before ``pclk``) before the next ``clk`` edge at SS.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make GRADE=1200 views`` writes the views of the grade from its final database into ``build/hj_slice_1200/views/``. They are the views of section Views: the GDS, the LEF abstract, a Liberty model at SS, TT and FF in function and shift mode made from the grade's constraints, the netlists for timing and LVS, the SPEF, the SDC of each mode from the grade's constraints, the routed database with its DEF, and a manifest. Release 1.1's views stay in ``build/hj_slice_eco/views/``. The view target rebuilds no stage, so the grade's final database must be made first (``make GRADE=1200 final``). The grade's sign-off configuration is ``signoff/hj_slice_1200.toml``.

@@ -19,7 +19,7 @@ Every output comes straight from a flip-flop. All ports except ``pclk``, ``prese
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.066 GHz (0.938 ns) in function mode
+     - Core clock, 1.066 GHz (0.938 ns) in function mode, 1.2 GHz (0.833 ns) in the 1.2 GHz grade
    * - ``rst_n``
      - in
      - 1
@@ -112,6 +112,42 @@ Every output comes straight from a flip-flop. All ports except ``pclk``, ``prese
      - out
      - 16
      - Scan chain outputs; 0 in function mode until the chains are stitched
+
+Speed grades
+~~~~~~~~~~~~
+
+The slice is delivered in two speed grades of the same RTL, release 1.1 and the 1.2 GHz grade (release 2.0). Both have the ports above on the same pins, and the same function, registers, resets and test modes. The rules and cycle counts of this document hold for both. The two grades differ in the function-mode rate of ``clk`` and in the port budgets that follow from it. A budget is the delay that the block leaves outside it on each port, counted from the mean clock arrival at the block's registers, as the integration notes give in section Port timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - Release 1.1
+     - 1.2 GHz grade
+   * - ``clk`` in function mode
+     - 1.066 GHz (0.938 ns)
+     - 1.2 GHz (0.833 ns)
+   * - ``pclk`` in function mode
+     - 200 MHz at most
+     - 200 MHz at most
+   * - Both clocks in shift mode
+     - 100 MHz
+     - 100 MHz
+   * - Tuple port (``s_tuple_*``), input and output delay
+     - 610 ps
+     - 542 ps
+   * - Match port (``m_match_*``), input and output delay
+     - 420 ps
+     - 373 ps
+   * - APB port, input and output delay
+     - 2.0 ns
+     - 2.0 ns
+   * - Latency limit of 10 cycles, in time
+     - 9.38 ns
+     - 8.33 ns
+
+The bounds in ``pclk`` cycles of section Registers hold at the grade's function-mode rates as well, because only the core clock is faster.
 
 Tuples
 ------

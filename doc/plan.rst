@@ -3,7 +3,7 @@ Tholos-HJ hash-join slice
 
 The slice holds the build side of one hash-join partition and answers probes against it. Build tuples (32-bit key, 32-bit row ID) are hashed into 512 buckets and appended to per-bucket chains. A relink pass copies every chain into a contiguous block of the bucket store, so that a probe reads its whole block in one cycle, compares up to eight keys in parallel and emits match records. Build tuples that arrive after the pass are kept on an overflow chain that probes walk until the next pass folds it in. The accelerator carries 32 slices, one per partition, and each slice takes one 64-bit tuple a cycle, which matches the memory bandwidth of the four DDR5-8533 DIMMs behind them (8533 MT/s divided by eight gives the 1.066 GHz core clock).
 
-The block is ``hj_slice``, implemented flat on ASAP7 with a seven-metal stack (M1 to M7; M8, M9 and their vias removed), at 0.938 ns at SS, 0.63 V, 100 C. What is seen at the ports and registers is specified in the interface document, which this plan does not repeat.
+The block is ``hj_slice``, implemented flat on ASAP7 with a seven-metal stack (M1 to M7; M8, M9 and their vias removed), at 0.938 ns at SS, 0.63 V, 100 C. A grade of the same RTL at 1.2 GHz is given in section Speed grade of 1.2 GHz. What is seen at the ports and registers is specified in the interface document, which this plan does not repeat.
 
 Operation
 ---------
@@ -407,3 +407,114 @@ Verification
 A reference model (``tb/hj_model.sv``, transaction level) implements the table model of the interface document and is the testbench's scoreboard. The self-checking testbench was written from the interface document and this plan, separately from the RTL. Its sustained workload builds 1,536 tuples with no bucket over eight entries, issues RELINK and waits for it, and probes 4,096 keys with at most two matches each, with ``s_tuple_tvalid`` and ``m_match_tready`` held high. It prints ``FIGURE build_tuples_per_kcycle``, ``FIGURE probe_tuples_per_kcycle`` and ``FIGURE probe_latency_cycles``. The run ``test=chains`` probes blocks of 8 to 300 entries and prints ``FIGURE block_latency_cycles``, the largest latency of a probe whose first match lies among the first 24 entries, and ``FIGURE block_latency_beyond_24_cycles`` for the others.
 
 Release 1.1's testbench is the same file with a patch (eco/hj_slice_tb.patch). In every run it checks the first reads after CMD_BUSY falls: STATUS must show neither STATE 0 nor STATE 2 of the command itself and must show INITIALIZED, and OCCUPANCY and the counters must lie between the reference model's values at the command's end and at the read. ``+pclk_ns`` and ``+clk_ns`` set the clock periods, and ``+copies`` runs a sequence of commands on an idle core and with tuples in flight, second commands written as CMD_BUSY falls, and ``rst_n`` or ``presetn`` alone while CMD_BUSY waits for the copies. It prints ``FIGURE cmd_busy_tail_pclk``, the largest count of ``pclk`` edges from ``s_tuple_tready`` rising at a command's end to CMD_BUSY falling.
+
+Speed grade of 1.2 GHz
+----------------------
+
+The 1.2 GHz grade is release 1.1 implemented again from synthesis at a core period of 0.833 ns at SS, 0.63 V, 100 C, and it is released as release 2.0. The period serves DIMMs of DDR5-9600, whose 9,600 MT/s divided by eight give 1.2 GHz. The RTL is that of release 1.1, the frozen sources with the status copy change, and the grade changes none of it. The function, clocks, resets, modes, ports and registers are therefore those of the interface document, and the freeze above still applies. The slice takes one tuple a cycle and leaves a probe's first record within 10 cycles, as before. The grade is pin-compatible with release 1.1 and takes its place in the chip.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The requirements state the tuple budget as 65% of the core period, and the match budget keeps the share of the period that it has in release 1.1. The uncertainties and the APB budget are not tied to the core period and stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Item
+     - Release 1.1
+     - 1.2 GHz grade
+     - Derivation
+   * - ``clk`` period in ``func``
+     - 938 ps
+     - 833 ps
+     - One period of 1.2 GHz
+   * - ``clk`` in ``shift``, ``pclk`` in ``func`` and ``shift``
+     - 10 ns, 5.0 ns, 10 ns
+     - 10 ns, 5.0 ns, 10 ns
+     - Unchanged
+   * - Uncertainty, setup and hold
+     - 30 ps and 8 ps on ``clk``, 150 ps and 8 ps on ``pclk``
+     - The same
+     - Margins of the block, not shares of the period
+   * - Any register path
+     - 908 ps
+     - 803 ps
+     - The period less 30 ps
+   * - Tuple port, in and out
+     - 610 ps
+     - 542 ps
+     - 0.65 x 833 = 541.45 ps, rounded up
+   * - Left inside the block behind the tuple pins
+     - 298 ps
+     - 261 ps
+     - The period less the budget and 30 ps
+   * - Match port, in and out
+     - 420 ps
+     - 373 ps
+     - 420 x 833 / 938 = 373.0 ps, the share of 44.8%
+   * - Left inside the block behind the match pins
+     - 488 ps
+     - 430 ps
+     - The period less the budget and 30 ps
+   * - APB port, in and out
+     - 2.0 ns
+     - 2.0 ns
+     - Of the unchanged ``pclk`` period
+   * - Wires between the clocks, and ``rst_n`` to its synchronizer
+     - 938 ps
+     - 833 ps
+     - One core period
+   * - Slew at every pin of the clock trees
+     - No limit set, the trees built to 60 ps
+     - 60 ps at SS, TT and FF
+     - The tree builder's target made a limit
+   * - Latency limit of 10 cycles
+     - 9.38 ns
+     - 8.33 ns
+     - Ten core periods
+   * - SRAM power added for the drop, 256x64, 256x32, 128x64
+     - 2.0, 1.2, 1.8 mW
+     - 2.25, 1.35, 2.03 mW
+     - Scaled by 1.2/1.066, since an access costs the same energy
+   * - Static drop, VDD and VSS
+     - 2.23%, 2.44%
+     - about 2.51%, 2.75%
+     - Release 1.1's figures scaled by 1.2/1.066, against the specification's 3%
+   * - Power at the workload, TT
+     - 139.26 mW
+     - about 12% more
+     - Mostly in the macros, whose clock pins draw power on every edge
+
+The worst path behind the tuple pins, ``s_tuple_tvalid`` into the enable of the ingress skid's clock gate (``u_ingress.u_skid_gate``), took 248.6 ps on release 1.1's layout. At 542 ps the block keeps 261 ps, which holds that path with 12.4 ps to spare if it is no slower in the grade, whereas release 1.1's 610 ps would leave 193 ps, 55.6 ps short of it (design review row G1). The partitioner must therefore close its side 68 ps faster than for release 1.1, and the integration notes state 542 ps and 373 ps as the chip's requirements.
+
+The bound on the wires between the clocks and the bound on ``rst_n`` follow the core period in the constraints. Neither is among the locked limits, because a locked limit on maximum delays would also cap the 5 ns bound on ``presetn``. The grade's configuration gives the crossings' bound in its function mode (``CROSSING_BOUND_PS``), and its run record quotes the bound that sign-off read.
+
+Implementation of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is built by the released flow scripts, from the patched copy of the sources that ``make eco-source`` writes. Its settings are in ``flow/grade_1200.mk``, and the other settings are those of ``flow/config.mk``.
+
+The die (217.89 x 156.87 um), the core (213.57 x 152.55 um), the macro places and orientations and the placement blockages are those of release 1.1, made by the same floorplan scripts with the grade's settings. The pins are copied shape for shape from the released floorplan (``PIN_SOURCE_DEF``), whose pins the status copy change kept, because the pin placer would place them differently for a new netlist.
+
+The floorplan also keeps M5 off a 0.2 um strip inside the pin edge of each descriptor register file (``REGFILE_PIN_KEEPOUT``), ending 30 nm short of the pins. Without it the router reached those pins over the macro and broke the spacing to the files' M4 supply stripes, which end 48 nm inside the pin edge. The ECO stage routes a net that it leaves in violation again ahead of all others, for up to two rounds (``ECO_ROUTE_ROUNDS``), which cleared the one violation that the grade's route left (run record First placement of the 1.2 GHz grade).
+
+The clock trees are built to release 1.1's skew and slew targets, with a non-default rule of double spacing on the upper half of each tree's levels, the trunks (``CTS_NDR = half``). The rule has widths for M1 to M7 only, so sign-off reads the grade's layout through the seven-metal technology LEF that the flow uses, which the configuration lists under [platform]. Releases 1.0 and 1.1 keep the default rule, because their sign-off reads the DEF against the kit's nine-metal LEF, which refuses such a rule. A first layout of the grade with the rule was read by sign-off in this way, and its timing checks passed (run record Clock rule of the 1.2 GHz grade).
+
+The constraints of the grade limit the slew on every clock path to 60 ps (``set_max_transition -clock_path``, from ``CLOCK_PATH_SLEW_PS``) in both modes. The project's clock tree check then judges each pin of both trees, buffers, gates and clock pins, at SS, TT and FF, and fails where one is over. Releases 1.0 and 1.1 set no such limit. The worst pin of the trees reads 57.5 ps at SS, 39.8 ps at TT and 31.1 ps at FF.
+
+The grid is that of section Power. M5 and M6 straps may be added only where the grade's drop map needs them, M7 stays within 30% of its tracks, and the feed points stay on M7 at the same 40 um pitch. The grade adds none, M7 takes 24.9% of its tracks, and sign-off reads a drop of 2.51% on VDD and 2.67% on VSS (run record Static drop of the 1.2 GHz grade).
+
+Flops and the clock trees are LVT. SLVT is used only where setup needs it, at most 32% of instances, and the grade uses 1.2% (221 cells).
+
+The grade's netlist closed setup at 0.833 ns with positive slack at every stage, at SS: +65.8 ps after placement (ideal clocks), +12.7 ps after the clock trees, +12.8 ps after repair at global route and +20.9 ps on the final database in sign-off (run record First placement of the 1.2 GHz grade).
+
+Building and signing off the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=1200 <stage>`` builds a stage of the grade in build/hj_slice_1200/, for example ``make GRADE=1200 final``, and ``make GRADE=1200 views`` writes its views into build/hj_slice_1200/views/. The grade reads three things from release 1.1's build, which ``make signoff`` makes: the patched sources, the released floorplan whose pins it copies, and release 1.1's final layout, which sign-off compares it with.
+
+The sign-off configuration of the grade is ``signoff/hj_slice_1200.toml``, which the record of sign-off lists as ``hj_slice_1200``. It includes the grade's locked limits (``signoff/hj_slice_1200.limits.toml``) and the feed points of release 1.1, gives each mode the grade's figures for the constraints, and reads the layout through the seven-metal technology LEF. Its [frozen] table keeps the ports, pins, pin order and outline of release 1.1's final layout, and the locked goals hold the die width and height at 217.89 um and 156.87 um. A project check compares the grade's LEF abstract with release 1.1's, outline, pin names and order and every pin shape, the supply pins included. The grade is released on SIGNOFF PASS of its configuration.
+
+The configuration runs the twelve bench runs of release 1.1's configuration with ``clk`` at 0.833 ns, since sign-off gives the period of the first clock to each run. The run ``test=random,seed=13,clk_ns=4.73,copies`` keeps its slow core clock, because it tests the ratio of the clocks. The function checks of the grade passed: lock, design, bench (16 of 16), coverage and mutants. The mutants gave 29 of 30 and 20 of 20, and the survivor is that of release 1.1, the term ``~status_request_synced`` of ``u_regs.status_release`` stuck at 1.
