@@ -26,7 +26,13 @@ Its record row was written by a whole run with ``--record`` on the same layout, 
 
     SIGNOFF PASS hj_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Three earlier clean runs did not finish. That of commit c3bbd13 gave SIGNOFF PASS on all three configurations in one run and passed both sets of own checks, but stopped at the grade's views: their extraction read the DEF against the kit's nine-metal LEF, which refuses the clock rule (``ODB-0421``), and the extraction now takes the seven-metal LEF for the grade, as sign-off does. That of commit 5b7c90f lost the grade's flow at its start: the grade's flow and release 1.1's synthesis, started side by side, each wrote the patched copy of the sources, and one removed a file that the other read; ``make signoff`` now writes the copy once before them. That of commit bfcaefc lost the grade's flow in the same way on the stack's input sums (``mv: cannot stat 'build/platform/inputs.sha256.new'``), and each shell now writes its sums to a file of its own. One uninterrupted ``make signoff`` with SIGNOFF PASS on all three configurations has therefore been seen on c3bbd13, whose layouts the release commit rebuilds byte for byte, and not on the release commit itself.
+Three earlier clean runs did not finish. That of commit c3bbd13 gave SIGNOFF PASS on all three configurations in one run and passed both sets of own checks, but stopped at the grade's views: their extraction read the DEF against the kit's nine-metal LEF, which refuses the clock rule (``ODB-0421``), and the extraction now takes the seven-metal LEF for the grade, as sign-off does. That of commit 5b7c90f lost the grade's flow at its start: the grade's flow and release 1.1's synthesis, started side by side, each wrote the patched copy of the sources, and one removed a file that the other read; ``make signoff`` now writes the copy once before them. That of commit bfcaefc lost the grade's flow in the same way on the stack's input sums (``mv: cannot stat 'build/platform/inputs.sha256.new'``), and each shell now writes its sums to a file of its own. ``make signoff`` on a clean checkout of the release commit, 60397e0, then ran uninterrupted in 54 minutes, with no other run beside it::
+
+    SIGNOFF PASS hj_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hj_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS hj_slice_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``checks: all passed`` on release 1.1's and the grade's layouts, the views of both written and read back, the grade's abstract equal to release 1.1's, and the grade's reports as above. Its three final DEFs equal those of the run of 3d98a42 byte for byte.
 
 Port margins and the crossings' bound
 -------------------------------------

@@ -19,4 +19,4 @@ signoff_full2,51d164c,signoff,0.043,0.000,0.009,0,0,17320,17885
 signoff_full3,7f5dda1,signoff,0.049,0.000,0.012,0,0,17291,17471
 release_1_0,adc0ff8,signoff,0.049,0.000,0.012,0,0,17291,17471
 release_1_1,1e73ba2,signoff,0.048,0.000,0.012,0,0,17292,17487
-release_2_0,3d98a42,signoff,0.021,0.000,0.013,0,0,17340,17820
+release_2_0,60397e0,signoff,0.021,0.000,0.013,0,0,17340,17820

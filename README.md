@@ -8,13 +8,13 @@ Release 1.1 (left) and the 1.2 GHz grade (right), wires on M3 to M6:
 
 ## Status
 
-Release 2.0 is commit 60397e0, whose flow is that of commit 3d98a42 (60397e0 only drops from `make signoff` a comparison of release 1.0's abstract with release 1.1's). It adds the 1.2 GHz grade, a new implementation of release 1.1's RTL from synthesis to GDS at 0.833 ns, pin-compatible with release 1.1, and keeps releases 1.0 and 1.1 building and signing off as before. `make signoff` on a clean checkout of 3d98a42 with an empty build folder (58 minutes) rebuilt release 1.0 and gave SIGNOFF PASS in `signoff/hj_slice.toml`, applied release 1.1's change and gave SIGNOFF PASS in `signoff/hj_slice_eco.toml`, built the grade, passed every own check on release 1.1's and the grade's layouts, built and read back the views of both, found the grade's abstract equal to release 1.1's and wrote the grade's reports. Its sign-off run of the grade was killed by the machine's out-of-memory killer, because a fourth sign-off run (release 1.1's with the release bars) had been started beside the three, and its comparison of release 1.0's abstract failed for want of release 1.0's views. `signoff run signoff/hj_slice_1200.toml --release` was then run alone on that build and gave SIGNOFF PASS (30 checks), within the grade's record. The clean `make signoff` of commit c3bbd13, whose three layouts are the same byte for byte, gave SIGNOFF PASS on all three configurations in one run, and stopped at the grade's views, which later commits mended. So the grade is signed off, but one uninterrupted `make signoff` with all three verdicts has not been seen on the release commit; that run stays open. `signoff run signoff/hj_slice_eco.toml --release` gave SIGNOFF PASS on the clean build of commit bfcaefc. The figures below come from these runs (run record Release 2.0: the 1.2 GHz grade).
+Release 2.0 is commit 60397e0, and it is signed off. It adds the 1.2 GHz grade, a new implementation of release 1.1's RTL from synthesis to GDS at 0.833 ns, pin-compatible with release 1.1, and keeps releases 1.0 and 1.1 building and signing off as before. `make signoff` on a clean checkout of 60397e0 with an empty build folder (54 minutes) rebuilt release 1.0 and gave SIGNOFF PASS in `signoff/hj_slice.toml`, applied release 1.1's change and gave SIGNOFF PASS in `signoff/hj_slice_eco.toml`, built the grade from synthesis to GDS and gave SIGNOFF PASS in `signoff/hj_slice_1200.toml`, each within its record; it passed every own check on release 1.1's and the grade's layouts, built and read back the views of both, found the grade's abstract equal to release 1.1's and wrote the grade's reports. `signoff run signoff/hj_slice_1200.toml --release` gave SIGNOFF PASS (30 checks) on the clean build of commit 3d98a42, and `signoff run signoff/hj_slice_eco.toml --release` on that of commit bfcaefc; both builds' layouts equal those of 60397e0 byte for byte. The figures below come from these runs (run record Release 2.0: the 1.2 GHz grade).
 
 Release 1.1 is commit 92bd252 (run record Release 1.1: the status copy change) and release 1.0 is commit adc0ff8. The RTL is frozen since commit 7f5dda1; the grade changes none of it, and the outline is fixed for chip integration at 217.89 x 156.87 um.
 
 Closed: the 1.2 GHz grade at every target that sign-off and the project's checks measure (setup, hold, port budgets of 542 and 373 ps, clock-path slew of 60 ps at every tree pin and corner, drop with the scaled SRAM power, pins and outline of release 1.1); release 1.1 with the release bars, its views read back and its abstract compared with release 1.0's (run record Release 1.1: release bars, views read back and abstracts compared); the probe latency of 10 cycles for every probe whose first match lies among the first 24 entries of its block; the hand-off views of every release; and the integration notes.
 
-Open: one uninterrupted `make signoff` with SIGNOFF PASS on all three configurations on the release commit (above); the CMD_BUSY tail of the grade, which the locked testbench does not measure at 0.833 ns; and two limits of the specification that eight single-port bank macros cannot reach, in both grades, listed below with their figures and in the pending list under the project's own keys, which the verdict does not judge. Every other target in the table below is met in both grades.
+Open: the CMD_BUSY tail of the grade, which the locked testbench does not measure at 0.833 ns; and two limits of the specification that eight single-port bank macros cannot reach, in both grades, listed below with their figures and in the pending list under the project's own keys, which the verdict does not judge. Every other target in the table below is met in both grades.
 
 ## The 1.2 GHz grade
 
@@ -26,7 +26,7 @@ Open: one uninterrupted `make signoff` with SIGNOFF PASS on all three configurat
 
 ## Targets and results
 
-Figures are those of the clean build of commit 3d98a42: release 1.1's layout in `signoff/hj_slice_eco.toml` and the grade's in `signoff/hj_slice_1200.toml --release`, with the own checks on each, unless another run is named. Where one limit is given it holds for both.
+Figures are those of the clean builds of commits 3d98a42 and 60397e0 (the same layouts): release 1.1's layout in `signoff/hj_slice_eco.toml` and the grade's in `signoff/hj_slice_1200.toml --release`, with the own checks on each, unless another run is named. Where one limit is given it holds for both.
 
 | Target | Limit | Release 1.1 (0.938 ns) | 1.2 GHz grade (0.833 ns) | Run |
 |---|---|---|---|---|
