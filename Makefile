@@ -20,7 +20,7 @@ include flow/grade_$(GRADE).mk
 endif
 export FLOW_BUILD = $(BUILD)
 SDC_FILES := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
-FLOW_LIB  := flow/setup.tcl flow/scan.tcl flow/report.tcl flow/config.mk
+FLOW_LIB  := flow/setup.tcl flow/scan.tcl flow/report.tcl flow/config.mk $(if $(GRADE),flow/grade_$(GRADE).mk)
 
 .PHONY: all stack synth floorplan place cts route final eco check check-fails power-sources image routed-image ci clean versions FORCE
 all: place check
@@ -74,7 +74,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
 # placement, scan stitching and repair
-$(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb $(SDC_FILES) $(FLOW_LIB) flow/place.tcl tools/tools.mk FORCE
+$(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb $(SDC_FILES) $(FLOW_LIB) flow/place.tcl flow/spares.tcl tools/tools.mk FORCE
 	$(sums)
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
@@ -175,4 +175,5 @@ include checks.mk
 include ci.mk
 include views.mk
 include eco.mk
+include drop_count.mk
 include grade_reports.mk

@@ -8,9 +8,9 @@ GRADE_CONFIG   := signoff/$(DESIGN)_1200.toml
 GRADE_BUILD    := build/$(DESIGN)_1200
 GRADE_MAKE     := $(MAKE) --no-print-directory GRADE=1200
 GRADE_CHECKS   := EQUIV_LAYOUT=$(GRADE_BUILD)/final/$(DESIGN).def FLOORPLAN_LAYOUT=$(GRADE_BUILD)/final/$(DESIGN).def \
-                  XPROP_NETLIST=$(GRADE_BUILD)/final/$(DESIGN).def XPROP_DESIGN=designs/$(DESIGN)_1200.json
+                  XPROP_NETLIST=$(GRADE_BUILD)/final/$(DESIGN).def XPROP_DESIGN=designs/$(DESIGN)_1200.json CHECK_SPARES=1
 
-.PHONY: ci-function ci-eco-function ci-early ci-flow ci-grade-function ci-grade-flow ci-grade-early \
+.PHONY: ci-function ci-eco-function ci-early ci-flow ci-grade-function ci-grade-flow ci-grade-early ci-change-function \
         check-placed check-placed-fails
 
 # macros legal, cells legal, every supply pin connected, on the placed layout
@@ -53,37 +53,48 @@ ci-grade-function: eco-source
 	$(call signoff_gate_config,$(GRADE_CONFIG),--only $(CI_FUNCTION) --out $(CI_OUT)/grade_function,$(CI_OUT)/grade_function.log)
 
 ci-grade-flow: floorplan eco-source
-	$(GRADE_MAKE) place check check-placed equiv
+	$(GRADE_MAKE) place check check-placed equiv CHECK_SPARES=1
+
+# the metal-only change of release 2.1: its function checks on its patched copy
+ci-change-function: change-source
+	$(call signoff_gate_config,signoff/$(DESIGN)_1200_eco.toml,--only $(CI_FUNCTION) --out $(CI_OUT)/change_function,$(CI_OUT)/change_function.log)
 
 ci-grade-early: ci-grade-flow
 	$(call signoff_gate_config,$(GRADE_CONFIG),--early $(GRADE_BUILD)/place/$(DESIGN).def --out $(CI_OUT)/grade_early,$(CI_OUT)/grade_early.log)
 
-CI_STEPS := ci-function ci-eco-function ci-flow ci-early ci-grade-function ci-grade-flow ci-grade-early
+CI_STEPS := ci-function ci-eco-function ci-flow ci-early ci-grade-function ci-grade-flow ci-grade-early ci-change-function
 
 ci: $(CI_STEPS)
 	@echo "ci: every step ran and passed: $^"
 
-# the whole sign-off of release 2.0: release 1.0's layout rebuilt and run in its configuration,
-# the status copy change applied to it and run in its own (release 1.1), and the 1.2 GHz grade
-# built from synthesis to GDS and run in its own; then the project's own checks and the hand-off
-# views on the layouts of release 1.1 and the grade, the grade's abstract compared with release
-# 1.1's, and the grade's port margins, SLVT cells and scan_en settling. The patched sources are
-# written once, ahead of the parallel parts, since both read them.
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-SIGNOFF_RUNS := full eco grade
+# the whole sign-off of release 2.1: release 1.0's layout rebuilt and run in its configuration,
+# the status copy change applied to it and run in its own (release 1.1), the 1.2 GHz grade's base
+# built with its spares from synthesis to GDS and run in its own, and the metal-only change made on
+# that base and run in its own once the base's run has ended, so that no more than three runs
+# overlap. Then the project's own checks and the hand-off views on the layouts of release 1.1, the
+# base and the change, the abstracts of the base and the change compared with release 1.1's, the
+# masks that the change makes again, and the base's port margins, SLVT cells and scan_en settling.
+# The patched sources are written once, ahead of the parallel parts, since all of them read them.
+ECO_CONFIG    := signoff/$(DESIGN)_eco.toml
+CHANGE_CONFIG := signoff/$(DESIGN)_1200_eco.toml
+SIGNOFF_RUNS  := full eco grade change
 
 .PHONY: signoff
 signoff: final
 	@mkdir -p build/signoff
-	$(MAKE) --no-print-directory eco-source
-	@($(GRADE_MAKE) final > build/signoff/grade_flow.log 2>&1; echo $$? > build/signoff/grade_flow.status) & grade=$$!; \
+	$(MAKE) --no-print-directory eco-source change-source
+	@($(GRADE_MAKE) final change-synth > build/signoff/grade_flow.log 2>&1 && \
+	  $(GRADE_MAKE) eco-drop-count change-gds > build/signoff/change_flow.log 2>&1; echo $$? > build/signoff/grade_flow.status) & grade=$$!; \
 	    $(MAKE) --no-print-directory eco-synth eco-gds || { wait; exit 1; }; \
 	    (signoff run $(SIGNOFF_CONFIG) > build/signoff/full.log 2>&1; echo $$? > build/signoff/full.status) & \
 	    (signoff run $(ECO_CONFIG) > build/signoff/eco.log 2>&1; echo $$? > build/signoff/eco.status) & \
-	    wait $$grade; grep -E '^(final|route|groute|repaired|eco):' build/signoff/grade_flow.log; \
+	    wait $$grade; grep -E '^(final|route|groute|repaired|eco|eco_splice|eco_drc):' build/signoff/grade_flow.log \
+	        build/signoff/change_flow.log; \
 	    if [ "$$(cat build/signoff/grade_flow.status)" = 0 ]; then \
 	        signoff run $(GRADE_CONFIG) > build/signoff/grade.log 2>&1; echo $$? > build/signoff/grade.status; \
-	    else tail -20 build/signoff/grade_flow.log; echo 1 > build/signoff/grade.status; fi; wait
+	        signoff run $(CHANGE_CONFIG) > build/signoff/change.log 2>&1; echo $$? > build/signoff/change.status; \
+	    else tail -20 build/signoff/grade_flow.log build/signoff/change_flow.log; \
+	        echo 1 > build/signoff/grade.status; echo 1 > build/signoff/change.status; fi; wait
 	@status=0; for run in $(SIGNOFF_RUNS); do \
 	    echo "signoff: $$run"; grep -E '^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF|figures|        fail)' build/signoff/$$run.log; \
 	    test "$$(cat build/signoff/$$run.status)" = 0 || status=1; \
@@ -91,15 +102,19 @@ signoff: final
 	done; \
 	($(MAKE) --no-print-directory eco-checks > build/signoff/eco_checks.log 2>&1; echo $$? > build/signoff/eco_checks.status) & \
 	($(GRADE_MAKE) checks $(GRADE_CHECKS) > build/signoff/grade_checks.log 2>&1; echo $$? > build/signoff/grade_checks.status) & \
+	($(GRADE_MAKE) change-checks > build/signoff/change_checks.log 2>&1; echo $$? > build/signoff/change_checks.status) & \
 	wait; \
-	for run in eco_checks grade_checks; do \
+	for run in eco_checks grade_checks change_checks; do \
 	    echo "signoff: $$run"; cat build/signoff/$$run.log; test "$$(cat build/signoff/$$run.status)" = 0 || status=1; \
 	done; \
+	$(GRADE_MAKE) change-masks change-drc-fails || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	$(GRADE_MAKE) views || status=1; \
+	$(GRADE_MAKE) change-views || status=1; \
 	$(MAKE) --no-print-directory check-lef-compare LEF_REFERENCE=$(ECO)/views/$(DESIGN).lef \
 	    LEF_CANDIDATE=$(GRADE_BUILD)/views/$(DESIGN).lef LEF_COMPARE_FOLDER=build/signoff/lef_1_1_1200 || status=1; \
 	$(MAKE) --no-print-directory eco-views-readback || status=1; \
 	$(GRADE_MAKE) views-readback || status=1; \
+	$(GRADE_MAKE) change-views-readback || status=1; \
 	$(GRADE_MAKE) report-port-margins report-slvt scan-enable-report || status=1; \
 	exit $$status

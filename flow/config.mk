@@ -16,6 +16,8 @@ export POWER_FEED_PITCH       = 40.0
 
 # placement
 export PLACE_DENSITY          = 0.60
+# spare groups for metal-only changes (flow/spares.tcl), 0 for none
+export SPARE_GROUPS           = 0
 
 # clock tree and repair, times in ps
 export CTS_MAX_SKEW           = 25

@@ -30,6 +30,10 @@ export PIN_SOURCE_DEF     = $(RELEASE)/floorplan/$(DESIGN).def
 $(PIN_SOURCE_DEF):
 	@echo "grade: no $@, which 'make floorplan' writes for the released design"; exit 1
 
+# placement: spare groups for metal-only changes, about 2.5% of the placed cells (plan section
+# Spare cells)
+export SPARE_GROUPS       = 30
+
 # views: parasitics extracted through the seven-metal technology LEF, as sign-off reads the grade
 VIEWS_TECH_LEF := $(STACK)/asap7_tech_m7.lef
 

@@ -31,6 +31,11 @@ foreach flop [get_cells -filter "ref_name =~ SDF*_ASAP7_75t_SL"] {
 }
 puts "place: $relaxed flops back to LVT"
 
+# spare groups, where the settings ask for them
+if {$::env(SPARE_GROUPS) > 0} {
+    source flow/spares.tcl
+}
+
 # detailed placement
 detailed_placement
 optimize_mirroring

@@ -119,6 +119,8 @@ proc scan_stitch {} {
     set domains {clk {} pclk {}}
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
+        # spare flops join no chain: their clock and scan enable are tied low
+        if {[string match spare_* [$inst getName]]} continue
         set root [scan_clock_root [[$inst findITerm CLK] getNet]]
         if {![dict exists $domains $root]} { error "scan: [$inst getName] is clocked from '$root'" }
         lassign [$inst getLocation] x y

@@ -35,8 +35,12 @@ if {[info exists start_db]} {
     foreach cell $macro_cells {
         read_lef $platform/lef/$cell.lef
     }
-    read_verilog $build/synth/$design.v
-    link_design $design
+    if {[info exists start_def]} {
+        read_def $start_def
+    } else {
+        read_verilog $build/synth/$design.v
+        link_design $design
+    }
 }
 
 # constraints by mode, each timed at both corners

@@ -11,8 +11,8 @@ gds = "build/hj_slice_1200/final/hj_slice.gds"
 # nets' non-default rule has widths for M1 to M7 only and the kit's nine-metal LEF refuses it.
 [platform]
 lef = ["build/platform/asap7_tech_m7.lef",
-       "/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-       "/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
 [[macro]]
 name = "fakeram_256x64"
