@@ -172,6 +172,7 @@ clean:
 	rm -rf $(BUILD) $(STACK)
 
 include checks.mk
+include masks.mk
 include ci.mk
 include views.mk
 include eco.mk

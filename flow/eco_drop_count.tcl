@@ -181,41 +181,41 @@ proc new_net {name} {
     return $net
 }
 
+# Each group detects ones on eight bits, so that a single net runs between them: the near group
+# bits 3 to 0 and 11 to 8, the far group bits 7 to 4 and 15 to 12. Its NAND4 output is low while
+# all eight are ones.
 set ones_3_0 [new_net drop_count_ones_3_0]
-set ones_7_4 [new_net drop_count_ones_7_4]
 set ones_9_8 [new_net drop_count_ones_9_8]
 set ones_11_10 [new_net drop_count_ones_11_10]
+set ones_7_4 [new_net drop_count_ones_7_4]
 set ones_13_12 [new_net drop_count_ones_13_12]
 set ones_15_14 [new_net drop_count_ones_15_14]
-set low_11_0 [new_net drop_count_not_full_11_0]
-set low_15_12 [new_net drop_count_not_full_15_12]
+set near_low [new_net drop_count_not_full_11_8_3_0]
+set far_low [new_net drop_count_not_full_15_12_7_4]
 set full [new_net drop_count_full]
 set hold_raw [new_net drop_count_hold_raw]
 
-set gate [take ${near}_nor4]
-hookup $gate {A B C D} [lrange $qn 0 3]
-hookup $gate Y $ones_3_0
-set gate [take ${far}_nor4]
-hookup $gate {A B C D} [lrange $qn 4 7]
-hookup $gate Y $ones_7_4
-foreach {group role low high net} [list $near nor2_0 8 9 $ones_9_8 $near nor2_1 10 11 $ones_11_10 \
-                                        $far nor2_0 12 13 $ones_13_12 $far nor2_1 14 15 $ones_15_14] {
-    set gate [take ${group}_$role]
-    hookup $gate {A B} [list [lindex $qn $low] [lindex $qn $high]]
+foreach {group first net} [list $near 0 $ones_3_0 $far 4 $ones_7_4] {
+    set gate [take ${group}_nor4]
+    hookup $gate {A B C D} [lrange $qn $first [expr {$first + 3}]]
     hookup $gate Y $net
 }
-
-# low while bits 11 to 0 are all ones, and while bits 15 to 12 are
+foreach {group role low net} [list $near nor2_0 8 $ones_9_8 $near nor2_1 10 $ones_11_10 \
+                                   $far nor2_0 12 $ones_13_12 $far nor2_1 14 $ones_15_14] {
+    set gate [take ${group}_$role]
+    hookup $gate {A B} [lrange $qn $low [expr {$low + 1}]]
+    hookup $gate Y $net
+}
 set gate [take ${near}_nand4]
-hookup $gate {A B C D} [list $ones_3_0 $ones_7_4 $ones_9_8 $ones_11_10]
-hookup $gate Y $low_11_0
+hookup $gate {A B C D} [list $ones_3_0 $ones_9_8 $ones_11_10 $ones_11_10]
+hookup $gate Y $near_low
 set gate [take ${far}_nand4]
-hookup $gate {A B C D} [list $ones_13_12 $ones_13_12 $ones_15_14 $ones_15_14]
-hookup $gate Y $low_15_12
+hookup $gate {A B C D} [list $ones_7_4 $ones_13_12 $ones_15_14 $ones_15_14]
+hookup $gate Y $far_low
 
 # all ones: an AOI22 with each input given twice serves as a NOR2
 set gate [take ${near}_aoi22]
-hookup $gate {A1 A2 B1 B2} [list $low_11_0 $low_11_0 $low_15_12 $low_15_12]
+hookup $gate {A1 A2 B1 B2} [list $near_low $near_low $far_low $far_low]
 hookup $gate Y $full
 
 # the widened hold term goes in between the old hold gate and its loads
@@ -286,32 +286,19 @@ write_def $change/patched.def
 
 # Scratch routing: every wire already drawn is held as special wiring, and only the new nets, the
 # two tie nets and one branch for each new pin on an existing net are routed, on M2 to M4. A
-# branch runs from the spare's pin to the nearest pin of its net, on a net of its own here, and
-# is joined to its net's wiring when spliced.
+# branch runs from the spare's pin to the nearest M3 or M4 wire of its net, where a scratch block
+# pin stands on the wire, and the net's other pins are let go here, since its wires already join
+# them. Cell pins on the counter's gates were first tried as the ends, but a second via beside the
+# first broke the end-of-line rules there. The branch is joined to its net's wiring when spliced.
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set branches {}
-foreach net $branched {
-    set new_pins {}
-    set old_pins {}
-    foreach iterm [$net getITerms] {
-        if {[string match spare_* [[$iterm getInst] getName]]} { lappend new_pins $iterm } else { lappend old_pins $iterm }
-    }
-    foreach pin $new_pins {
-        set nearest ""
-        foreach other $old_pins {
-            set length [distance [pin_centre $pin] [pin_centre $other]]
-            if {$nearest eq "" || $length < [lindex $nearest 1]} { set nearest [list $other $length] }
-        }
-        lappend branches [list $net $pin [lindex $nearest 0]]
-    }
 }
 
 set held 0
 set shape [odb::dbShape]
 set walker [odb::dbWireShapeItr]
+set wires_of {}
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
@@ -324,7 +311,11 @@ foreach net [$block getNets] {
             set box [$via getBBox]
             odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
         } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            set layer [$shape getTechLayer]
+            odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            if {$net in $branched && [$layer getName] in {M3 M4}} {
+                dict lappend wires_of [$net getName] [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
         }
     }
     odb::dbWire_destroy $wire
@@ -333,28 +324,45 @@ foreach net [$block getNets] {
 }
 puts "eco: $held nets held as special wiring"
 
-set routed {}
-foreach net $touched {
-    if {$net ni $branched} { lappend routed $net }
-}
+# the end of each branch: 0.2 um of the nearest M3 or M4 wire of its net, around the point
+# nearest the spare's pin
 set listing [open $change/branches.tsv w]
 puts $listing "branch\tnet\tfrom\tto"
-foreach branch $branches {
-    lassign $branch net pin other
-    puts $listing "[$net getName]\t[$net getName]\t[[$pin getInst] getName]/[[$pin getMTerm] getName]\t[[$other getInst] getName]/[[$other getMTerm] getName]"
+set number 0
+foreach net $branched {
+    if {![dict exists $wires_of [$net getName]]} { error "eco: [$net getName] has no M3 or M4 wire to branch from" }
+    foreach iterm [$net getITerms] {
+        if {![string match spare_* [[$iterm getInst] getName]]} { $iterm disconnect; continue }
+        lassign [pin_centre $iterm] px py
+        set nearest ""
+        foreach rect [dict get $wires_of [$net getName]] {
+            lassign $rect layer x1 y1 x2 y2
+            set cx [expr {min(max($px, $x1), $x2)}]
+            set cy [expr {min(max($py, $y1), $y2)}]
+            set length [expr {hypot($px - $cx, $py - $cy)}]
+            if {$nearest eq "" || $length < [lindex $nearest 0]} { set nearest [list $length $layer $x1 $y1 $x2 $y2 $cx $cy] }
+        }
+        lassign $nearest length layer x1 y1 x2 y2 cx cy
+        set half [expr {round(0.1 * $dbu)}]
+        if {$x2 - $x1 > $y2 - $y1} {
+            set x1 [expr {max($x1, min($cx - $half, $x2 - 2 * $half))}]
+            set x2 [expr {min($x2, $x1 + 2 * $half)}]
+        } else {
+            set y1 [expr {max($y1, min($cy - $half, $y2 - 2 * $half))}]
+            set y2 [expr {min($y2, $y1 + 2 * $half)}]
+        }
+        set target [odb::dbBTerm_create $net drop_count_end_$number]
+        $target setIoType INOUT
+        set pin [odb::dbBPin_create $target]
+        odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
+        $pin setPlacementStatus FIRM
+        puts $listing "drop_count_end_$number\t[$net getName]\t[[$iterm getInst] getName]/[[$iterm getMTerm] getName]\t[$layer getName] [format {%.3f %.3f} [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]"
+        incr number
+    }
 }
 close $listing
-foreach net $branched {
-    set ends {}
-    foreach branch $branches {
-        if {[lindex $branch 0] eq $net} { lappend ends [lindex $branch 1] [lindex $branch 2] }
-    }
-    foreach iterm [$net getITerms] {
-        if {$iterm ni $ends} { $iterm disconnect }
-    }
-    lappend routed $net
-}
-puts "eco: [llength $branches] branches and [expr {[llength $routed] - [llength $branched]}] nets to route"
+set routed [concat $branched [lmap net $touched { expr {$net in $branched ? [continue] : $net} }]]
+puts "eco: $number branches and [expr {[llength $routed] - [llength $branched]}] nets to route"
 
 # The router sees only the nets to route as signal nets; every other net is special by now.
 set_routing_layers -signal M2-M4

@@ -1,9 +1,9 @@
 """Splices the wiring of a scratch routing into the patched DEF of a metal-only change.
 
 python3 flow/eco_splice.py FOLDER: reads FOLDER/patched.def, FOLDER/scratch.def, FOLDER/touched.tsv,
-FOLDER/branches.tsv and FOLDER/cut.tsv, and writes FOLDER/hj_slice.def. Each branch's wiring is
-added to its net's; the new nets and the tie nets take theirs whole; the cut removes the net's
-M1 shapes and M1-to-M2 vias over the pin that left it.
+FOLDER/branches.tsv and FOLDER/cut.tsv, and writes FOLDER/hj_slice.def. A net that gains a branch
+keeps its wiring and takes the branch's; the new nets and the tie nets take theirs whole; the cut
+removes the net's M1 shapes and M1-to-M2 vias over the pin that left it.
 """
 import csv
 import re
@@ -95,15 +95,9 @@ def main():
     scratch_nets = net_entries(scratch)
     additions = {}
     for row in branches:
-        if row["branch"] not in scratch_nets:
-            sys.exit("eco_splice: no routed branch %s" % row["branch"])
-        body = routing(scratch, scratch_nets[row["branch"]])
-        if body is None:
-            sys.exit("eco_splice: branch %s has no wiring" % row["branch"])
-        additions.setdefault(row["net"], []).extend(elements(body))
+        if touched.get(row["net"]) != "branch":
+            sys.exit("eco_splice: branch %s is on %s, which gains no branch" % (row["branch"], row["net"]))
     for net, kind in touched.items():
-        if kind == "branch":
-            continue
         if net not in scratch_nets:
             sys.exit("eco_splice: no routed net %s" % net)
         body = routing(scratch, scratch_nets[net])

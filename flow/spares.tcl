@@ -125,10 +125,11 @@ foreach row [$block getRows] {
 close $listing
 puts "spares: [llength $places] places that a group fits"
 
-# the choice: first every served cell within 20 um of a group and 35 um of two, then up to the
-# count where most logic stands per group
+# the choice: first every served cell within 18 um of a group and 33 um of two, 2 um inside the
+# plan's reach, since legalization and the cells that the tree and repair add come later; then up
+# to the count where the most logic stands per group
 set chosen [exec python3 flow/spares_select.py --cells $build/place/spares/cells.tsv \
-                --places $build/place/spares/places.tsv --count $spare_count --near 20 --second 35]
+                --places $build/place/spares/places.tsv --count $spare_count --near 18 --second 33]
 puts "spares: [lindex [split $chosen \n] end]"
 set places [lmap index [lrange [split $chosen \n] 0 end-1] { lindex $places $index }]
 

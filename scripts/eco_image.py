@@ -1,7 +1,9 @@
 # klayout -zz -rd def=DEF -rd cells=TSV -rd out=PNG [-rd margin=UM] [-rd width=PIXELS] -r scripts/eco_image.py
 # The region of a change: cell outlines and the wires of M1 to M4, with the added cells, listed in
-# TSV (name, master, box in um), drawn in red.
+# TSV (name, master, box in um), drawn in red. klayout -zz ends with status 0 on SystemExit(text),
+# so a fault is printed and the status given as a number.
 import os
+import sys
 import pya
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
@@ -29,10 +31,12 @@ with open(cells) as listing:
     for line in listing:
         fields = line.rstrip("\n").split("\t")
         if len(fields) != 6:
-            raise SystemExit("eco_image: bad line in %s: %r" % (cells, line))
+            print("eco_image: bad line in %s: %r" % (cells, line))
+            sys.exit(1)
         boxes.append(pya.DBox(*[float(value) for value in fields[2:]]))
 if not boxes:
-    raise SystemExit("eco_image: no added cells in %s" % cells)
+    print("eco_image: no added cells in %s" % cells)
+    sys.exit(1)
 
 view = pya.LayoutView()
 view.load_layout(globals()["def"], options, True)
