@@ -177,4 +177,5 @@ include ci.mk
 include views.mk
 include eco.mk
 include drop_count.mk
+include mutants_drop_count.mk
 include grade_reports.mk

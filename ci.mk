@@ -55,9 +55,11 @@ ci-grade-function: eco-source
 ci-grade-flow: floorplan eco-source
 	$(GRADE_MAKE) place check check-placed equiv CHECK_SPARES=1
 
-# the metal-only change of release 2.1: its function checks on its patched copy
+# the metal-only change of release 2.1: its function checks on its patched copy, and the
+# hand-made mutants of the saturation term, which sign-off's draws do not reach
 ci-change-function: change-source
 	$(call signoff_gate_config,signoff/$(DESIGN)_1200_eco.toml,--only $(CI_FUNCTION) --out $(CI_OUT)/change_function,$(CI_OUT)/change_function.log)
+	$(MAKE) --no-print-directory change-mutants
 
 ci-grade-early: ci-grade-flow
 	$(call signoff_gate_config,$(GRADE_CONFIG),--early $(GRADE_BUILD)/place/$(DESIGN).def --out $(CI_OUT)/grade_early,$(CI_OUT)/grade_early.log)
