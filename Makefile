@@ -173,6 +173,7 @@ clean:
 
 include checks.mk
 include masks.mk
+include spares_checks.mk
 include ci.mk
 include views.mk
 include eco.mk

@@ -37,7 +37,8 @@ endef
 ci-function:
 	$(call signoff_gate,--only $(CI_FUNCTION) --out $(CI_OUT)/function,$(CI_OUT)/function.log)
 
-ci-flow: place check check-fails check-placed check-placed-fails equiv check-lef-compare-fails
+ci-flow: place check check-fails check-placed check-placed-fails equiv check-lef-compare-fails \
+         spares-checks-fails report-mask-changes-fails
 
 ci-early: place
 	$(call signoff_gate,--early $(BUILD)/place/$(DESIGN).def,$(CI_OUT)/early.log)

@@ -91,7 +91,7 @@ change-checks: $(CHANGE_LAYOUT).gds
 # their vias held
 change-masks: $(CHANGE_LAYOUT).gds
 	$(MAKE) --no-print-directory report-mask-changes MASKS_BASE_GDS=$(CHANGE_BASE).gds \
-	    MASKS_CHANGED_GDS=$(CHANGE_LAYOUT).gds MASKS_OUT=$(CHANGE)/masks MASKS_HELD="M5 M6 M7 V4 V5 V6"
+	    MASKS_CHANGED_GDS=$(CHANGE_LAYOUT).gds MASKS_OUT=$(CHANGE)/masks/mask_changes.tsv MASKS_HELD="M5 M6 M7 V4 V5 V6"
 
 # hand-off views of the changed layout, read back, and its abstract against release 1.1's
 CHANGE_VIEWS := VIEWS=$(CHANGE)/views VIEWS_WORK=$(CHANGE)/views-work VIEWS_FINAL=$(CHANGE_LAYOUT) \

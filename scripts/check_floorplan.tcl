@@ -1,5 +1,7 @@
 # openroad -exit scripts/check_floorplan.tcl, with env(CHECK_START), env(CHECK_PLACED) and
 # env(CHECK_ROUTER): the floorplan DEF, the placed DEF and the router's layer settings.
+# CHECK_SPARES=1 requires spare groups, and CHECK_SPARES_USED may name a file of the spare cells
+# that a metal-only change uses, one a line.
 # Prints one line for each failed rule and exits 1 if any failed.
 
 set failures 0
@@ -340,8 +342,14 @@ set plain 0
 set scan 0
 set scan_en [[$block findBTerm scan_en] getNet]
 set loose 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    # Spare flops (spare_*) are in no chain and have SE tied low. They alone are left out.
+    if {[string match spare_* [$inst getName]]} {
+        if {[regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} $master]} { incr spare_flops }
+        continue
+    }
     if {[string match SDF* $master]} {
         incr scan
         if {[from_scan_en [[$inst findITerm SE] getNet]] != 1} { incr loose }
@@ -351,8 +359,346 @@ foreach inst [$block getInsts] {
     }
 }
 if {$plain} { fail "$plain flops are not scan flops" }
-if {$loose} { fail "$loose scan flops have SE off scan_en" }
+set spare_note [expr {$spare_flops ? ", $spare_flops spare flops left out (in no chain, SE tied low)" : ""}]
+if {$loose} { fail "$loose scan flops have SE off scan_en$spare_note" }
 if {!$scan} { fail "the design has no scan flop" }
-if {!$plain && !$loose && $scan} { pass "all $scan flops are scan flops on scan_en" }
+if {!$plain && !$loose && $scan} { pass "all $scan flops are scan flops on scan_en$spare_note" }
+
+# spare cells
+set spare_cells {
+    inv0 INVx2 inv1 INVx2 buf BUFx4 nand2_0 NAND2xp5 nand2_1 NAND2xp5 nor2_0 NOR2xp33 nor2_1 NOR2xp33
+    nand4 NAND4xp25 nor4 NOR4xp25 aoi22 AOI22xp5 oai22 OAI22xp5 xor2 XOR2xp5 ao22 AO22x1 flop SDFHx1
+    tie TIELOx1
+}
+set groups {}
+set spares {}
+set strays {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    lappend spares $inst
+    if {[regexp {^spare_g(\d+)_(\w+)$} $name -> number role] && [dict exists $spare_cells $role]} {
+        dict set groups $number $role $inst
+    } else {
+        lappend strays $name
+    }
+}
+if {![llength $spares]} {
+    if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) eq "1"} {
+        fail "CHECK_SPARES=1 asks for spare groups, and the layout holds no spare_* cell"
+    } else {
+        puts "check_floorplan: no spare_* cell in the layout, so the spare rules are not run"
+    }
+    finish
+}
+
+set group_count [dict size $groups]
+if {$group_count < 27 || $group_count > 33} {
+    fail "$group_count spare groups, not 27 to 33"
+} else {
+    pass "$group_count spare groups, [llength $spares] spare cells"
+}
+
+set incomplete 0
+dict for {number cells} $groups {
+    set faults {}
+    dict for {role cell} $spare_cells {
+        if {![dict exists $cells $role]} {
+            lappend faults "no $role"
+            continue
+        }
+        set master [[[dict get $cells $role] getMaster] getName]
+        if {$master ne "${cell}_ASAP7_75t_L"} { lappend faults "$role is $master" }
+    }
+    if {[llength $faults]} {
+        incr incomplete
+        if {$incomplete <= 3} { fail "spare group $number: [join $faults {, }]" }
+    }
+}
+foreach name [lrange $strays 0 2] { fail "$name has no role of a spare group" }
+if {$incomplete || [llength $strays]} {
+    fail "$incomplete spare groups are not the 15 cells of their roles, [llength $strays] spare_* cells have no role"
+} else {
+    pass "every spare group holds its 15 cells by role and master"
+}
+
+# spares that a metal-only change uses, one name a line
+set used {}
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    set list_path $::env(CHECK_SPARES_USED)
+    if {![file readable $list_path]} {
+        fail "the list of used spares $list_path is unreadable"
+    } else {
+        set list_file [open $list_path]
+        set lines [split [read $list_file] \n]
+        close $list_file
+        set unknown 0
+        foreach name [lmap line $lines { string trim $line }] {
+            if {$name eq ""} continue
+            if {![string match spare_* $name] || [$block findInst $name] eq "NULL"} {
+                incr unknown
+                if {$unknown <= 3} { fail "used spare $name is not a spare cell of the layout" }
+                continue
+            }
+            dict set used $name 1
+        }
+        if {$unknown} {
+            fail "$unknown names of $list_path are not spare cells of the layout"
+        } else {
+            pass "[dict size $used] used spares in $list_path, each a spare cell of the layout"
+        }
+    }
+}
+
+# ties and the inputs and outputs of unused spares
+set tie_faults 0
+set tie_nets {}
+dict for {number cells} $groups {
+    if {![dict exists $cells tie]} continue
+    set output [[dict get $cells tie] findITerm L]
+    set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+    if {$net ne "NULL"} { dict set tie_nets [$net getName] $net }
+    if {$net eq "NULL" || [$net getName] ne "spare_g${number}_low"} {
+        incr tie_faults
+        if {$tie_faults <= 3} {
+            fail "spare_g${number}_tie drives [expr {$net eq "NULL" ? "no net" : [$net getName]}], not spare_g${number}_low"
+        }
+    }
+}
+if {$tie_faults} {
+    fail "$tie_faults spare ties do not drive their group's net spare_gNN_low"
+} else {
+    pass "every spare tie drives its group's net spare_gNN_low"
+}
+
+set unused 0
+set driving 0
+set untied 0
+dict for {number cells} $groups {
+    dict for {role inst} $cells {
+        if {$role eq "tie" || [dict exists $used [$inst getName]]} continue
+        incr unused
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[$mterm getIoType] eq "OUTPUT"} {
+                if {$net eq "NULL"} continue
+                incr driving
+                if {$driving <= 3} { fail "unused spare [$inst getName] drives net [$net getName] from [$mterm getName]" }
+            } elseif {$net eq "NULL" || [$net getName] ne "spare_g${number}_low"} {
+                incr untied
+                if {$untied <= 3} {
+                    fail "pin [$mterm getName] of unused spare [$inst getName] is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+                }
+            }
+        }
+    }
+}
+if {$driving} {
+    fail "$driving outputs of the $unused unused spares drive nets"
+} else {
+    pass "no output of the $unused unused spares drives a net"
+}
+if {$untied} {
+    fail "$untied inputs of the $unused unused spares are off their group's tie net"
+} else {
+    pass "every input of the $unused unused spares is on its group's tie net"
+}
+
+foreach net [$block getNets] {
+    if {[regexp {^spare_g\d+_low$} [$net getName]]} { dict set tie_nets [$net getName] $net }
+}
+set feeds 0
+dict for {name net} $tie_nets {
+    foreach iterm [$net getITerms] {
+        if {[string match spare_* [[$iterm getInst] getName]]} continue
+        incr feeds
+        if {$feeds <= 3} { fail "tie net $name feeds [[$iterm getInst] getName] [[$iterm getMTerm] getName]" }
+    }
+    foreach bterm [$net getBTerms] {
+        incr feeds
+        if {$feeds <= 3} { fail "tie net $name feeds port [$bterm getName]" }
+    }
+}
+if {$feeds} {
+    fail "$feeds functional pins and ports on the [dict size $tie_nets] spare tie nets"
+} else {
+    pass "no tie feeding a functional pin or a port, [dict size $tie_nets] spare tie nets"
+}
+
+# macros from the database: pin edge, facing pairs and their channels, register file keepout
+set macro_list {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pin_sum 0.0
+    set pin_count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin_box [$iterm getBBox]
+        set pin_sum [expr {$pin_sum + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+        incr pin_count
+    }
+    set side none
+    if {$pin_count} {
+        set side [expr {$pin_sum / $pin_count > ([$box xMin] + [$box xMax]) / 2.0 ? "east" : "west"}]
+    }
+    lappend macro_list [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $side \
+                            [string match *regfile* [[$inst getMaster] getName]]]
+}
+
+proc overlap {x1 y1 x2 y2 box} {
+    lassign $box bx1 by1 bx2 by2
+    expr {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1}
+}
+
+set pair_channels {}
+if {![info exists ::env(MACRO_CHANNEL)]} {
+    fail "MACRO_CHANNEL is not set, so the macro pairs are unknown"
+} else {
+    set channel_width [expr {round($::env(MACRO_CHANNEL) * [$block getDbUnitsPerMicron])}]
+    set tolerance [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+    foreach west $macro_list {
+        lassign $west west_name - west_y1 west_x2 west_y2 west_side
+        if {$west_side ne "east"} continue
+        set nearest {}
+        foreach east $macro_list {
+            lassign $east - east_x1 east_y1 - - east_side
+            if {$east_side ne "west" || $east_y1 != $west_y1 || $east_x1 < $west_x2} continue
+            if {![llength $nearest] || $east_x1 < [lindex $nearest 1]} { set nearest $east }
+        }
+        if {![llength $nearest]} continue
+        lassign $nearest east_name east_x1 - - east_y2
+        if {abs($east_x1 - $west_x2 - $channel_width) > $tolerance} continue
+        set channel_box [list $west_x2 $west_y1 $east_x1 [expr {max($west_y2, $east_y2)}]]
+        set between 0
+        foreach macro $macro_list {
+            if {[overlap {*}$channel_box [lrange $macro 1 4]]} { incr between }
+        }
+        if {!$between} { lappend pair_channels [list "$west_name and $east_name" {*}$channel_box] }
+    }
+    if {[llength $macro_list] && ![llength $pair_channels]} { fail "no facing macro pair found among [llength $macro_list] macros" }
+}
+
+set keepouts {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5"} continue
+    foreach macro $macro_list {
+        if {[lindex $macro 6] && [overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lrange $macro 1 4]]} {
+            lappend keepouts [list [lindex $macro 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            break
+        }
+    }
+}
+
+set misplaced 0
+foreach inst $spares {
+    set zones {}
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        lappend zones "is not placed"
+    } else {
+        set box [$inst getBBox]
+        set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        foreach macro $macro_list {
+            lassign $macro name x1 y1 x2 y2
+            if {[overlap {*}$cell [list $x1 $y1 $x2 $y2]]} {
+                lappend zones "under $name"
+            } elseif {[overlap {*}$cell [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]]} {
+                lappend zones "in the halo of $name"
+            }
+        }
+        foreach channel $pair_channels {
+            if {[overlap {*}$cell [lrange $channel 1 4]]} { lappend zones "in the channel of [lindex $channel 0]" }
+        }
+        foreach keepout $keepouts {
+            if {[overlap {*}$cell [lrange $keepout 1 4]]} { lappend zones "in the pin keepout of [lindex $keepout 0]" }
+        }
+    }
+    if {[llength $zones]} {
+        incr misplaced
+        if {$misplaced <= 3} { fail "spare [$inst getName] [join $zones {, }]" }
+    }
+}
+set zone_note "[llength $macro_list] macros, [llength $pair_channels] channels, [llength $keepouts] pin keepout boxes"
+if {$misplaced} {
+    fail "$misplaced spare cells under a macro, in a halo, a channel or a pin keepout ($zone_note)"
+} else {
+    pass "no spare under a macro, in a halo, a channel or a pin keepout ($zone_note)"
+}
+
+# distance from each functional cell outside the channels to the centres of the groups' boxes
+set centres {}
+dict for {number cells} $groups {
+    set box_x1 {}
+    set box_y1 {}
+    set box_x2 {}
+    set box_y2 {}
+    foreach inst [dict values $cells] {
+        set box [$inst getBBox]
+        lappend box_x1 [$box xMin]
+        lappend box_y1 [$box yMin]
+        lappend box_x2 [$box xMax]
+        lappend box_y2 [$box yMax]
+    }
+    lappend centres [list [expr {([tcl::mathfunc::min {*}$box_x1] + [tcl::mathfunc::max {*}$box_x2]) / 2.0}] \
+                         [expr {([tcl::mathfunc::min {*}$box_y1] + [tcl::mathfunc::max {*}$box_y2]) / 2.0}]]
+}
+set first_limit [expr {20.0 * [$block getDbUnitsPerMicron]}]
+set second_limit [expr {35.0 * [$block getDbUnitsPerMicron]}]
+set judged 0
+set in_channels 0
+set far_first 0
+set far_second 0
+set worst_first {-1 "" 0 0}
+set worst_second {-1 "" 0 0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set inside 0
+    foreach channel $pair_channels {
+        lassign $channel - x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { set inside 1; break }
+    }
+    if {$inside} {
+        incr in_channels
+        continue
+    }
+    incr judged
+    set first Inf
+    set second Inf
+    foreach centre $centres {
+        set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+        if {$distance < $first} {
+            set second $first
+            set first $distance
+        } elseif {$distance < $second} {
+            set second $distance
+        }
+    }
+    if {$first > $first_limit} { incr far_first }
+    if {$second > $second_limit} { incr far_second }
+    if {$first > [lindex $worst_first 0]} { set worst_first [list $first [$inst getName] $x $y] }
+    if {$second > [lindex $worst_second 0]} { set worst_second [list $second [$inst getName] $x $y] }
+}
+if {!$judged} {
+    fail "no functional cell outside the macro channels to measure the spare groups against"
+} else {
+    foreach {far worst missing held} [list \
+        $far_first $worst_first "no spare group within 20 um" "a spare group within 20 um" \
+        $far_second $worst_second "fewer than two spare groups within 35 um" "two spare groups within 35 um"] {
+        lassign $worst distance name x y
+        set where [format "worst %.2f um at %s (%.2f, %.2f)" [microns $distance] $name [microns $x] [microns $y]]
+        if {$far} {
+            fail "$far of $judged functional cells have $missing ($in_channels in the macro channels left out), $where"
+        } else {
+            pass "$held of all $judged functional cells ($in_channels in the macro channels left out), $where"
+        }
+    }
+}
 
 finish

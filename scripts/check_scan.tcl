@@ -163,10 +163,18 @@ dict for {chain row} $chains {
     puts [format "%-6s %-7s %-9s %-8s %s" $chain $length [expr {$inverted ? "yes" : "no"}] $latency $clock]
 }
 set total [tcl::mathop::+ 0 {*}[lmap row [dict values $chains] { lindex $row 0 }]]
+# Spare flops (spare_*) are in no chain and have SE tied low. They alone are left out of the count.
 set flop_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { incr flop_count }
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_count
+    } else {
+        incr flop_count
+    }
 }
+if {$spare_count} { puts "check_scan: $spare_count spare flops left out (spare_*: in no chain, SE tied low)" }
 if {$total != $flop_count} { fail "the chains hold $total of the design's $flop_count scan flops" }
 if {$failures} {
     puts "check_scan: $failures faults in the chains' structure"

@@ -61,16 +61,31 @@ while {[llength $pending]} {
         }
     }
 }
-set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH* || ref_name =~ ICG*"] \
-                 -filter "lib_pin_name == SE"]
+# Spare flops (spare_*) are in no chain and have SE tied low. They alone are left out of the enables.
+set enables {}
+set spares 0
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH* || ref_name =~ ICG*"] \
+                 -filter "lib_pin_name == SE"] {
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+        incr spares
+    } else {
+        lappend enables $pin
+    }
+}
 set gates 0
+set reached {}
 foreach pin $targets {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { incr gates }
+    dict set reached [get_full_name $pin] 1
 }
 puts [format "report_scan_enable: scan_en reaches %d enables (%d of scan flops, %d of clock gates) through %d nets" \
           [llength $targets] [expr {[llength $targets] - $gates}] $gates [dict size $seen]]
 foreach load $others { puts "report_scan_enable: scan_en also reaches $load" }
-set unreached [expr {[llength $enables] - [llength $targets]}]
+if {$spares} { puts "report_scan_enable: $spares spare flops left out (spare_*: in no chain, SE tied low)" }
+set unreached 0
+foreach pin $enables {
+    if {![dict exists $reached [get_full_name $pin]]} { incr unreached }
+}
 if {![llength $targets] || $unreached || $inverted} {
     puts "FAIL $unreached of [llength $enables] scan and test enables are not driven from scan_en, $inverted are inverted"
     exit 1
