@@ -74,7 +74,8 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
 # placement, scan stitching and repair
-$(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb $(SDC_FILES) $(FLOW_LIB) flow/place.tcl flow/spares.tcl tools/tools.mk FORCE
+$(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb $(SDC_FILES) $(FLOW_LIB) flow/place.tcl flow/spares.tcl \
+                              flow/spares_select.py tools/tools.mk FORCE
 	$(sums)
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
@@ -180,3 +181,4 @@ include eco.mk
 include drop_count.mk
 include mutants_drop_count.mk
 include grade_reports.mk
+include analysis.mk

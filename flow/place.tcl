@@ -31,8 +31,9 @@ foreach flop [get_cells -filter "ref_name =~ SDF*_ASAP7_75t_SL"] {
 }
 puts "place: $relaxed flops back to LVT"
 
-# spare groups, where the settings ask for them
+# spare groups, where the settings ask for them, chosen from the cells' legal places
 if {$::env(SPARE_GROUPS) > 0} {
+    detailed_placement
     source flow/spares.tcl
 }
 
@@ -40,6 +41,12 @@ if {$::env(SPARE_GROUPS) > 0} {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Spares stay where legalization put them, so that later legalization cannot move one into a row
+# that straddles a macro's edge.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 
 file mkdir $build/place
 write_db $build/place/$design.odb

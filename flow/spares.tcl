@@ -1,8 +1,8 @@
-# Spare groups for later metal-only changes, placed after the chains are stitched and before
-# detailed placement. Each group is the same 14 LVT cells and a tie that holds all their inputs
-# low; outputs stay open. The groups go into free stretches of rows outside macros, halos,
-# channels and the register files' pin keepout, chosen so that every cell they serve has one
-# within reach, and the rest where the most logic stands per group. Spare flops join no chain:
+# Spare groups for later metal-only changes, placed after the chains are stitched and before the
+# last legalization and the trees. Each group is the same 14 LVT cells and a tie that holds all
+# their inputs low; outputs stay open. The groups go into free stretches of rows outside macros,
+# halos, channels and the register files' pin keepout, chosen so that every cell they serve has
+# one within reach, and the rest where the most logic stands per group. Spare flops join no chain:
 # their clock and scan enable are tied low.
 
 set block [ord::get_db_block]
@@ -65,24 +65,11 @@ proc overlaps {x1 y1 x2 y2 boxes} {
     return 0
 }
 
-# The groups serve the band between the macro rows and the register corner west of the south
-# row: the cells there, outside the channels, are what they must stand near.
+# The groups serve every cell outside the channels: the band between the macro rows, the
+# register corner west of the south row, and the few cells that placement puts beside the rows.
+# The cells stand where a first legalization put them, which the one after the spares moves little.
 set core [$block getCoreArea]
-set lowest [lindex [lsort -integer -index 1 $macro_boxes] 0 1]
-set highest [lindex [lsort -integer -decreasing -index 3 $macro_boxes] 0 3]
-set south_top [$core yMin]
-set south_west [$core xMax]
-set north_bottom [$core yMax]
-foreach box $macro_boxes {
-    lassign $box x1 y1 x2 y2
-    if {$y1 == $lowest} {
-        set south_top [expr {max($south_top, $y2)}]
-        set south_west [expr {min($south_west, $x1)}]
-    }
-    if {$y2 == $highest} { set north_bottom [expr {min($north_bottom, $y1)}] }
-}
-set served [list [list [$core xMin] $south_top [$core xMax] $north_bottom] \
-                 [list [$core xMin] [$core yMin] $south_west $south_top]]
+set served [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
 
 file mkdir $build/place/spares
 set listing [open $build/place/spares/cells.tsv w]
@@ -92,7 +79,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[inside $x $y $channels] || ![inside $x $y $served]} continue
+    if {[inside $x $y $forbidden] || ![inside $x $y $served]} continue
     puts $listing "[expr {$x / double($dbu)}]\t[expr {$y / double($dbu)}]\t[expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]"
 }
 close $listing
@@ -126,10 +113,12 @@ close $listing
 puts "spares: [llength $places] places that a group fits"
 
 # the choice: first every served cell within 18 um of a group and 33 um of two, 2 um inside the
-# plan's reach, since legalization and the cells that the tree and repair add come later; then up
-# to the count where the most logic stands per group
+# plan's reach, for the groups' own legalization, and every place within 18.5 and 33.5 um, for the
+# cells that the tree and repair add later wherever there is room; then up to the count where the
+# most logic stands per group
 set chosen [exec python3 flow/spares_select.py --cells $build/place/spares/cells.tsv \
-                --places $build/place/spares/places.tsv --count $spare_count --near 18 --second 33]
+                --places $build/place/spares/places.tsv --count $spare_count --near 18 --second 33 \
+                --area-near 18.5 --area-second 33.5]
 puts "spares: [lindex [split $chosen \n] end]"
 set places [lmap index [lrange [split $chosen \n] 0 end-1] { lindex $places $index }]
 

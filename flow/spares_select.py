@@ -16,6 +16,8 @@ def main():
     parser.add_argument("--near", type=float, required=True, help="reach of the nearest group, um")
     parser.add_argument("--second", type=float, required=True, help="reach of the second group, um")
     parser.add_argument("--apart", type=float, default=8.0, help="least distance between two groups, um")
+    parser.add_argument("--area-near", type=float, help="reach of the nearest group from every place, um")
+    parser.add_argument("--area-second", type=float, help="reach of the second group from every place, um")
     arguments = parser.parse_args()
 
     cells = numpy.loadtxt(arguments.cells, ndmin=2)
@@ -34,6 +36,17 @@ def main():
     distance = numpy.hypot(places[:, 1:2] - x[None, :], places[:, 2:3] - y[None, :]).astype(numpy.float32)
     near = distance <= arguments.near
     second = distance <= arguments.second
+
+    # The places themselves stand for the cells that the tree and repair add later, anywhere in the
+    # rows: each is served at the area's reach, with the least weight.
+    if arguments.area_near is not None:
+        area = numpy.hypot(places[:, 1:2] - places[None, :, 1], places[:, 2:3] - places[None, :, 2]).astype(numpy.float32)
+        near = numpy.hstack([near, area <= arguments.area_near])
+        second = numpy.hstack([second, area <= arguments.area_second])
+        weight = numpy.concatenate([weight, numpy.full(len(places), weight.min() / 100)])
+        x = numpy.concatenate([x, places[:, 1]])
+        y = numpy.concatenate([y, places[:, 2]])
+        distance = numpy.hypot(places[:, 1:2] - x[None, :], places[:, 2:3] - y[None, :]).astype(numpy.float32)
     first_count = numpy.zeros(len(x), dtype=int)
     second_count = numpy.zeros(len(x), dtype=int)
     open_places = numpy.ones(len(places), dtype=bool)
@@ -75,7 +88,7 @@ def main():
     worst_second = nearest[1].max() if len(chosen) > 1 else float("inf")
     for index in chosen:
         print(int(places[index, 0]))
-    print("%d groups; every cell served within %.1f um of one and %.1f um of two, before legalization"
+    print("%d groups; every cell served within %.1f um of one and %.1f um of two, before the groups are legalized"
           % (len(chosen), worst_first, worst_second))
 
 
