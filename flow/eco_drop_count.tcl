@@ -286,9 +286,9 @@ write_def $change/patched.def
 
 # Scratch routing: every wire already drawn is held as special wiring, and only the new nets, the
 # two tie nets and one branch for each new pin on an existing net are routed, on M2 to M4. A
-# branch runs from the spare's pin to the nearest M3 or M4 wire of its net, where a scratch block
-# pin stands on the wire, and the net's other pins are let go here, since its wires already join
-# them. Cell pins on the counter's gates were first tried as the ends, but a second via beside the
+# branch runs from the spare's pin to the end of the nearest M3 or M4 wire of its net, where a
+# scratch block pin stands, and the net's other pins are let go here, since its wires already
+# join them. Cell pins on the counter's gates were first tried as the ends, but a second via beside the
 # first broke the end-of-line rules there. The branch is joined to its net's wiring when spliced.
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
@@ -324,8 +324,9 @@ foreach net [$block getNets] {
 }
 puts "eco: $held nets held as special wiring"
 
-# the end of each branch: 0.2 um of the nearest M3 or M4 wire of its net, around the point
-# nearest the spare's pin
+# the end of each branch: the last 0.09 um of the nearest M3 or M4 wire of its net. A branch that
+# joined a wire along its length drew a second wire over it, and extraction then took the net's
+# tree apart; a square of the wire's width at its end left two branches unrouted.
 set listing [open $change/branches.tsv w]
 puts $listing "branch\tnet\tfrom\tto"
 set number 0
@@ -337,20 +338,31 @@ foreach net $branched {
         set nearest ""
         foreach rect [dict get $wires_of [$net getName]] {
             lassign $rect layer x1 y1 x2 y2
-            set cx [expr {min(max($px, $x1), $x2)}]
-            set cy [expr {min(max($py, $y1), $y2)}]
-            set length [expr {hypot($px - $cx, $py - $cy)}]
-            if {$nearest eq "" || $length < [lindex $nearest 0]} { set nearest [list $length $layer $x1 $y1 $x2 $y2 $cx $cy] }
+            if {$x2 - $x1 > $y2 - $y1} {
+                set half [expr {($y2 - $y1) / 2}]
+                set ends [list [expr {$x1 + $half}] [expr {$y1 + $half}] [expr {$x2 - $half}] [expr {$y1 + $half}]]
+            } else {
+                set half [expr {($x2 - $x1) / 2}]
+                set ends [list [expr {$x1 + $half}] [expr {$y1 + $half}] [expr {$x1 + $half}] [expr {$y2 - $half}]]
+            }
+            # from the end, 0.09 um along the wire, or the whole wire where it is shorter
+            set reach [expr {round(0.09 * $dbu)}]
+            foreach {ex ey} $ends side {1 -1} {
+                set length [expr {hypot($px - $ex, $py - $ey)}]
+                if {$nearest ne "" && $length >= [lindex $nearest 0]} continue
+                if {$x2 - $x1 > $y2 - $y1} {
+                    set box [list [expr {max($x1, min($x2, $ex + $side * $reach))}] $y1 [expr {$ex + $side * $half}] $y2]
+                } else {
+                    set box [list $x1 [expr {max($y1, min($y2, $ey + $side * $reach))}] $x2 [expr {$ey + $side * $half}]]
+                }
+                set nearest [list $length $layer {*}$box]
+            }
         }
-        lassign $nearest length layer x1 y1 x2 y2 cx cy
-        set half [expr {round(0.1 * $dbu)}]
-        if {$x2 - $x1 > $y2 - $y1} {
-            set x1 [expr {max($x1, min($cx - $half, $x2 - 2 * $half))}]
-            set x2 [expr {min($x2, $x1 + 2 * $half)}]
-        } else {
-            set y1 [expr {max($y1, min($cy - $half, $y2 - 2 * $half))}]
-            set y2 [expr {min($y2, $y1 + 2 * $half)}]
-        }
+        lassign $nearest length layer bx1 by1 bx2 by2
+        set x1 [expr {min($bx1, $bx2)}]
+        set y1 [expr {min($by1, $by2)}]
+        set x2 [expr {max($bx1, $bx2)}]
+        set y2 [expr {max($by1, $by2)}]
         set target [odb::dbBTerm_create $net drop_count_end_$number]
         $target setIoType INOUT
         set pin [odb::dbBPin_create $target]
