@@ -199,3 +199,50 @@ The grade implements release 1.1's RTL again at 0.833 ns (plan, section Speed gr
      - checked, no fault
      - None needed. The minimum is 32 ``clk`` cycles and 4 ``pclk`` cycles together, which holds at any ratio.
      - The reset runs of the locked bench at 0.833 ns, ``test=core_reset`` and the ``rst_n`` rounds of ``test=commands,seed=5,copies``.
+
+Release 2.1: spare cells and the metal-only change
+--------------------------------------------------
+
+The plan's section Spare cells and a metal-only change (release 2.1) was reviewed against the requirements, the flow, the project's checks and build rules and the sign-off command's notes on [frozen] tables and spares, and the reviewer worked the change through the counter's gates. S1 to S6 below are the findings, with how each is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A saturation patch directly in ``eco/`` would be applied to release 1.1's patched copy, which is also the base's source. Release 1.1's netlist would then saturate while its layout, made by release 1.1's ECO script, still wraps, and the base would be synthesized already saturating, leaving the metal-only change nothing to do.
+     - serious
+     - The change's patches stand in ``eco/drop_count/`` and are applied to a copy of release 1.1's patched sources in ``build/hj_slice_1200_eco/src``, which only ``designs/hj_slice_1200_eco.json`` names.
+     - The equivalence and RTL checks of release 1.1's and the base's configurations, which read ``build/hj_slice_eco/src``, and of the change's, which reads the change's copy; release 1.1's final DEF rebuilds byte for byte (run record Release 2.1).
+   * - S2
+     - Routing the change as release 1.1's ECO was routed (wires destroyed, incremental global route, detailed route over M2 to M7) redraws neighbours too, and the counter bits run to the status snapshot in the register file, so M5 or M6 shapes would be redrawn and the held layers would fail the [frozen] table.
+     - serious
+     - The change is routed in a scratch session from the base's DEF with every existing wire held as special wiring; only the new nets and branches are routed, on M2 to M4, each branch to an M3 or M4 wire of its net; the one cut lies on M1; the wiring is spliced into the base's DEF. Goals hold the cells added, removed, moved and resized at 0 and the nets routed again at 30.
+     - Sign-off's frozen check of the change's configuration (12 items: M5 to M7 and V4 to V6 as layers, base layers, clock tree) and its goals; the mask table of the run record Metal-only change of release 2.1, which reads M5 to M7 and V4 to V6 unchanged from the two GDS files.
+   * - S3
+     - A spare scan flop clocked from a tie stops the stitching by location, and its scan enable off ``scan_en`` fails the floorplan and scan check and the ``scan_en`` report. Tying spare enables to ``scan_en`` would add about 30 loads to a net that already settles in 1,043 ps at SS.
+     - serious
+     - Spares are placed after the chains are stitched, with their scan enables tied low; the stitching, the floorplan and scan target check, the scan check and the ``scan_en`` report leave out the pattern ``spare_*``.
+     - ``make spares-checks-fails`` in CI: each exclusion still refuses a functional flop whose scan enable is off ``scan_en`` (tests/cases/check_floorplan_spares, check_scan_spares, report_scan_enable); the scan shift check on the base and the changed layout.
+   * - S4
+     - The counter's flops have only QN, so a detect built on their outputs as if they were Q detects zero and would hold DROP_COUNT at 0. A group is 14 cells and a tie, not about ten.
+     - minor
+     - The detect is built on QN. The base's netlist turned out to compute each bit from an AND-OR gate of the increment with the sum and of a hold term with the bit, so the hold term is widened instead of the increment gated (plan, section The change of release 2.1), with ten gates from two groups.
+     - Sign-off's equivalence of the changed layout with the resynthesized patched RTL and the project's equivalence check; the saturation run on the RTL and, in sign-off's gatesim, on the final netlist; ``make change-mutants``.
+   * - S5
+     - A configuration copied from release 1.1's has no ``[platform] lef``, and the grade's DEF carries the clock rule that the nine-metal LEF refuses.
+     - minor
+     - The change's configuration takes the grade's seven-metal ``[platform] lef``.
+     - Sign-off's routing, LVS and timing checks of the change's configuration, which read the DEF through it.
+   * - S6
+     - A fourth sign-off run started as soon as its layout exists would overlap three others, the case that the out-of-memory killer ended once.
+     - minor
+     - ``make signoff`` starts the change's sign-off after the base's has ended.
+     - The release run of ``make signoff`` (run record Release 2.1).
+
+The reviewer's area for the spares, 1.47 um2 a group, holds (45.6 um2 for the 31 groups that the cover took). The counter's timing and the resets and CLEAR on a saturated counter were left to the change's tests and sign-off: the saturation run reads the counter after a CLEAR and after ``rst_n`` from saturation, and the path through the new gates has more than 100 ps of setup at SS in the flow's timing (run record Metal-only change of release 2.1).

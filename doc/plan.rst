@@ -500,7 +500,7 @@ The die (217.89 x 156.87 um), the core (213.57 x 152.55 um), the macro places an
 
 The floorplan also keeps M5 off a 0.2 um strip inside the pin edge of each descriptor register file (``REGFILE_PIN_KEEPOUT``), ending 30 nm short of the pins. Without it the router reached those pins over the macro and broke the spacing to the files' M4 supply stripes, which end 48 nm inside the pin edge. The ECO stage routes a net that it leaves in violation again ahead of all others, for up to two rounds (``ECO_ROUTE_ROUNDS``), which cleared the one violation that the grade's route left (run record First placement of the 1.2 GHz grade).
 
-The clock trees are built to release 1.1's skew and slew targets, with a non-default rule of double spacing on the upper half of each tree's levels, the trunks (``CTS_NDR = half``). The rule has widths for M1 to M7 only, so sign-off reads the grade's layout through the seven-metal technology LEF that the flow uses, which the configuration lists under [platform]. Releases 1.0 and 1.1 keep the default rule, because their sign-off reads the DEF against the kit's nine-metal LEF, which refuses such a rule. A first layout of the grade with the rule was read by sign-off in this way, and its timing checks passed (run record Clock rule of the 1.2 GHz grade).
+The clock trees are built to release 1.1's skew target, with a non-default rule of double spacing on the upper half of each tree's levels, the trunks (``CTS_NDR = half``). The tree builder reads the grade's limit on the clock slew below and aims its leaves at 54 ps, where release 1.1's aim at 60 ps, so the grade's ``clk`` tree has seven or eight levels against four to six and about 46 ps more insertion at SS (run record Clock tree of the 1.2 GHz grade). The rule has widths for M1 to M7 only, so sign-off reads the grade's layout through the seven-metal technology LEF that the flow uses, which the configuration lists under [platform]. Releases 1.0 and 1.1 keep the default rule, because their sign-off reads the DEF against the kit's nine-metal LEF, which refuses such a rule. A first layout of the grade with the rule was read by sign-off in this way, and its timing checks passed (run record Clock rule of the 1.2 GHz grade).
 
 The constraints of the grade limit the slew on every clock path to 60 ps (``set_max_transition -clock_path``, from ``CLOCK_PATH_SLEW_PS``) in both modes. The project's clock tree check then judges each pin of both trees, buffers, gates and clock pins, at SS, TT and FF, and fails where one is over. Releases 1.0 and 1.1 set no such limit. The worst pin of the trees reads 57.5 ps at SS, 39.8 ps at TT and 31.1 ps at FF.
 
@@ -518,3 +518,98 @@ Building and signing off the grade
 The sign-off configuration of the grade is ``signoff/hj_slice_1200.toml``, which the record of sign-off lists as ``hj_slice_1200``. It includes the grade's locked limits (``signoff/hj_slice_1200.limits.toml``) and the feed points of release 1.1, gives each mode the grade's figures for the constraints, and reads the layout through the seven-metal technology LEF. Its [frozen] table keeps the ports, pins, pin order and outline of release 1.1's final layout, and the locked goals hold the die width and height at 217.89 um and 156.87 um. A project check compares the grade's LEF abstract with release 1.1's, outline, pin names and order and every pin shape, the supply pins included. The grade is released on SIGNOFF PASS of its configuration.
 
 The configuration runs the twelve bench runs of release 1.1's configuration with ``clk`` at 0.833 ns, since sign-off gives the period of the first clock to each run. The run ``test=random,seed=13,clk_ns=4.73,copies`` keeps its slow core clock, because it tests the ratio of the clocks. The function checks of the grade passed: lock, design, bench (16 of 16), coverage and mutants. The mutants gave 29 of 30 and 20 of 20, and the survivor is that of release 1.1, the term ``~status_request_synced`` of ``u_regs.status_release`` stuck at 1.
+
+Spare cells and a metal-only change (release 2.1)
+-------------------------------------------------
+
+The 1.2 GHz grade is the layout that goes to masks for the DDR5-9600 board. A change of function found after its masks are made should cost only the masks of the lower metals, so from release 2.1 the grade's base layout carries spare cells, and the first change, a saturating DROP_COUNT, is made on it as a metal-only change: every base layer and M5 to M7 with their vias stay as they are.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group is one fixed set of 14 LVT cells and a tie cell. Every input of the 14 cells, the flop's clock, scan enable and scan input included, is tied low through the group's ``TIELOx1``, and every output is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Cell
+     - Count
+     - Use in a change
+   * - ``INVx2``
+     - 2
+     - Polarity, and a delay of a few ps for a hold fix
+   * - ``BUFx4``
+     - 1
+     - Drive of a long new net, or a slew or hold fix
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - Two-input terms of any function
+   * - ``NAND4xp25``, ``NOR4xp25``
+     - 1 each
+     - Wide detects, such as a counter's all-ones or zero
+   * - ``AOI22xp5``, ``OAI22xp5``
+     - 1 each
+     - Two-level terms; with each input given twice, a NOR2 or NAND2
+   * - ``AO22x1``
+     - 1
+     - The form of the next-state gates of the counters and enables, so a term can be widened in place
+   * - ``XOR2xp5``
+     - 1
+     - Compare and parity
+   * - ``SDFHx1``
+     - 1
+     - A new state bit
+   * - ``TIELOx1``
+     - 1
+     - Holds the group's inputs low
+
+A group is 5.45 um wide in one row (1.47 um2). The gates are ``dont_touch``, so that repair neither sizes nor removes them. The flop is left free, because a ``dont_touch`` flop stops the tree builder, and it is no clock sink, since its clock is tied. Spare cells are not counted in the size check, which counts the synthesized netlist, and they draw leakage only.
+
+The grade's flow places the groups in its placement stage, after the scan chains are stitched and before the last legalization and the clock trees (``flow/spares.tcl``, turned on by ``SPARE_GROUPS`` in ``flow/grade_1200.mk``; the default of 0 keeps releases 1.0 and 1.1 as they are). The groups serve every standard cell outside the macro channels: the band's control, descriptor, relinker and packer logic, the ingress corner, the register corner and the few cells that placement puts beside the macro rows. A first legalization gives the cells their places. The script then finds by query every stretch of a row that holds a group outside the macros, their 1 um halos, the channels of the facing pairs and the register files' pin keepout, and chooses among them. It first covers every cell within 18 um of a group and 33 um of two, 2 um inside the plan's reach of 20 and 35 um for the groups' own legalization, and every free place in the rows within 18.5 and 33.5 um, for the buffers that the trees and repair add later wherever there is room. It then adds groups up to 30 where the most logic stands per group. On the base the cover alone takes 31 groups (465 cells, 2.6% of the placed cells and 45.6 um2), which lie from 18.25 um of the farthest cell for the nearest group to 32.97 um for the second (run record Spare groups in the 1.2 GHz grade's base). The spares are fixed once legalized, and they are numbered ``spare_g00`` upwards from the south-west, their cells named ``spare_gNN_ROLE``.
+
+Spare flops are in no chain, and their scan enables are tied low rather than on ``scan_en``, which would take 30 more loads on a net that already settles in about 1 ns at SS. The scan stitching, the floorplan and scan target check, the scan check and the ``scan_en`` report leave out the name pattern ``spare_*`` for that reason, and each still fails a functional flop whose scan enable is off ``scan_en``. The floorplan and scan target check holds the groups to this section: their count (27 to 33) and cells by group, no output of a spare that no change has taken driving a net, no tie reaching a functional pin, no spare under a macro, in a halo, a channel or the pin keepout, and the reach of 20 and 35 um from every functional cell outside the channels.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change of function is written as a patch of the RTL and of the testbench in a folder of its own under ``eco/`` (``eco/drop_count/`` for release 2.1), applied by make to a copy of release 1.1's patched sources in the change's build folder. Release 1.1 and the base keep reading ``build/hj_slice_eco/src``, because every patch directly in ``eco/`` belongs to release 1.1. The patched RTL is synthesized at the grade's settings as sign-off's reference for equivalence.
+
+The layout stage reads the base's final DEF and connects spare gates only. A new pin on an existing net gets a branch, a net that loses a pin is cut below M5, and the tie nets of the groups taken lose the pins of the gates taken. Every drawn wire is then held as special wiring in a scratch session, and only the new nets, the two tie nets and one branch for each new pin on an existing net are routed, on M2 to M4. A branch runs from the spare's pin to the last 0.09 um of the nearest M3 or M4 wire of its net, and the net's existing wires stay in the router's view as its own shapes. The routed wiring is spliced into the base's DEF. No cell is added, removed, moved or resized, every net outside the change keeps its wires, and M5, M6, M7 and V4, V5, V6 (the grid, the clock trunks, the macro-field routes and the feeds) keep every shape. The router's check of the change's region must find no violation that the same region of the base lacks.
+
+A change that misses timing can be mended only with spare buffers and inverters within the same rules, since no cell may be added.
+
+The change of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+DROP_COUNT saturates at 0xFFFF instead of wrapping, until ``rst_n`` or a CLEAR clears it (interface document, section Registers). DROP_ERROR, the other counters and every other behaviour are those of release 1.1. The RTL patch takes the increment of ``drop_count`` only while it is not all ones, and the testbench patch makes the model's DROP_COUNT saturate, checks DROP_COUNT and DROP_ERROR around the saturation point, after a CLEAR and after ``rst_n`` in the run ``test=capacity,seed=3,saturate,copies``, and measures and bounds the CMD_BUSY tail at the grade's rates.
+
+The counter's flops are scan flops with only a QN output, so the layout holds the inverted count. In the base's netlist each bit's next state comes from one AND-OR gate (``AO32``) of the increment with the bit's sum and of a hold term with the bit's own value, where the hold term is the AND of no clear and no drop. The plan first assumed the increment folded into an adder's carry input, which would have needed only a gated increment. Here the increment is left as it is: at all ones every sum bit is 0, so the hold term alone is widened, hold' = hold | (increment & all ones), and the count keeps its value. The widened term is put between the old hold gate and its 16 loads, so the existing hold net keeps its wiring and only the old gate's output is cut from it. The detect is built on QN from ten gates of the two groups nearest the counter, each group taking eight bits so that one net runs between them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Group
+     - Gate
+     - Function
+   * - near
+     - ``NOR4``
+     - High while bits 3 to 0 are ones (QN[3:0] all low)
+   * - near
+     - ``NOR2`` x 2
+     - High while bits 9 and 8, and bits 11 and 10, are ones
+   * - near
+     - ``NAND4``
+     - Low while bits 11 to 8 and 3 to 0 are ones (one input given twice)
+   * - far
+     - ``NOR4``, ``NOR2`` x 2, ``NAND4``
+     - The same for bits 7 to 4 and 15 to 12
+   * - near
+     - ``AOI22``
+     - All ones: NOR of the two NAND4 outputs, each input given twice
+   * - near
+     - ``AO22``
+     - hold' = (increment & all ones) | (hold & hold), onto the old hold net
+
+The change's own configuration is ``signoff/hj_slice_1200_eco.toml``, recorded as ``hj_slice_1200_eco``. It includes the grade's locked limits, power settings and seven-metal LEF, takes the resynthesized patched RTL as ``files.synth``, and runs the grade's bench runs on the patched testbench. Its [frozen] table starts from the base's final DEF and keeps ports, pins, pin order, outline, the clock tree and the base layers, and holds M5, M6, M7, V4, V5 and V6 as layers; its goals hold the cells added, removed, moved and resized at 0 and the nets routed again at 30, the number of nets that the change touches (``build/hj_slice_1200_eco/layout/touched.tsv``).

@@ -33,4 +33,4 @@ pclk   TT       86.3 ps          5.8 ps      30.0 ps the same
 pclk   FF       68.6 ps          5.0 ps      24.8 ps the same
 ====== ======== ================ =========== ======= =============================================
 
-Insertion is the mean rising arrival at the sinks (3,769 flops and 24 macros on ``clk``, 508 flops on ``pclk``), and skew is the spread of those arrivals. Every pin is within 60 ps at every corner, with 2.5 ps to spare at SS on a leaf of ``clk``. The tree was built to the releases' targets (``CTS_MAX_SLEW`` 60 ps, ``CTS_MAX_SKEW`` 25 ps), which the tree builder aims at on register pins with a margin of its own.
+Insertion is the mean rising arrival at the sinks (3,769 flops and 24 macros on ``clk``, 508 flops on ``pclk``), and skew is the spread of those arrivals. Every pin is within 60 ps at every corner, with 2.5 ps to spare at SS on a leaf of ``clk``. The tree was built to the releases' targets (``CTS_MAX_SLEW`` 60 ps, ``CTS_MAX_SKEW`` 25 ps), which the tree builder aims at on register pins with a margin of its own. A later analysis found that the tree builder had read the SDC's limit and aimed the leaves at 54 ps (run record Clock tree of the 1.2 GHz grade).
