@@ -22,19 +22,38 @@ hj_slice_1200,bench_block_latency_cycles,10
 hj_slice_1200,bench_build_tuples_per_kcycle,1000
 hj_slice_1200,bench_probe_latency_cycles,8
 hj_slice_1200,bench_probe_tuples_per_kcycle,1000
-hj_slice_1200,cell_area_um2,2873.62
+hj_slice_1200,cell_area_um2,2917.22
 hj_slice_1200,core_area_um2,32580.1
 hj_slice_1200,die_area_um2,34180.4
 hj_slice_1200,excepted_endpoints,1900
 hj_slice_1200,exceptions,20
-hj_slice_1200,hold_slack_ns,0.012633
+hj_slice_1200,hold_slack_ns,0.011601
 hj_slice_1200,max_delays_ns,15.833
 hj_slice_1200,period_ns,0.833
-hj_slice_1200,power_mw,156.516
-hj_slice_1200,setup_slack_ns,0.02089
+hj_slice_1200,power_mw,156.491
+hj_slice_1200,setup_slack_ns,0.025249
 hj_slice_1200,synth_cells,13567
 hj_slice_1200,timed_endpoints,21564
-hj_slice_1200,wire_length_um,243510
+hj_slice_1200,wire_length_um,243240
+hj_slice_1200_eco,bench_block_latency_beyond_24_cycles,45
+hj_slice_1200_eco,bench_block_latency_cycles,10
+hj_slice_1200_eco,bench_build_tuples_per_kcycle,1000
+hj_slice_1200_eco,bench_cmd_busy_tail_pclk,12
+hj_slice_1200_eco,bench_probe_latency_cycles,8
+hj_slice_1200_eco,bench_probe_tuples_per_kcycle,1000
+hj_slice_1200_eco,cell_area_um2,2917.22
+hj_slice_1200_eco,core_area_um2,32580.1
+hj_slice_1200_eco,die_area_um2,34180.4
+hj_slice_1200_eco,excepted_endpoints,1900
+hj_slice_1200_eco,exceptions,20
+hj_slice_1200_eco,hold_slack_ns,0.011614
+hj_slice_1200_eco,max_delays_ns,15.833
+hj_slice_1200_eco,period_ns,0.833
+hj_slice_1200_eco,power_mw,156.491
+hj_slice_1200_eco,setup_slack_ns,0.025675
+hj_slice_1200_eco,synth_cells,13543
+hj_slice_1200_eco,timed_endpoints,21564
+hj_slice_1200_eco,wire_length_um,243566
 hj_slice_eco,bench_block_latency_beyond_24_cycles,45
 hj_slice_eco,bench_block_latency_cycles,10
 hj_slice_eco,bench_build_tuples_per_kcycle,1000
