@@ -647,3 +647,28 @@ Views of the grade
 ~~~~~~~~~~~~~~~~~~
 
 ``make GRADE=1200 views`` writes the views of the grade from its final database into ``build/hj_slice_1200/views/``. They are the views of section Views: the GDS, the LEF abstract, a Liberty model at SS, TT and FF in function and shift mode made from the grade's constraints, the netlists for timing and LVS, the SPEF, the SDC of each mode from the grade's constraints, the routed database with its DEF, and a manifest. Release 1.1's views stay in ``build/hj_slice_eco/views/``. The view target rebuilds no stage, so the grade's final database must be made first (``make GRADE=1200 final``). The grade's sign-off configuration is ``signoff/hj_slice_1200.toml``.
+
+Release 2.1: the grade with spare cells and a saturating DROP_COUNT
+--------------------------------------------------------------------
+
+From release 2.1 the 1.2 GHz grade ships the layout of a metal-only change made on a new base. The base is the grade built again from synthesis with 31 spare groups (plan, section Spare cells and a metal-only change (release 2.1)), and the change makes DROP_COUNT saturate at 0xFFFF (interface document, section Registers). Release 2.0's layout is not shipped again; it is rebuilt from its own commit. The outline, pins, pin order, pin shapes and supply pins are those of release 1.1, so the grade still takes release 1.1's place in the chip, and the port budgets, clocks, resets, scan and the drop budget of section The 1.2 GHz grade (release 2.0) hold as written. What differs for the chip is DROP_COUNT, the masks and the views.
+
+DROP_COUNT
+~~~~~~~~~~
+
+Release 2.1 holds DROP_COUNT at 0xFFFF once it gets there, until ``rst_n`` or a CLEAR clears it; release 1.1 and release 2.0 wrap it to 0. Software that reads DROP_COUNT now and then can therefore tell from 0xFFFF that 65,535 or more build tuples were dropped since the last CLEAR. DROP_ERROR and every other counter behave as before. The register's address, width and reset are unchanged, so a driver that reads it needs no change, and one that computes differences between reads must not assume that the count wraps.
+
+Masks
+~~~~~
+
+The change was made on the base's masks below M5. It re-makes the masks of M1 to M4 and V1 to V3, and every base layer and M5, M6, M7, V4, V5 and V6 keep every shape, as the two GDS files read (run record Metal-only change of release 2.1). No cell was added, removed, moved or resized. The grid, the clock trunks and the routes over the macros lie on M5 to M7 and are those of the base.
+
+Spare cells
+~~~~~~~~~~~
+
+The base holds 31 spare groups of 15 cells (465 of its 18,202 placed cells, 45.6 um2), spread over the standard-cell area so that every cell outside the macro channels has a group within 20 um and two within 35 um. The change took ten gates from two groups, so 29 groups are whole and two keep their inverters, buffer, NAND2 gates, OAI22, XOR2 and flop (group 09 also its AOI22 and AO22). Every spare input is tied low through its group's ``TIELOx1``, spare outputs are open, and the spare flops are in no scan chain: the 16 chains and their lengths are the base's, which the metal-only change kept. A later change of function can be made on the same masks from these cells; the plan gives the method.
+
+Views of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=1200 change-views`` writes the views of the changed layout into ``build/hj_slice_1200_eco/views/``, the views of section Views made from its database, and ``make GRADE=1200 change-views-readback`` reads them back and compares its abstract with release 1.1's. The abstract is release 1.1's in outline and every pin. The Liberty models differ from release 2.0's by the change's gates and by the base's new clock tree, which is shorter than release 2.0's (run record Liberty models of the 1.2 GHz grade).
