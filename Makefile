@@ -129,11 +129,12 @@ final: $(BUILD)/final/$(DESIGN).gds
 
 # floorplan and scan targets on the placed design
 FLOORPLAN_LAYOUT ?= $(BUILD)/place/$(DESIGN).def
+FLOORPLAN_LOG    ?= $(BUILD)/check_floorplan.log
 
 check: $(BUILD)/place/$(DESIGN).odb
 	CHECK_START=$(BUILD)/floorplan/$(DESIGN).def CHECK_PLACED=$(FLOORPLAN_LAYOUT) \
-	CHECK_ROUTER=$(STACK)/fastroute.tcl openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
-	status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/check_floorplan.log; exit $$status
+	CHECK_ROUTER=$(STACK)/fastroute.tcl openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(FLOORPLAN_LOG); exit $$status
 
 # the same check must refuse a floorplan that breaks its rules
 check-fails: $(STACK)/stamp

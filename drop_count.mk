@@ -82,7 +82,7 @@ CHANGE_CHECKS := CHECKS=$(CHANGE)/checks EQUIV_RTL="$(CHANGE_RTL)" EQUIV_LAYOUT=
                  XPROP_NETLIST=$(CHANGE_LAYOUT).def XPROP_DESIGN=designs/$(DESIGN)_1200_eco.json \
                  SLVT_LAYOUT=$(CHANGE_LAYOUT).def GDS_LAYOUT=$(CHANGE_LAYOUT).gds GDS_DEF=$(CHANGE_LAYOUT).def \
                  CLOCK_LAYOUT=$(CHANGE_LAYOUT).def CLOCK_SPEF=$(CHANGE_LAYOUT).spef \
-                 CHECK_SPARES=1 CHECK_SPARES_USED=$(CHANGE)/layout/spares_used.txt
+                 CHECK_SPARES=1 CHECK_SPARES_USED=$(CHANGE)/layout/spares_used.txt FLOORPLAN_LOG=$(CHANGE)/check_floorplan.log
 
 change-checks: $(CHANGE_LAYOUT).gds
 	$(MAKE) --no-print-directory checks $(CHANGE_CHECKS)

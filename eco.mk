@@ -56,7 +56,7 @@ ECO_CHECKS := CHECKS=$(ECO)/checks EQUIV_RTL="$(ECO_RTL)" EQUIV_LAYOUT=$(ECO)/la
               XPROP_NETLIST=$(ECO)/layout/$(DESIGN).def XPROP_DESIGN=designs/$(DESIGN)_eco.json \
               SLVT_LAYOUT=$(ECO)/layout/$(DESIGN).def GDS_LAYOUT=$(ECO)/layout/$(DESIGN).gds \
               GDS_DEF=$(ECO)/layout/$(DESIGN).def CLOCK_LAYOUT=$(ECO)/layout/$(DESIGN).def \
-              CLOCK_SPEF=$(ECO)/layout/$(DESIGN).spef
+              CLOCK_SPEF=$(ECO)/layout/$(DESIGN).spef FLOORPLAN_LOG=$(ECO)/check_floorplan.log
 
 eco-checks: $(ECO)/layout/$(DESIGN).gds
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
