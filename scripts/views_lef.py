@@ -190,6 +190,10 @@ def main():
             out.append("  SYMMETRY X Y ;")
         else:
             out.append(line)
+    # Signal pins come first and supply pins last, in whatever order the database holds them: a
+    # database read from a DEF, as a metal-only change's is, holds them by name, VDD and VSS ahead.
+    supply = [pin for pin in pins if any(line in ("USE POWER ;", "USE GROUND ;") for line in pin["properties"])]
+    pins = [pin for pin in pins if pin not in supply] + supply
     for pin in pins:
         out.append("  PIN %s" % pin["name"])
         out.extend("    %s" % line for line in pin["properties"])
