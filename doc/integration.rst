@@ -651,7 +651,7 @@ Views of the grade
 Release 2.1: the grade with spare cells and a saturating DROP_COUNT
 --------------------------------------------------------------------
 
-From release 2.1 the 1.2 GHz grade ships the layout of a metal-only change made on a new base. The base is the grade built again from synthesis with 31 spare groups (plan, section Spare cells and a metal-only change (release 2.1)), and the change makes DROP_COUNT saturate at 0xFFFF (interface document, section Registers). Release 2.0's layout is not shipped again; it is rebuilt from its own commit. The outline, pins, pin order, pin shapes and supply pins are those of release 1.1, so the grade still takes release 1.1's place in the chip, and the port budgets, clocks, resets, scan and the drop budget of section The 1.2 GHz grade (release 2.0) hold as written. What differs for the chip is DROP_COUNT, the masks and the views.
+From release 2.1 the 1.2 GHz grade ships the layout of a metal-only change made on a new base. The base is the grade built again from synthesis with 31 spare groups (plan, section Spare cells and a metal-only change (release 2.1)), and the change makes DROP_COUNT saturate at 0xFFFF (interface document, section Registers). Release 2.0's layout is not shipped again; it is rebuilt from its own commit. The outline, pins, pin order, pin shapes and supply pins are those of release 1.1, so the grade still takes release 1.1's place in the chip, and the port budgets, clocks, resets, scan and the drop budget of section The 1.2 GHz grade (release 2.0) hold as written. What differs for the chip is DROP_COUNT, the masks and the views. The base's margins at SS, the largest delay at which each port group still closes, are 564.8 ps on the tuple inputs, 661.8 ps on ``s_tuple_tready``, 487.3 ps on ``m_match_tready`` and 561.1 ps on the match outputs, against the requirements of 542 and 373 ps (run record Release 2.1), and sign-off's setup and hold of the changed layout are +25.7 ps and +11.6 ps.
 
 DROP_COUNT
 ~~~~~~~~~~

@@ -86,6 +86,25 @@ build/analysis/rel11/ holds a copy of the rebuilt layout of release 1.1. ``compa
     compare_liberty refuses the case arc: FAIL ss func: arc apb_penable pclk hold_falling late only in the new views
     compare_liberty refuses the case group: FAIL ss func: ... line 7515: unparsed group internal_power in pin
 
+Release 2.1's models
+--------------------
+
+The views of release 2.1's base and of its changed layout, written by ``make signoff`` on the clean build of commit c5cd4a1, were compared with release 1.1's views of the same run (``make compare-liberty ANALYSIS_BASE_VIEWS=build/hj_slice_eco/views ANALYSIS_GRADE_VIEWS=build/hj_slice_1200_eco/views``, and the same with the base's views). Both find every port and arc of release 1.1 (47,622 figures). Mean difference from release 1.1, late arcs at the first entry, function mode, SS / TT / FF:
+
+================================== =========================== ===========================
+Arcs                               Release 2.0                 Release 2.1 (changed layout)
+================================== =========================== ===========================
+``clk`` tree, latest path          +50.6 / +38.4 / +28.6 ps    +21.0 / +16.8 / +11.3 ps
+Clock to output from ``clk``       +51.9 / +38.3 / +30.5 ps    +25.0 / +17.6 / +13.6 ps
+Setup to ``clk``                   -51.0 / -37.0 / -29.0 ps    -27.1 / -18.5 / -13.6 ps
+Hold to ``clk``                    +42.4 / +31.2 / +23.8 ps    +13.8 / +10.3 / +7.8 ps
+Clock to output from ``pclk``      -9.2 / -5.6 / -3.5 ps       -9.0 / -5.5 / -3.5 ps
+Minimum period of ``clk``          -42.0 / -15.0 / -4.7 ps     -52.7 / -29.8 / -15.9 ps
+Input pin capacitance              -0.11 fF                    -0.08 fF
+================================== =========================== ===========================
+
+The differences follow the same causes as release 2.0's. The ``clk`` arcs move with the tree's insertion, which on release 2.1's base is 13.7 ps longer than release 1.1's at SS in the clock tree comparison, against 45.9 ps for release 2.0, so clock-to-output rises and setup falls by about half as much as in release 2.0 (the models' tree path also counts the port's root buffer). The ``pclk`` arcs and the pin capacitances move with the new netlist and placement. The largest single differences are again the minimum period of ``pclk`` (-331.4 ps at SS), which depends on the APB side's worst internal path, and the clock-to-output of ``scan_out[5]`` (+124.2 ps at SS), whose chain ends on another flop after the new stitching. The changed layout's models differ from the base's by at most 0.1 ps in every mean, since the change adds ten gates inside the block and moves no port path.
+
 Not checked
 -----------
 

@@ -20,3 +20,4 @@ signoff_full3,7f5dda1,signoff,0.049,0.000,0.012,0,0,17291,17471
 release_1_0,adc0ff8,signoff,0.049,0.000,0.012,0,0,17291,17471
 release_1_1,1e73ba2,signoff,0.048,0.000,0.012,0,0,17292,17487
 release_2_0,60397e0,signoff,0.021,0.000,0.013,0,0,17340,17820
+release_2_1,6d110b3,signoff,0.026,0.000,0.012,0,0,17569,18202

@@ -60,6 +60,19 @@ Final (flow), hold at FF       +14.0 ps           +11.6 ps
 ``clk`` mean arrival (flow)    234.5 ps           226.7 ps
 ============================== ================== ==================
 
+Sign-off of the base in its configuration (``signoff run signoff/hj_slice_1200.toml --record``, SIGNOFF PASS, 29 checks), against release 2.0's record:
+
+============================== ================== ==================
+Figure                         Release 2.0        Release 2.1 base
+============================== ================== ==================
+Setup, SS, TT, FF              +20.9, +95.2,      +25.2, +97.8,
+                               +131.2 ps          +135.2 ps
+Hold, SS and FF                +31.7, +12.6 ps    +31.4, +11.6 ps
+Drop, VDD and VSS, TT          2.51%, 2.67%       2.51%, 2.67%
+Power at the workload, TT      156.52 mW          156.49 mW
+Placed cells                   17,820             18,202 (465 spares)
+============================== ================== ==================
+
 Not checked
 -----------
 

@@ -1,42 +1,42 @@
 # Tholos-HJ hash-join slice
 
-`hj_slice` is the build and probe slice of a hash-join accelerator. It hashes build tuples (32-bit key, 32-bit row ID) into 512 buckets, compacts each bucket's chain into a contiguous block of an eight-bank bucket store, and answers probes at one tuple a cycle by comparing up to eight keys in parallel. Late inserts go to an overflow chain that probes walk until the next relink pass folds it in. Tuples arrive on a 64-bit AXI4-Stream port, match records leave on a 256-bit AXI4-Stream port (two 128-bit records a beat, a null beat closing a probe whose last result adds no record), and software controls the slice over APB4. The block is implemented flat on ASAP7 with a seven-metal stack (M1 to M7), with 24 SRAM macros, in two speed grades of the same RTL and pins: 0.938 ns (1.066 GHz, release 1.1) and 0.833 ns (1.2 GHz, release 2.0) at SS, 0.63 V, 100 C.
+`hj_slice` is the build and probe slice of a hash-join accelerator. It hashes build tuples (32-bit key, 32-bit row ID) into 512 buckets, compacts each bucket's chain into a contiguous block of an eight-bank bucket store, and answers probes at one tuple a cycle by comparing up to eight keys in parallel. Late inserts go to an overflow chain that probes walk until the next relink pass folds it in. Tuples arrive on a 64-bit AXI4-Stream port, match records leave on a 256-bit AXI4-Stream port (two 128-bit records a beat, a null beat closing a probe whose last result adds no record), and software controls the slice over APB4. The block is implemented flat on ASAP7 with a seven-metal stack (M1 to M7), with 24 SRAM macros, in two speed grades with the same pins: 0.938 ns (1.066 GHz, release 1.1) and 0.833 ns (1.2 GHz, release 2.1, whose DROP_COUNT saturates) at SS, 0.63 V, 100 C.
 
-Release 1.1 (left) and the 1.2 GHz grade (right), wires on M3 to M6:
+Release 1.1 (left) and the 1.2 GHz grade of release 2.1 (right), wires on M3 to M6; the spare groups are in runs/spare_groups_1200.png:
 
 ![release 1.1](doc/layout.png) ![1.2 GHz grade](doc/layout_1200.png)
 
 ## Status
 
-Release 2.0 is commit 60397e0, and it is signed off. It adds the 1.2 GHz grade, a new implementation of release 1.1's RTL from synthesis to GDS at 0.833 ns, pin-compatible with release 1.1, and keeps releases 1.0 and 1.1 building and signing off as before. `make signoff` on a clean checkout of 60397e0 with an empty build folder (54 minutes) rebuilt release 1.0 and gave SIGNOFF PASS in `signoff/hj_slice.toml`, applied release 1.1's change and gave SIGNOFF PASS in `signoff/hj_slice_eco.toml`, built the grade from synthesis to GDS and gave SIGNOFF PASS in `signoff/hj_slice_1200.toml`, each within its record; it passed every own check on release 1.1's and the grade's layouts, built and read back the views of both, found the grade's abstract equal to release 1.1's and wrote the grade's reports. `signoff run signoff/hj_slice_1200.toml --release` gave SIGNOFF PASS (30 checks) on the clean build of commit 3d98a42, and `signoff run signoff/hj_slice_eco.toml --release` on that of commit bfcaefc; both builds' layouts equal those of 60397e0 byte for byte. The figures below come from these runs (run record Release 2.0: the 1.2 GHz grade).
+Release 2.1 is commit 6d110b3. The 1.2 GHz grade now ships the layout of a metal-only change made on a new base: the grade is built again from synthesis with 31 spare groups, and DROP_COUNT is made to saturate at 0xFFFF from ten of their gates, re-making only the masks of M1 to M4 and V1 to V3. Release 2.0's layout of the grade (commit 60397e0) is not shipped again and rebuilds from its own commit; release 1.1 (commit 92bd252) still ships for 1.066 GHz, and release 1.0 is commit adc0ff8. The RTL is frozen since commit 7f5dda1, and the change's RTL and testbench patches stand in eco/drop_count/. The outline is fixed for chip integration at 217.89 x 156.87 um, and the grade keeps release 1.1's pins.
 
-Release 1.1 is commit 92bd252 (run record Release 1.1: the status copy change) and release 1.0 is commit adc0ff8. The RTL is frozen since commit 7f5dda1; the grade changes none of it, and the outline is fixed for chip integration at 217.89 x 156.87 um.
+`make signoff` on a clean checkout of c5cd4a1 with an empty build folder (104 minutes) rebuilt release 1.0 byte for byte and gave SIGNOFF PASS in `signoff/hj_slice.toml`, applied release 1.1's change (byte for byte) and gave SIGNOFF PASS in `signoff/hj_slice_eco.toml`, built the grade's base with its spares from synthesis to GDS and gave SIGNOFF PASS in `signoff/hj_slice_1200.toml`, made the metal-only change on it and gave SIGNOFF PASS in `signoff/hj_slice_1200_eco.toml` (started after the base's run had ended), each within its record. Every own check passed on the three layouts of release 1.1, the base and the change, the masks that the change re-makes were counted, and the views of all three were built and read back. Two steps failed there and were mended by commits f330b69 and 6d110b3, which change no layout: the change's floorplan lines were printed from the base's log (both checks passed on their own), and the change's abstract listed VDD and VSS first, so its comparison with release 1.1's failed on the pin order. Both were run again on that build at 6d110b3 and passed (the abstract now equals release 1.1's in outline and every pin). `signoff run signoff/hj_slice_1200_eco.toml --release` gave SIGNOFF PASS (30 checks) on a build with the same layouts, and CI passed on c5cd4a1. The figures below come from these runs (run record Release 2.1).
 
-Closed: the 1.2 GHz grade at every target that sign-off and the project's checks measure (setup, hold, port budgets of 542 and 373 ps, clock-path slew of 60 ps at every tree pin and corner, drop with the scaled SRAM power, pins and outline of release 1.1); release 1.1 with the release bars, its views read back and its abstract compared with release 1.0's (run record Release 1.1: release bars, views read back and abstracts compared); the probe latency of 10 cycles for every probe whose first match lies among the first 24 entries of its block; the hand-off views of every release; and the integration notes.
+Closed: release 2.1's spare groups and metal-only change with every limit of the grade (frozen cells, places, clock tree, base layers and M5 to M7 with their vias; equivalence with the resynthesized RTL), the CMD_BUSY tail at the grade's rates in the change's configuration (12 `pclk` edges), the cause of the grade's longer clock tree (its clock-path slew limit, run record Clock tree of the 1.2 GHz grade), the grade's Liberty models against release 1.1's (run record Liberty models of the 1.2 GHz grade), the grade at every target that sign-off and the project's checks measure, release 1.1 with the release bars, the probe latency of 10 cycles for every probe whose first match lies among the first 24 entries of its block, the hand-off views of every release, and the integration notes.
 
-Open: the CMD_BUSY tail of the grade, which the locked testbench does not measure at 0.833 ns; and two limits of the specification that eight single-port bank macros cannot reach, in both grades, listed below with their figures and in the pending list under the project's own keys, which the verdict does not judge. Every other target in the table below is met in both grades.
+Open: the CMD_BUSY tail in the base's configuration, which runs release 1.1's locked testbench (measured in the change's); and two limits of the specification that eight single-port bank macros cannot reach, in both grades, listed below with their figures and in the pending list under the project's own keys, which the verdict does not judge. Every other target in the table below is met in both grades.
 
-## The 1.2 GHz grade
+## The 1.2 GHz grade and release 2.1
 
-- The grade is built by the released flow scripts with `make GRADE=1200`, into build/hj_slice_1200/, from the patched sources that `make eco-source` writes. Its settings are in `flow/grade_1200.mk`: core period 833 ps, tuple and match budgets of 542 and 373 ps, the crossings bounded by one core period, a 60 ps limit on every clock path, double spacing on the clock trunks, an M5 keepout inside the register files' pin edges, and the pins of the released floorplan. Each script takes the setting from a variable whose default keeps releases 1.0 and 1.1 as they were (their DEFs rebuild byte for byte).
-- The constraints are the same files for every configuration; each configuration's `[[mode]]` gives its period, budgets, crossings' bound and, for the grade, the clock-path slew limit as vars.
-- Sign-off reads the grade's layout through the seven-metal technology LEF, since the clock rule has widths for M1 to M7 only (run record Clock rule of the 1.2 GHz grade). Its [frozen] table keeps ports, pins, pin order and outline against release 1.1's final layout, and `make check-lef-compare` finds the grade's abstract equal to release 1.1's in outline and every pin.
-- Synthesis at 833 ps gave 13,591 cells against 13,545 for the same RTL at 938 ps. The first layouts, the keepout and the ECO stage's further routing rounds are in the run record First placement of the 1.2 GHz grade, and the drop in the run record Static drop of the 1.2 GHz grade.
-- The chip's requirements differ from release 1.1's only in the port budgets (542 ps on the partitioner's side, 68 ps less, and 373 ps on the match consumer's), the power (156.5 mW) and the drop share it leaves to the chip (integration notes, section The 1.2 GHz grade (release 2.0)).
+- The grade is built by the released flow scripts with `make GRADE=1200`, into build/hj_slice_1200/, from the patched sources that `make eco-source` writes. Its settings are in `flow/grade_1200.mk`: core period 833 ps, tuple and match budgets of 542 and 373 ps, the crossings bounded by one core period, a 60 ps limit on every clock path, double spacing on the clock trunks, an M5 keepout inside the register files' pin edges, the pins of the released floorplan and, from release 2.1, 30 spare groups as the count to reach after the cover. Each script takes the setting from a variable whose default keeps releases 1.0 and 1.1 as they were (their DEFs rebuild byte for byte).
+- The spare groups (14 LVT cells and a tie each) are placed after the chains are stitched and before the last legalization and the trees (`flow/spares.tcl`), so that every cell outside the macro channels has a group within 20 um and two within 35 um; on the base the worst cells read 18.25 and 32.97 um (run record Spare groups in the 1.2 GHz grade's base).
+- `make GRADE=1200 eco-drop-count` makes the change on the base's final DEF: it connects ten spare gates, holds every drawn wire as special wiring in a scratch session, routes only the new nets and branches on M2 to M4, splices them into the base's DEF, and checks the change's region for design rule violations that the base lacks (run record Metal-only change of release 2.1). Sign-off's frozen check of `signoff/hj_slice_1200_eco.toml` holds M5 to M7 and V4 to V6, the base layers and the clock tree, with no cell added, removed, moved or resized and 30 nets routed again.
+- Sign-off reads the grade's layouts through the seven-metal technology LEF, since the clock rule has widths for M1 to M7 only. The base's [frozen] table keeps ports, pins, pin order and outline against release 1.1's final layout, and `make check-lef-compare` finds the abstracts of the base and the change equal to release 1.1's in outline and every pin.
+- The chip's requirements for the grade are those of release 2.0 (integration notes, section The 1.2 GHz grade (release 2.0)); release 2.1 changes DROP_COUNT, the masks of M1 to M4 and V1 to V3 and the views (section Release 2.1).
 
 ## Targets and results
 
-Figures are those of the clean builds of commits 3d98a42 and 60397e0 (the same layouts): release 1.1's layout in `signoff/hj_slice_eco.toml` and the grade's in `signoff/hj_slice_1200.toml --release`, with the own checks on each, unless another run is named. Where one limit is given it holds for both.
+Figures are those of the clean build of commit c5cd4a1 by `make signoff`, whose layouts commit 6d110b3 keeps: release 1.1's layout in `signoff/hj_slice_eco.toml` and the grade's shipped layout, release 2.1's change, in `signoff/hj_slice_1200_eco.toml`, with the own checks on each, unless another run is named. The grade's base gives the same figures within 0.5 ps and 0.01 mW where they are not named (run record Release 2.1). Where one limit is given it holds for both grades.
 
-| Target | Limit | Release 1.1 (0.938 ns) | 1.2 GHz grade (0.833 ns) | Run |
+| Target | Limit | Release 1.1 (0.938 ns) | 1.2 GHz grade, release 2.1 (0.833 ns) | Run |
 |---|---|---|---|---|
-| Setup at SS, func, 5% OCV (10% on the macros) | 0 ps | +48.4 ps | +20.9 ps | sign-off |
-| Setup at TT and FF, func | 0 ps | +122.4, +160.3 ps | +95.2, +131.2 ps | sign-off |
-| Hold at SS and FF, both modes | 0 ps | +33.4, +12.5 ps | +31.7, +12.6 ps | sign-off |
+| Setup at SS, func, 5% OCV (10% on the macros) | 0 ps | +48.4 ps | +25.7 ps (base +25.2 ps) | sign-off |
+| Setup at TT and FF, func | 0 ps | +122.4, +160.3 ps | +97.8, +134.8 ps | sign-off |
+| Hold at SS and FF, both modes | 0 ps | +33.4, +12.5 ps | +31.5, +11.6 ps | sign-off |
 | Setup in shift | 0 ps | +7.21 ns | +7.22 ns | sign-off |
-| Tuple and match port budgets, in and out | 610, 420 ps; grade 542, 373 ps | met at every corner | met at every corner; closes up to 560.8 ps (tuple in), 650.0 (tuple out), 489.8 (match in), 549.4 (match out) at SS | sign-off; port margin report |
+| Tuple and match port budgets, in and out | 610, 420 ps; grade 542, 373 ps | met at every corner | met at every corner; closes up to 564.8 ps (tuple in), 661.8 (tuple out), 487.3 (match in), 561.1 (match out) at SS | sign-off; port margin report of the base |
 | APB port budget | 2,000 ps | met | met | sign-off |
-| Crossings' bound, one core period | 938 ps; grade 833 ps | 938 ps | 833 ps as sign-off read it | sign-off's SDC |
+| Crossings' bound, one core period | 938 ps; grade 833 ps | 938 ps | 833 ps | sign-off's SDC |
 | Clock uncertainty, setup and hold | 30 ps core, 150 ps APB, 8 ps | as specified | as specified | sdc check |
 | Build throughput | 1,000 tuples per kcycle | 1,000 | 1,000 | bench workload |
 | Probe throughput | 1,000 tuples per kcycle | 1,000 | 1,000 | bench workload |
@@ -44,25 +44,29 @@ Figures are those of the clean builds of commits 3d98a42 and 60397e0 (the same l
 | Probe latency, first match among the first 24 entries of any block | 10 cycles | 10 | 10 | bench test=chains |
 | Probe latency, first match beyond entry 24 | 10 cycles | 7 + k, up to 45 (**missed**) | the same (**missed**) | bench test=chains |
 | One cycle for a probe with at most two matches | 1 cycle | 1 up to 8 entries, ceil(n/8) beyond (**missed**) | the same (**missed**) | bench test=chains |
-| CMD_BUSY after a command's end | 12 `pclk` edges | 12 | not measured by the locked bench at 0.833 ns (pending) | FIGURE cmd_busy_tail_pclk |
+| CMD_BUSY after a command's end | 12 `pclk` edges | 12 | 12 at 0.833 ns (base's configuration: not measured, pending) | FIGURE cmd_busy_tail_pclk |
+| DROP_COUNT past 65,535 drops | holds 0xFFFF (release 2.1) | wraps, as specified for 1.1 | holds 0xFFFF until `rst_n` or CLEAR | bench test=capacity,seed=3,saturate,copies; `make change-mutants` (5 of 5 caught) |
+| Metal-only change: cells added, removed, moved, resized; nets routed again | 0; at most the 30 it touches | not applicable | 0, 0, 0, 0; 30 | sign-off's frozen check |
+| Masks that the change re-makes | M1 to M4, V1 to V3 at most | not applicable | M1 to M4, V1 to V3; base layers and M5 to M7, V4 to V6 unchanged | mask table |
+| Spare groups: reach of the nearest and second group | about 20, 35 um | not applicable | 31 groups, 18.25 and 32.97 um | floorplan check |
 | Match queue depth | 8 to 14 records | 14 | 14 | RTL, CONFIG register |
 | Starting utilization | 52% | 52.5% | 52.5% | floorplan check |
 | Aspect ratio, long edges north and south | 1.4 | 1.400 (213.57 x 152.55 um core) | the same | floorplan check |
 | Die (frozen outline) | 35,000 um2; grade 217.89 x 156.87 um | 34,180 um2 | 217.89 x 156.87 um, pins, pin order and outline of release 1.1 | sign-off's goals and frozen check |
-| Pin-compatible abstract | release 1.1's | release 1.0's, equal | release 1.1's, equal (485 pins) | abstract comparison |
-| SLVT share | 32% of instances | 1.3% | 1.2% (221 cells, on paths of 25 ps or more) | SLVT check and report |
+| Pin-compatible abstract | release 1.1's | release 1.0's, equal | release 1.1's, equal (base and change) | abstract comparison |
+| SLVT share | 32% of instances | 1.3% | 1.5% (282 cells) | SLVT check and report |
 | Power grid on M7 | 30% of tracks | 24.9% (M5 16.5%, M6 34.5%) | the same grid, 24.9% | grid track check |
 | No shape on M8, M9 and their vias | none | none | none | GDS layer check |
 | Static IR drop per rail | 3% | 2.23% VDD, 2.44% VSS | 2.51% VDD, 2.67% VSS (SRAM power scaled by 1.2/1.066) | sign-off |
-| Planned cells (size check at 1.5 times 34,000) | 51,000 synthesized | 13,521 synthesized, 17,487 placed | 13,567 synthesized, 17,820 placed | sign-off |
-| Clock slew at registers' clock pins, TT | 60 ps | 33.0 ps | 36.4 ps | sign-off's clocks check |
-| Clock slew at any pin of the trees, SS, TT, FF | none set; grade 60 ps in the SDC | 59.4, 50.7, 47.5 ps (not judged) | 57.5, 39.8, 31.1 ps | own clock tree check |
-| Clock insertion and skew of `clk`, SS | none | 231.2 ps, 21.8 ps | 277.1 ps, 22.8 ps | own clock tree check |
-| Power at the workload, TT | none | 139.26 mW (macros 129.23 mW) | 156.52 mW (macros 144.95 mW) | sign-off |
+| Planned cells (size check at 1.5 times 34,000) | 51,000 synthesized | 13,521 synthesized, 17,487 placed | 13,543 synthesized (base 13,567), 18,202 placed with 465 spares | sign-off |
+| Clock slew at registers' clock pins, TT | 60 ps | 33.0 ps | 38.1 ps | sign-off's clocks check |
+| Clock slew at any pin of the trees, SS, TT, FF | none set; grade 60 ps in the SDC | 59.4, 50.7, 47.5 ps (not judged) | 56.0, 39.8, 33.1 ps | own clock tree check |
+| Clock insertion and skew of `clk`, SS | none | 231.2 ps, 21.8 ps | 244.9 ps, 32.3 ps (26.9 ps over the flops) | own clock tree check |
+| Power at the workload, TT | none | 139.26 mW (macros 129.23 mW) | 156.49 mW (macros 144.95 mW) | sign-off |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off |
 
-Release 1.0's configuration gave SIGNOFF PASS in the same run with its recorded figures (setup +49.4 ps, hold +12.5 ps, 139.25 mW, mutants 30 of 30). The requirements estimated about 48,000 placed cells. The complete RTL gives about 17,000 with the clock tree and hold buffers, so the planned size was corrected to about 17,000, and nothing is added to reach a size (plan, section Sizing).
+Release 1.0's configuration gives SIGNOFF PASS in the same run with its recorded figures. The requirements estimated about 48,000 placed cells. The complete RTL gives about 17,000 with the clock tree and hold buffers, so the planned size was corrected to about 17,000, and nothing is added to reach a size (plan, section Sizing).
 
 ## Known misses and weaknesses
 
@@ -70,13 +74,16 @@ Release 1.0's configuration gave SIGNOFF PASS in the same run with its recorded 
 - A probe of a block of more than eight entries occupies one cycle for each row set, ceil(n/8) cycles for n entries (2 or 3 up to 24 entries), even with at most two matches, for the same reason.
 - One mutant survives in release 1.1's configuration: the term `~status_request_synced` of the change's `status_release` stuck at 1. The `+copies` sequence and the first-read check of every command were tried on it. It changes no output, because the mirror is loaded only after a status acknowledge has fallen, so waiting for the fall before the load adds nothing; the term is redundant in the change as built. Mutant 19 (the descriptor read enable) is caught in release 1.1 by the idle-read check, and no longer by chance timing.
 - `presetn` during a command or the wait after it lets CMD_BUSY fall without a fresh copy, as in release 1.0, and the copies can then show the state from before the command's end for one copy cycle (design review row E1). The interface document gives the case.
-- At SS a change of `scan_en` needs 1,089.9 ps to settle before the next `clk` edge in release 1.1, more than the 938 ps period, and 1,043.4 ps in the grade against 833 ps, so a function-rate capture cannot follow the fall of `scan_en` in the next cycle (run record Settling time of scan_en; the grade's in `make GRADE=1200 scan-enable-report`).
-- In releases 1.0 and 1.1 the own clock tree check reads the slew at every pin of the tree but judges no limit, since their SDC sets none; the grade's SDC sets 60 ps on every clock path, which the check judges. The grade's worst pin is 57.5 ps at SS, 2.5 ps under it.
-- The locked testbench measures how many `pclk` edges CMD_BUSY stays 1 after a command's end only at release 1.1's rates (`clk` 0.928 to 0.948 ns), so at 0.833 ns it neither prints nor bounds that tail; the first-read checks after every command still run. The bench needs a change for the grade and is locked, so the item stays in the pending list (`cmd_busy_tail_1200`). One of the grade's twelve bench runs keeps `clk` at 4.73 ns, as in release 1.1, since it tests a slow core clock.
+- At SS a change of `scan_en` needs 1,089.9 ps to settle before the next `clk` edge in release 1.1, more than the 938 ps period, and 1,076.4 ps in release 2.1's base against 833 ps (1,043.4 ps in release 2.0), so a function-rate capture cannot follow the fall of `scan_en` in the next cycle (run record Settling time of scan_en; the grade's in `make GRADE=1200 scan-enable-report`).
+- In releases 1.0 and 1.1 the own clock tree check reads the slew at every pin of the tree but judges no limit, since their SDC sets none; the grade's SDC sets 60 ps on every clock path, which the check judges. The worst pin of release 2.1's base is 56.0 ps at SS, 4.0 ps under it.
+- The base's configuration runs release 1.1's locked testbench, which measures how many `pclk` edges CMD_BUSY stays 1 after a command's end only at release 1.1's rates (`clk` 0.928 to 0.948 ns), so at 0.833 ns it neither prints nor bounds that tail (pending `cmd_busy_tail_1200`). Release 2.1's configuration runs the change's testbench, which bounds it at 0.833 ns and prints 12, exactly the limit, at both rates; the count can be one edge pessimistic, so a pass is sound but leaves no margin.
 - Sign-off reads the grade's clock trunks, routed under a rule of double spacing, against the LEF's default spacing only ("nets with a non-default rule were held to the LEF's spacing, not to that rule's"); the double spacing is the router's and no check confirms it (run record Clock rule of the 1.2 GHz grade).
 - The grade's drop of 2.67% on VSS leaves the chip 0.33% of the supply where release 1.1 leaves 0.5%. M5 straps over the register files, where the drop peaks, moved it by under 0.1 point and were taken out (run record Static drop of the 1.2 GHz grade).
 - The grade's port margins come from the flow's extraction, about 7% more capacitance than sign-off's, so they err low.
 - The idle-read rule of the testbench judges a cycle idle only 16 cycles after the last activity, so short gaps between tuples are counted only inside its exact-count spans; back-to-back traffic under back-pressure and passes started by probes are not counted exactly.
+- Sign-off's mutant draws (the default and seeds 1 to 12) never put a mutant on the saturation term of DROP_COUNT. Five hand-made mutants of it, the unpatched RTL among them, are each caught by the saturation run (`make change-mutants`, in CI). The saturation run reads DROP_COUNT only while the slice is idle, not in the cycle in which it reaches 0xFFFF.
+- The change's gate set differs from the plan's first sketch: the base's counter computes each bit from an AND-OR gate with a hold term, so the change widens the hold term from ten gates instead of gating the increment from nine (plan, section The change of release 2.1). The flow's cover of the rows took 31 spare groups where the plan asks for about 30.
+- The router's check (OpenROAD's `drt::check_drc`) finds 18 markers in the change's region of the base, on nets that the change does not touch, which sign-off's DRC of the base did not report on its sampled windows; the change adds none. The scratch routing session reports about 250 markers between held wires and the pins that the session lets go, which the spliced layout does not have.
 - The macros have typical timing views only, so paths through them carry a 10% derate and are estimates, and their power is the figure of the specification on top of Liberty's.
 - The kit has no LVS deck and no antenna rules: LVS traced the GDS's metal and vias to the cells' pins, and antennas are not checked. Sign-off's DRC runs the deck on a draw of 71 of the die's 352 windows.
 
@@ -84,7 +91,7 @@ The misses and the grade's unmeasured tail stand in signoff/pending under keys o
 
 ## Releases
 
-Release 2.0 is commit 60397e0. `make signoff` on a clean checkout rebuilds release 1.0's routed database and runs its configuration, applies the change and runs release 1.1's configuration, builds the grade from synthesis to GDS and runs its configuration (each must give SIGNOFF PASS), runs the project's own checks on release 1.1's and the grade's layouts (`make eco-checks`, `make GRADE=1200 checks`), builds the views of both (GDS, LEF, Liberty at SS, TT and FF in both modes, netlists for timing and LVS, SPEF, SDC by mode, the database and a manifest) into build/hj_slice_eco/views/ and build/hj_slice_1200/views/, reads them back, compares the grade's abstract with release 1.1's and writes the grade's port margins, SLVT list and `scan_en` settling. Nothing built is committed. Release 1.1 is commit 92bd252 and release 1.0 is commit adc0ff8.
+Release 2.1 is commit 6d110b3. `make signoff` on a clean checkout rebuilds release 1.0's routed database and runs its configuration, applies release 1.1's change and runs its configuration, builds the grade's base with its spares from synthesis to GDS and runs its configuration, makes the metal-only change on the base's final DEF and runs the change's configuration after the base's run has ended (each must give SIGNOFF PASS), runs the project's own checks on the layouts of release 1.1, the base and the change, counts the masks that the change re-makes, builds the views of all three (GDS, LEF, Liberty at SS, TT and FF in both modes, netlists for timing and LVS, SPEF, SDC by mode, the database and a manifest) into build/hj_slice_eco/views/, build/hj_slice_1200/views/ and build/hj_slice_1200_eco/views/, reads them back, compares the abstracts of the base and the change with release 1.1's and writes the base's port margins, SLVT list and `scan_en` settling. Nothing built is committed. The grade's 1.2 GHz layout for the chip is the change's (build/hj_slice_1200_eco/); release 2.0 (commit 60397e0) rebuilds the grade without spares, release 1.1 is commit 92bd252 and release 1.0 is commit adc0ff8.
 
 ## Documents
 
@@ -93,7 +100,7 @@ Release 2.0 is commit 60397e0. `make signoff` on a clean checkout rebuilds relea
 - [Design review](doc/design_review.rst): the review findings and the runs that cover them.
 - [Integration notes](doc/integration.rst): outline, pins, budgets, clocks, resets, scan, power and views for chip integration.
 - [Open items](signoff/pending): sign-off's pending list, with the project's own misses.
-- [Runs](runs/): the table of layout runs (runs.csv), sign-off's record (signoff.csv) and a record of each run that decided something, the grade's in runs/grade_1200_*.rst and runs/release_2_0.rst.
+- [Runs](runs/): the table of layout runs (runs.csv), sign-off's record (signoff.csv) and a record of each run that decided something, the grade's in runs/grade_1200_*.rst and runs/release_2_0.rst, release 2.1's in runs/spares_1200.rst, runs/drop_count_change.rst and runs/release_2_1.rst.
 - [Tools](tools/README.rst): the synthesis, place-and-route, simulation and equivalence tools, their versions, and which one runs each step.
 
 ## Building and checking
@@ -103,16 +110,20 @@ The project needs the machine's sign-off command `signoff`, the team's synthesis
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The landing test: it runs `make ci` |
-| `make ci` | Sign-off's lock, design, bench, coverage and mutant checks on all three configurations, the flow through placement of release 1.0 and of the grade, the floorplan and scan check, the macro and supply check, equivalence of each placed netlist with its RTL, the early sign-off of both placed layouts and the failing cases of the own checks; it ends by naming the steps that ran (11 minutes on commit 3d98a42) |
+| `make ci` | Sign-off's lock, design, bench, coverage and mutant checks on all four configurations, the hand-made mutants of the change, the flow through placement of release 1.0 and of the grade with its spares, the floorplan, spare and scan check, the macro and supply check, equivalence of each placed netlist with its RTL, the early sign-off of both placed layouts and the failing cases of the own checks; it ends by naming the steps that ran |
 | `make place` | Stack, synthesis, floorplan, power grid, scan swap, placement and stitching |
 | `make final` | Clock trees, routing, the ECO stage, fill, the final database and the GDS |
 | `make views` | The hand-off views from the final database: GDS, LEF, Liberty by corner and mode, netlists, SPEF, SDC by mode, the database and a manifest |
 | `make views-readback` | Each view read back by the tool that takes it, and the Liberty models' port arcs compared with the block's own timing |
-| `make signoff` | Release 2.0: releases 1.0 and 1.1 and the grade from a clean build to GDS, the whole `signoff run` of the three configurations, the own checks, views and read-back of release 1.1 and the grade, the abstracts' comparisons and the grade's reports |
+| `make signoff` | Release 2.1: releases 1.0 and 1.1, the grade's base and the metal-only change from a clean build to GDS, the whole `signoff run` of the four configurations, the own checks, masks, views and read-back of release 1.1, the base and the change, the abstracts' comparisons and the base's reports |
 | `make eco-source`, `eco-synth`, `eco-layout`, `eco-gds` | The patched copy, its synthesis, the ECO script on release 1.0's final database, and its GDS |
 | `make eco-checks`, `eco-views`, `eco-views-readback` | The own checks, the hand-off views and their read-back on release 1.1's layout |
 | `make GRADE=1200 final`, `checks`, `views`, `views-readback` | Any stage or check of the 1.2 GHz grade, in build/hj_slice_1200/, with the settings of `flow/grade_1200.mk` (its floorplan needs the released floorplan, `make floorplan`) |
 | `make GRADE=1200 report-port-margins`, `report-slvt` | The largest port delays at which the grade still closes, at SS, TT and FF, and where its SLVT cells went |
+| `make GRADE=1200 eco-drop-count`, `change-gds`, `change-checks`, `change-masks`, `change-views`, `change-views-readback`, `change-image` | Release 2.1: the metal-only change on the base's final DEF, its GDS, the own checks on it, the masks it re-makes, its views and their read-back with the abstract compared to release 1.1's, and a picture of its region |
+| `make change-source`, `make GRADE=1200 change-synth`, `make change-mutants` | The change's patched copy, its synthesis at the grade's settings, and the hand-made mutants of its saturation term run against the saturation run |
+| `make spares-checks-fails`, `make report-mask-changes-fails` | The bad layouts that the spare rules and scan exclusions must refuse, and the mask table's failing case |
+| `make report-clock-compare`, `make compare-liberty` | The clock trees of two layouts, and the Liberty models of two sets of views, compared |
 | `make check-lef-compare LEF_REFERENCE=... LEF_CANDIDATE=...` | Outline and every pin of two abstracts compared |
 | `make scan-enable-report` | The settling time of `scan_en` at every scan and test enable, at SS and FF |
 | `make checks` | The project's own checks on the final layout: floorplan and scan targets, equivalence, scan shift through every chain, four-state reset check, SLVT share, GDS layers and grid track use, clock tree |
