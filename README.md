@@ -14,7 +14,7 @@ Release 2.1 is commit 6d110b3. The 1.2 GHz grade now ships the layout of a metal
 
 Closed: release 2.1's spare groups and metal-only change with every limit of the grade (frozen cells, places, clock tree, base layers and M5 to M7 with their vias; equivalence with the resynthesized RTL), the CMD_BUSY tail at the grade's rates in the change's configuration (12 `pclk` edges), the cause of the grade's longer clock tree (its clock-path slew limit, run record Clock tree of the 1.2 GHz grade), the grade's Liberty models against release 1.1's (run record Liberty models of the 1.2 GHz grade), the grade at every target that sign-off and the project's checks measure, release 1.1 with the release bars, the probe latency of 10 cycles for every probe whose first match lies among the first 24 entries of its block, the hand-off views of every release, and the integration notes.
 
-Open: the CMD_BUSY tail in the base's configuration, which runs release 1.1's locked testbench (measured in the change's); and two limits of the specification that eight single-port bank macros cannot reach, in both grades, listed below with their figures and in the pending list under the project's own keys, which the verdict does not judge. Every other target in the table below is met in both grades.
+Open: one whole `make signoff` of the release commit 6d110b3 itself, from end to end (the run of c5cd4a1 and the two steps run again at 6d110b3 stand in for it); the CMD_BUSY tail in the base's configuration, which runs release 1.1's locked testbench (measured in the change's); and two limits of the specification that eight single-port bank macros cannot reach, in both grades, listed below with their figures and in the pending list under the project's own keys, which the verdict does not judge. Every other target in the table below is met in both grades.
 
 ## The 1.2 GHz grade and release 2.1
 
