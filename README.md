@@ -10,7 +10,7 @@ Release 1.1 (left) and the 1.2 GHz grade of release 2.1 (right), wires on M3 to 
 
 Release 2.1 is commit 6d110b3. The 1.2 GHz grade now ships the layout of a metal-only change made on a new base: the grade is built again from synthesis with 31 spare groups, and DROP_COUNT is made to saturate at 0xFFFF from ten of their gates, re-making only the masks of M1 to M4 and V1 to V3. Release 2.0's layout of the grade (commit 60397e0) is not shipped again and rebuilds from its own commit; release 1.1 (commit 92bd252) still ships for 1.066 GHz, and release 1.0 is commit adc0ff8. The RTL is frozen since commit 7f5dda1, and the change's RTL and testbench patches stand in eco/drop_count/. The outline is fixed for chip integration at 217.89 x 156.87 um, and the grade keeps release 1.1's pins.
 
-`make signoff` on a clean checkout of c5cd4a1 with an empty build folder (104 minutes) rebuilt release 1.0 byte for byte and gave SIGNOFF PASS in `signoff/hj_slice.toml`, applied release 1.1's change (byte for byte) and gave SIGNOFF PASS in `signoff/hj_slice_eco.toml`, built the grade's base with its spares from synthesis to GDS and gave SIGNOFF PASS in `signoff/hj_slice_1200.toml`, made the metal-only change on it and gave SIGNOFF PASS in `signoff/hj_slice_1200_eco.toml` (started after the base's run had ended), each within its record. Every own check passed on the three layouts of release 1.1, the base and the change, the masks that the change re-makes were counted, and the views of all three were built and read back. Two steps failed there and were mended by commits f330b69 and 6d110b3, which change no layout: the change's floorplan lines were printed from the base's log (both checks passed on their own), and the change's abstract listed VDD and VSS first, so its comparison with release 1.1's failed on the pin order. Both were run again on that build at 6d110b3 and passed (the abstract now equals release 1.1's in outline and every pin). A whole `make signoff` of 6d110b3 itself was started but ended early when the machine's disk filled, and it was not run again in the time left, so no single run of the release commit has gone from end to end. `signoff run signoff/hj_slice_1200_eco.toml --release` gave SIGNOFF PASS (30 checks) on a build with the same layouts, and CI passed on c5cd4a1. The figures below come from these runs (run record Release 2.1).
+`make signoff` on a clean checkout of c5cd4a1 with an empty build folder (104 minutes) rebuilt release 1.0 byte for byte and gave SIGNOFF PASS in `signoff/hj_slice.toml`, applied release 1.1's change (byte for byte) and gave SIGNOFF PASS in `signoff/hj_slice_eco.toml`, built the grade's base with its spares from synthesis to GDS and gave SIGNOFF PASS in `signoff/hj_slice_1200.toml`, made the metal-only change on it and gave SIGNOFF PASS in `signoff/hj_slice_1200_eco.toml` (started after the base's run had ended), each within its record. Every own check passed on the three layouts of release 1.1, the base and the change, the masks that the change re-makes were counted, and the views of all three were built and read back. Two steps failed there and were mended by commits f330b69 and 6d110b3, which change no layout: the change's floorplan lines were printed from the base's log (both checks passed on their own), and the change's abstract listed VDD and VSS first, so its comparison with release 1.1's failed on the pin order. Both were run again on that build at 6d110b3 and passed (the abstract now equals release 1.1's in outline and every pin). A whole `make signoff` of 6d110b3 itself was started but ended early when the machine's disk filled, and it was not run again in the time left, so no single run of the release commit has gone from end to end. `signoff run signoff/hj_slice_1200_eco.toml --release` gave SIGNOFF PASS (30 checks) on a build with the same layouts, and CI passed on c5cd4a1 and, alone on the machine in 13 minutes, on b624360, the last commit that changes more than documents. The figures below come from these runs (run record Release 2.1).
 
 Closed: release 2.1's spare groups and metal-only change with every limit of the grade (frozen cells, places, clock tree, base layers and M5 to M7 with their vias; equivalence with the resynthesized RTL), the CMD_BUSY tail at the grade's rates in the change's configuration (12 `pclk` edges), the cause of the grade's longer clock tree (its clock-path slew limit, run record Clock tree of the 1.2 GHz grade), the grade's Liberty models against release 1.1's (run record Liberty models of the 1.2 GHz grade), the grade at every target that sign-off and the project's checks measure, release 1.1 with the release bars, the probe latency of 10 cycles for every probe whose first match lies among the first 24 entries of its block, the hand-off views of every release, and the integration notes.
 
