@@ -10,6 +10,14 @@ export MACRO_HALO             = 1.0
 export BUCKET_CHANNEL_DENSITY = 35
 # width of the M5 keepout inside each register file's pin edge, in um, 0 for none
 export REGFILE_PIN_KEEPOUT    = 0
+# starting utilization that the floorplan check holds, in percent within 2 points
+export START_UTILIZATION      = 52
+# where the APB, pclk, presetn and scan pins stand on the south edge: west of the bucket store
+# (bucket_store) or anywhere west of the clk and rst_n pins (clock_pins)
+export APB_PINS_WEST_OF       = bucket_store
+# a layout whose pins give the order along each edge, which the pin script keeps on a new outline
+# and the floorplan check holds; empty for none
+export PIN_ORDER_DEF          =
 
 # power grid: distance between feed points of one rail, in um, along both axes
 export POWER_FEED_PITCH       = 40.0
@@ -18,6 +26,8 @@ export POWER_FEED_PITCH       = 40.0
 export PLACE_DENSITY          = 0.60
 # spare groups for metal-only changes (flow/spares.tcl), 0 for none
 export SPARE_GROUPS           = 0
+# spare groups fixed at their places before legalization (1) or legalized with the cells (0)
+export SPARE_FIX_PLACES       = 0
 
 # clock tree and repair, times in ps
 export CTS_MAX_SKEW           = 25

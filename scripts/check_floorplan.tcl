@@ -1,7 +1,9 @@
 # openroad -exit scripts/check_floorplan.tcl, with env(CHECK_START), env(CHECK_PLACED) and
 # env(CHECK_ROUTER): the floorplan DEF, the placed DEF and the router's layer settings.
 # CHECK_SPARES=1 requires spare groups, and CHECK_SPARES_USED may name a file of the spare cells
-# that a metal-only change uses, one a line.
+# that a metal-only change uses, one a line. START_UTILIZATION is the start in percent,
+# APB_PINS_WEST_OF is bucket_store or clock_pins, and a non-empty PIN_ORDER_DEF names a layout whose
+# pins give each signal port its edge and its place in the order along that edge.
 # Prints one line for each failed rule and exits 1 if any failed.
 
 set failures 0
@@ -71,10 +73,14 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set utilization [expr {100.0 * $used / [box_area $core]}]
-if {abs($utilization - 52.0) > 2.0} {
-    fail [format "utilization at the start is %.1f%%, not 52%% within 2 points" $utilization]
+set start_target [expr {[info exists ::env(START_UTILIZATION)] ? [string trim $::env(START_UTILIZATION)] : ""}]
+if {![regexp {^[0-9]+(\.[0-9]+)?$} $start_target] || $start_target <= 0 || $start_target > 100} {
+    fail [format "START_UTILIZATION '%s' is unset or not a figure in percent, so the start of %.1f%% is not judged" \
+              $start_target $utilization]
+} elseif {abs($utilization - $start_target) > 2.0} {
+    fail [format "utilization at the start is %.1f%%, not %s%% within 2 points" $utilization $start_target]
 } else {
-    pass [format "utilization at the start %.1f%%" $utilization]
+    pass [format "utilization at the start %.1f%%, %s%% within 2 points" $utilization $start_target]
 }
 
 set aspect [expr {double([$core xMax] - [$core xMin]) / ([$core yMax] - [$core yMin])}]
@@ -244,6 +250,28 @@ set clock_channel [lindex [lsort -real -index 0 [lmap channel $south_channels {
     list [expr {abs(([lindex $channel 2] + [lindex $channel 3]) / 2 - $middle)}] [lindex $channel 2] [lindex $channel 3]
 }]] 0]
 set bucket_west [lindex [lsort -integer [lmap channel $south_channels { [[dict get $macros [lindex $channel 1]] getBBox] xMin }]] 0]
+
+# the APB, pclk, presetn and scan pins stand on the south edge west of apb_limit
+set apb_rule [expr {[info exists ::env(APB_PINS_WEST_OF)] ? [string trim $::env(APB_PINS_WEST_OF)] : ""}]
+set apb_limit ""
+if {$apb_rule eq "bucket_store"} {
+    set apb_limit $bucket_west
+} elseif {$apb_rule eq "clock_pins"} {
+    set clock_x {}
+    foreach name {clk rst_n} {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} continue
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        lappend clock_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {[llength $clock_x] == 2} {
+        set apb_limit [tcl::mathfunc::min {*}$clock_x]
+    } else {
+        fail "APB_PINS_WEST_OF is clock_pins, and clk or rst_n has no pin"
+    }
+} else {
+    fail "APB_PINS_WEST_OF '$apb_rule' is neither bucket_store nor clock_pins"
+}
 set misplaced 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -260,6 +288,7 @@ foreach bterm [$block getBTerms] {
     set west [expr {[$box xMin] == [$die xMin]}]
     set east [expr {[$box xMax] == [$die xMax]}]
     set south [expr {[$box yMin] == [$die yMin]}]
+    set where "is on the wrong edge"
     if {[string match s_tuple_* $name]} {
         set good $west
     } elseif {[string match m_match_* $name]} {
@@ -267,16 +296,180 @@ foreach bterm [$block getBTerms] {
     } elseif {$name in {clk rst_n}} {
         set good [expr {$south && $x > [lindex $clock_channel 1] && $x < [lindex $clock_channel 2]}]
     } elseif {[regexp {^(pclk|presetn|apb_|scan_)} $name]} {
-        set good [expr {$south && $x < $bucket_west}]
+        set good [expr {$apb_limit ne "" && $south && $x < $apb_limit}]
+        if {$apb_rule eq "clock_pins" && $apb_limit ne ""} {
+            set where [format "is not on the south edge west of clk and rst_n (%.2f um)" [microns $apb_limit]]
+        }
     } else {
         set good 0
     }
     if {!$good} {
         incr misplaced
-        if {$misplaced <= 5} { fail [format "port %s at (%.2f, %.2f) is on the wrong edge" $name [microns $x] [microns $y]] }
+        if {$misplaced <= 5} { fail [format "port %s at (%.2f, %.2f) %s" $name [microns $x] [microns $y] $where] }
     }
 }
-if {!$misplaced} { pass "every signal port on its edge" }
+if {!$misplaced && $apb_limit ne ""} {
+    if {$apb_rule eq "clock_pins"} {
+        pass "every signal port on its edge, the APB, pclk, presetn and scan pins west of clk and rst_n"
+    } else {
+        pass "every signal port on its edge"
+    }
+}
+
+# pin edges and the order along each edge, against the pins of a reference layout
+proc pin_edge {x1 y1 x2 y2 left bottom right top} {
+    set edge west
+    set gap [expr {$x1 - $left}]
+    foreach {side distance} [list east [expr {$right - $x2}] south [expr {$y1 - $bottom}] north [expr {$top - $y2}]] {
+        if {$distance < $gap} {
+            set edge $side
+            set gap $distance
+        }
+    }
+    set along [expr {$edge in {west east} ? ($y1 + $y2) / 2.0 : ($x1 + $x2) / 2.0}]
+    list $edge $along
+}
+
+set order_path [expr {[info exists ::env(PIN_ORDER_DEF)] ? [string trim $::env(PIN_ORDER_DEF)] : ""}]
+if {$order_path ne ""} {
+    set reference {}
+    set reference_units ""
+    set reference_die {}
+    set unparsed {}
+    set section none
+    set readable [expr {![catch {open $order_path} channel]}]
+    if {$readable} {
+        set statement ""
+        while {[gets $channel line] >= 0} {
+            if {$section eq "none"} {
+                if {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> value]} { set reference_units $value }
+                if {[regexp {^\s*DIEAREA\s(.*)} $line -> points]} {
+                    set values [regexp -all -inline -- {-?\d+} $points]
+                    if {[llength $values] >= 4} {
+                        set xs [lmap {x y} $values { set x }]
+                        set ys [lmap {x y} $values { set y }]
+                        set reference_die [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                                               [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+                    }
+                }
+                if {[regexp {^\s*PINS\s+\d+\s*;} $line]} { set section pins }
+                continue
+            }
+            if {[regexp {^\s*END\s+PINS\M} $line]} {
+                set section done
+                break
+            }
+            append statement " " $line
+            while {[set end [string first ";" $statement]] >= 0} {
+                set text [string range $statement 0 [expr {$end - 1}]]
+                set statement [string range $statement [expr {$end + 1}] end]
+                if {![regexp {^\s*-\s+(\S+)} $text -> name]} {
+                    lappend unparsed [string range [string trim $text] 0 40]
+                    continue
+                }
+                if {[regexp {\+\s*USE\s+(POWER|GROUND)\M} $text]} continue
+                # the first PORT of a pin gives its place
+                set ports [regexp -all -indices -inline {\+\s*PORT\M} $text]
+                if {[llength $ports] > 1} { set text [string range $text 0 [expr {[lindex $ports 1 0] - 1}]] }
+                set number {\s*(-?\d+)\s*}
+                if {![regexp "\\+\\s*LAYER\\s+\\S+\[^(+\]*\\($number$number\\)\\s*\\($number$number\\)" $text -> a b c d] ||
+                    ![regexp "\\+\\s*(?:PLACED|FIXED|COVER)\\s*\\($number$number\\)\\s*(FN|FS|FE|FW|N|S|E|W)\\M" $text -> px py orient] ||
+                    [dict exists $reference $name]} {
+                    lappend unparsed $name
+                    continue
+                }
+                # the shape's corners turned by the pin's orientation
+                switch $orient {
+                    N  { lassign [list $a $b $c $d] x1 y1 x2 y2 }
+                    S  { lassign [list [expr {-$a}] [expr {-$b}] [expr {-$c}] [expr {-$d}]] x1 y1 x2 y2 }
+                    W  { lassign [list [expr {-$b}] $a [expr {-$d}] $c] x1 y1 x2 y2 }
+                    E  { lassign [list $b [expr {-$a}] $d [expr {-$c}]] x1 y1 x2 y2 }
+                    FN { lassign [list [expr {-$a}] $b [expr {-$c}] $d] x1 y1 x2 y2 }
+                    FS { lassign [list $a [expr {-$b}] $c [expr {-$d}]] x1 y1 x2 y2 }
+                    FW { lassign [list $b $a $d $c] x1 y1 x2 y2 }
+                    FE { lassign [list [expr {-$b}] [expr {-$a}] [expr {-$d}] [expr {-$c}]] x1 y1 x2 y2 }
+                }
+                dict set reference $name [list [expr {$px + min($x1, $x2)}] [expr {$py + min($y1, $y2)}] \
+                                              [expr {$px + max($x1, $x2)}] [expr {$py + max($y1, $y2)}]]
+            }
+        }
+        close $channel
+    }
+    if {!$readable} {
+        fail "the pin order reference $order_path is unreadable"
+    } elseif {![llength $reference_die] || $reference_units eq ""} {
+        fail "the pin order reference $order_path has no DIEAREA or no UNITS ahead of its pins"
+    } elseif {$section ne "done"} {
+        fail "the pin order reference $order_path has no whole PINS section"
+    } elseif {[llength $unparsed]} {
+        fail "[llength $unparsed] pins of the pin order reference $order_path cannot be parsed: [join [lrange $unparsed 0 4] {, }]"
+    } elseif {![dict size $reference]} {
+        fail "the pin order reference $order_path has no signal pin"
+    } else {
+        dict for {name box} $reference {
+            dict set reference $name [pin_edge {*}$box {*}$reference_die]
+        }
+        set layout {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+            set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            dict set layout [$bterm getName] [pin_edge [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                                                 [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+        }
+        set order_failures 0
+        set extra [lmap name [dict keys $layout] { if {[dict exists $reference $name]} continue; set name }]
+        set absent [lmap name [dict keys $reference] { if {[dict exists $layout $name]} continue; set name }]
+        if {[llength $extra] || [llength $absent]} {
+            incr order_failures
+            fail [format "the signal ports differ from %s: %d only in the layout (%s), %d only there (%s)" $order_path \
+                      [llength $extra] [join [lrange $extra 0 2] {, }] [llength $absent] [join [lrange $absent 0 2] {, }]]
+        }
+
+        set moved 0
+        set edges {west {} east {} south {} north {}}
+        dict for {name place} $layout {
+            if {![dict exists $reference $name]} continue
+            lassign [dict get $reference $name] reference_edge reference_along
+            lassign $place edge along
+            if {$edge ne $reference_edge} {
+                incr moved
+                if {$moved <= 5} { fail "port $name is on the $edge edge, on the $reference_edge edge in $order_path" }
+                continue
+            }
+            dict lappend edges $edge [list $name $reference_along $along]
+        }
+        if {$moved} {
+            incr order_failures
+            if {$moved > 5} { fail "$moved ports in all are on another edge than in $order_path" }
+        }
+
+        set swapped 0
+        set counts {}
+        dict for {edge ports} $edges {
+            lappend counts "[llength $ports] $edge"
+            set ports [lsort -real -index 1 [lsort -real -index 2 $ports]]
+            foreach first [lrange $ports 0 end-1] second [lrange $ports 1 end] {
+                lassign $first first_name first_reference first_along
+                lassign $second second_name second_reference second_along
+                if {$first_reference == $second_reference || $first_along < $second_along} continue
+                incr swapped
+                if {$swapped <= 5} {
+                    fail [format "ports %s and %s are in the other order along the %s edge than in %s (%.3f and %.3f um there, %.3f and %.3f um here)" \
+                              $first_name $second_name $edge $order_path \
+                              [expr {$first_reference / double($reference_units)}] [expr {$second_reference / double($reference_units)}] \
+                              [microns $first_along] [microns $second_along]]
+                }
+            }
+        }
+        if {$swapped} {
+            incr order_failures
+            fail "$swapped neighbouring pairs of ports out of the order of $order_path"
+        }
+        if {!$order_failures} {
+            pass "pin edges and order as in $order_path: [dict size $layout] signal ports, [join $counts {, }]"
+        }
+    }
+}
 
 # routing layers
 set tech [ord::get_db_tech]

@@ -8,6 +8,7 @@ from decimal import Decimal, InvalidOperation, ROUND_HALF_EVEN
 STEP = Decimal("0.0005")
 SHOWN = 20
 SUPPLY_USES = ("POWER", "GROUND")
+EDGES = ("west", "east", "south", "north")
 HEADER_KEYS = ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY")
 TOP_STATEMENTS = ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE", "MANUFACTURINGGRID")
 TOP_BLOCKS = ("UNITS", "PROPERTYDEFINITIONS")
@@ -104,7 +105,7 @@ def read_abstract(path):
 
 def read_macro(words):
     name = words.take("MACRO")
-    macro = {"name": name, "header": {}, "pins": {}}
+    macro = {"name": name, "header": {}, "pins": {}, "obstructions": Counter()}
     context = "MACRO %s" % name
     while True:
         word = words.take(context)
@@ -118,8 +119,15 @@ def read_macro(words):
                 words.fail("a second PIN %s" % pin["name"])
             macro["pins"][pin["name"]] = pin
         elif word == "OBS":
+            layer = None
             while words.peek() != "END":
-                words.statement("OBS")
+                values = words.statement("OBS")
+                if values and values[0] == "LAYER":
+                    layer = values[1] if len(values) > 1 else None
+                elif layer is None:
+                    words.fail("OBS shape ahead of any LAYER in %s" % context)
+                else:
+                    macro["obstructions"][layer] += 1
             words.take("OBS")
         elif word == "END":
             words.expect(name, context)
@@ -225,7 +233,7 @@ def shapes_text(shapes):
     return text or "nothing"
 
 
-def compare_pin(name, reference, candidate, findings):
+def compare_kind(name, reference, candidate, findings):
     for key in ("DIRECTION", "USE", "SHAPE"):
         if reference[key] != candidate[key]:
             findings.append("pin %s: %s %s in the reference, %s in the candidate" % (
@@ -233,7 +241,11 @@ def compare_pin(name, reference, candidate, findings):
     if reference["ports"] != candidate["ports"]:
         findings.append("pin %s: %d PORTs in the reference, %d in the candidate" % (
             name, reference["ports"], candidate["ports"]))
-    supply = reference["USE"] in SUPPLY_USES or candidate["USE"] in SUPPLY_USES
+    return reference["USE"] in SUPPLY_USES or candidate["USE"] in SUPPLY_USES
+
+
+def compare_pin(name, reference, candidate, findings):
+    supply = compare_kind(name, reference, candidate, findings)
     reference_counts, candidate_counts = layer_counts(reference), layer_counts(candidate)
     for layer in sorted(set(reference_counts) | set(candidate_counts)):
         ours = Counter({key: count for key, count in reference["shapes"].items() if key[0] == layer})
@@ -255,13 +267,85 @@ def compare_pin(name, reference, candidate, findings):
     return supply
 
 
-def compare(reference, candidate):
+def shape_sizes(pin):
+    sizes = Counter()
+    for (layer, kind, values), count in pin["shapes"].items():
+        left, bottom = min(values[0::2]), min(values[1::2])
+        sizes[(layer, kind, tuple(value - (bottom if index % 2 else left) for index, value in enumerate(values)))] += count
+    return sizes
+
+
+def sizes_text(sizes):
+    listed = sorted(sizes.elements())
+    text = "; ".join("%s %s of %s" % (layer, kind, " x ".join(shown(value) for value in values[2:4]) if kind == "RECT" else
+                                      " ".join(shown(value) for value in values)) for layer, kind, values in listed[:2])
+    if len(listed) > 2:
+        text += " and %d more" % (len(listed) - 2)
+    return text or "nothing"
+
+
+# Where pins may move with the outline, a signal pin keeps its shapes' layers and sizes, and a supply
+# pin its layers; the number of supply straps follows the outline.
+def compare_moved_pin(name, reference, candidate, findings):
+    supply = compare_kind(name, reference, candidate, findings)
+    if supply:
+        ours, theirs = layer_counts(reference), layer_counts(candidate)
+        if set(ours) != set(theirs):
+            findings.append("pin %s: shapes on %s in the reference, on %s in the candidate" % (
+                name, " ".join(sorted(ours)) or "no layer", " ".join(sorted(theirs)) or "no layer"))
+        print("supply %s: %s in the reference, %s in the candidate; layers compared, not places or counts" % (
+            name, counts_text(ours), counts_text(theirs)))
+    else:
+        ours, theirs = shape_sizes(reference), shape_sizes(candidate)
+        if ours != theirs:
+            findings.append("pin %s: %s in the reference, %s in the candidate" % (
+                name, sizes_text(ours - theirs), sizes_text(theirs - ours)))
+    return supply
+
+
+def pin_edge(pin, macro):
+    width, _, height = macro["header"]["SIZE"]
+    xs = [value for _, _, values in pin["shapes"] for value in values[0::2]]
+    ys = [value for _, _, values in pin["shapes"] for value in values[1::2]]
+    gaps = {"west": min(xs), "east": width - max(xs), "south": min(ys), "north": height - max(ys)}
+    edge = min(EDGES, key=lambda side: gaps[side])
+    along = (min(ys) + max(ys)) / 2 if edge in ("west", "east") else (min(xs) + max(xs)) / 2
+    return edge, along
+
+
+def compare_edges(reference, candidate, names, findings):
+    by_edge = {edge: [] for edge in EDGES}
+    for name in names:
+        ours, theirs = reference["pins"][name], candidate["pins"][name]
+        if not ours["shapes"] or not theirs["shapes"]:
+            findings.append("pin %s has no shape to place on an edge" % name)
+            continue
+        (our_edge, our_along), (their_edge, their_along) = pin_edge(ours, reference), pin_edge(theirs, candidate)
+        if our_edge != their_edge:
+            findings.append("pin %s: on the %s edge in the reference, on the %s edge in the candidate" % (
+                name, our_edge, their_edge))
+        else:
+            by_edge[our_edge].append((our_along, their_along, name))
+    for edge, pins in by_edge.items():
+        pins.sort()
+        for (our_first, their_first, first), (our_second, their_second, second) in zip(pins, pins[1:]):
+            if our_first == our_second or their_first < their_second:
+                continue
+            findings.append("pins %s and %s are in the other order along the %s edge: at %s and %s um in the reference, "
+                            "%s and %s um in the candidate" % (first, second, edge, shown(our_first), shown(our_second),
+                                                                shown(their_first), shown(their_second)))
+    return ", ".join("%d %s" % (len(by_edge[edge]), edge) for edge in EDGES)
+
+
+def compare(reference, candidate, mode):
     findings = []
 
-    # outline
+    # outline, which may change in edge-order mode
     if reference["name"] != candidate["name"]:
         findings.append("macro %s in the reference, %s in the candidate" % (reference["name"], candidate["name"]))
     for key in HEADER_KEYS:
+        if key == "SIZE" and mode == "edge-order":
+            continue
         ours, theirs = reference["header"].get(key), candidate["header"].get(key)
         if ours != theirs:
             findings.append("%s %s in the reference, %s in the candidate" % (
@@ -280,14 +364,28 @@ def compare(reference, candidate):
             break
 
     # each shared pin
-    supplies = sum(compare_pin(name, reference["pins"][name], candidate["pins"][name], findings) for name in shared)
-    return findings, len(shared), supplies
+    if mode == "exact":
+        supplies = sum(compare_pin(name, reference["pins"][name], candidate["pins"][name], findings) for name in shared)
+        return findings, len(shared), supplies, None
+    supply_names = [name for name in shared
+                    if compare_moved_pin(name, reference["pins"][name], candidate["pins"][name], findings)]
+    edges = compare_edges(reference, candidate, [name for name in shared if name not in supply_names], findings)
+
+    # obstructions by layer
+    ours, theirs = sorted(reference["obstructions"]), sorted(candidate["obstructions"])
+    if ours != theirs:
+        findings.append("OBS on %s in the reference, on %s in the candidate" % (
+            " ".join(ours) or "no layer", " ".join(theirs) or "no layer"))
+    return findings, len(shared), len(supply_names), edges
 
 
 def main():
     parser = argparse.ArgumentParser(description="compare the outline and pins of two LEF abstracts of one block")
     parser.add_argument("--reference", required=True)
     parser.add_argument("--candidate", required=True)
+    parser.add_argument("--pins", choices=("exact", "edge-order"), default="exact",
+                        help="exact: same outline and pin shapes; edge-order: the outline and pin places may differ, "
+                             "each signal pin's edge and its order along the edge may not")
     arguments = parser.parse_args()
 
     try:
@@ -298,9 +396,14 @@ def main():
 
     print("reference: %s, macro %s, %d pins" % (arguments.reference, reference["name"], len(reference["pins"])))
     print("candidate: %s, macro %s, %d pins" % (arguments.candidate, candidate["name"], len(candidate["pins"])))
-    print("OBS not compared: each implementation has its own obstructions")
-    print("coordinates compared exactly after rounding to %s um" % STEP)
-    findings, pins, supplies = compare(reference, candidate)
+    if arguments.pins == "exact":
+        print("OBS not compared: each implementation has its own obstructions")
+        print("coordinates compared exactly after rounding to %s um" % STEP)
+    else:
+        print("OBS compared by layer alone: each implementation has its own obstructions")
+        print("pins compared by edge and order along it, signal pin shapes by size after rounding to %s um, "
+              "outline not held" % STEP)
+    findings, pins, supplies, edges = compare(reference, candidate, arguments.pins)
 
     for finding in findings[:SHOWN]:
         print("FAIL " + finding)
@@ -311,9 +414,15 @@ def main():
         size = "outline %s" % outline(reference)
     else:
         size = "outline %s in the reference and %s in the candidate" % (outline(reference), outline(candidate))
-    verdict = "same outline and pins" if not findings else "%d difference%s" % (len(findings), "" if len(findings) == 1 else "s")
-    print("check_lef_compare: %d pins compared (%d signal, %d supply), %s, %s" % (
-        pins, pins - supplies, supplies, size, verdict))
+    if findings:
+        verdict = "%d difference%s" % (len(findings), "" if len(findings) == 1 else "s")
+    elif edges is None:
+        verdict = "same outline and pins"
+    else:
+        verdict = "same pins, on the same edges in the same order"
+    placing = "" if edges is None else ", by edge (%s)" % edges
+    print("check_lef_compare: %d pins compared (%d signal, %d supply)%s, %s, %s" % (
+        pins, pins - supplies, supplies, placing, size, verdict))
     return 1 if findings else 0
 
 
