@@ -64,7 +64,7 @@ synth: $(BUILD)/synth/$(DESIGN).v
 
 # floorplan: die, macros, scan swap, taps, grid and pins
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v $(SDC_FILES) $(FLOW_LIB) flow/floorplan.tcl \
-                                  flow/pdn.tcl flow/pins.tcl tools/tools.mk $(STACK_FILES) $(PIN_SOURCE_DEF) FORCE
+                                  flow/pdn.tcl flow/pins.tcl tools/tools.mk $(STACK_FILES) $(PIN_SOURCE_DEF) $(PIN_ORDER_DEF) FORCE
 	$(sums)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
@@ -183,3 +183,7 @@ include drop_count.mk
 include mutants_drop_count.mk
 include grade_reports.mk
 include analysis.mk
+include compact.mk
+include compact_checks.mk
+include grid.mk
+include congestion.mk

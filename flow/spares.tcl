@@ -93,6 +93,18 @@ foreach {role cell} $spare_cells {
     dict set masters $role $master
     incr group_width [$master getWidth]
 }
+# SPARE_FIX_PLACES (1) fixes each group at its place before legalization and keeps the places off
+# the taps, since legalization can push a group a row over the edge of a channel; with 0 the
+# groups are legalized with the other cells.
+set fix_places $::env(SPARE_FIX_PLACES)
+set taps {}
+if {$fix_places} {
+    foreach inst [$block getInsts] {
+        if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        lappend taps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 set places {}
 set listing [open $build/place/spares/places.tsv w]
 foreach row [$block getRows] {
@@ -105,6 +117,7 @@ foreach row [$block getRows] {
     for {set x [$box xMin]} {$x + $group_width <= [$box xMax]} {incr x [expr {$site * round(2.0 * $dbu / $site)}]} {
         if {![inside [expr {$x + $group_width / 2}] [expr {($y1 + $y2) / 2}] $served]} continue
         if {[overlaps $x $y1 [expr {$x + $group_width}] $y2 $forbidden]} continue
+        if {$fix_places && [overlaps $x $y1 [expr {$x + $group_width}] $y2 $taps]} continue
         puts $listing "[llength $places]\t[expr {($x + $group_width / 2) / double($dbu)}]\t[expr {($y1 + $y2) / 2 / double($dbu)}]"
         lappend places [list $x $y1 $y2 [$row getOrient]]
     }
@@ -133,7 +146,7 @@ foreach place [lsort -integer -index 0 [lsort -integer -index 1 $places]] {
         set inst [odb::dbInst_create $block [dict get $masters $role] ${group}_$role]
         $inst setOrient $orient
         $inst setLocation $x $y1
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus [expr {$fix_places ? "FIRM" : "PLACED"}]
         incr x [[dict get $masters $role] getWidth]
         lappend cells $inst
     }
