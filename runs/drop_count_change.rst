@@ -70,7 +70,7 @@ In the scratch session every drawn wire is held as special wiring. A net that ga
 
     eco_drc: 18 violations in the box (34258 38470 71042 62780) in database units, 0 not in the baseline
 
-The 18 markers of the base's region (10 end-of-line keepouts, 5 metal spacings and 3 corner spacings, on nets that the change does not touch) are the base's own, and sign-off's DRC of the base passed on its sampled windows. ``make GRADE=1200 change-drc-fails`` sees the check refuse the base's region against an empty baseline.
+The 18 markers of the base's region (10 end-of-line keepouts, 5 metal spacings and 3 corner spacings, on nets that the change does not touch) are the base's own, and sign-off's DRC of the base passed on its sampled windows. A later check over the whole die found them to be false markers of the checker's windows, which move with the global routing cells while the layout does not (run record Router's design rule check over the whole die). ``make GRADE=1200 change-drc-fails`` sees the check refuse the base's region against an empty baseline.
 
 Timing
 ------
