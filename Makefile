@@ -187,3 +187,4 @@ include compact.mk
 include compact_checks.mk
 include grid.mk
 include congestion.mk
+include router_drc.mk
