@@ -21,6 +21,8 @@ export PIN_ORDER_DEF          =
 
 # power grid: distance between feed points of one rail, in um, along both axes
 export POWER_FEED_PITCH       = 40.0
+# M6 straps on each side of a feed row, beside its own
+export FEED_ROW_STRAPS        = 3
 
 # placement
 export PLACE_DENSITY          = 0.60

@@ -31,8 +31,11 @@ export APB_PINS_WEST_OF   = clock_pins
 $(PIN_ORDER_DEF):
 	@echo "compact: no $@, which 'make eco-layout' writes for release 1.1"; exit 1
 
-# power grid: 35 feed points on the smaller core
-export POWER_FEED_PITCH   = 36.0
+# power grid: 44 feed points on the smaller core, since 35 at a 36 um pitch left the drop over the
+# 2.5% per rail that the block is given (run record Grid and drop of the compact derivative); at
+# this pitch each feed row has room for two more M6 straps on each side, not three
+export POWER_FEED_PITCH   = 34.02
+export FEED_ROW_STRAPS    = 2
 
 # clock trees: double spacing on the upper half of the levels, the trunks
 export CTS_NDR            = half

@@ -24,9 +24,15 @@ foreach {layer width} {M5 0.312 M6 0.288 M7 0.544} {
 # Three more M6 straps on each side of every feed row spread a feed point's current along the row
 # before it turns into the M7 and M5 straps. pdngen silently drops a strap that stands less than
 # 0.144 um from another on its layer, so these stand 0.16 um apart.
+# Below a feed pitch of about 37 um the outer pair falls within 0.144 um of the other net's core
+# straps, so FEED_ROW_STRAPS gives the straps on each side that the pitch leaves room for.
 set row_step 0.704
+set sides {}
+for {set side 1} {$side <= $::env(FEED_ROW_STRAPS)} {incr side} {
+    set sides [concat [expr {-$side}] $sides $side]
+}
 foreach {net first_row} [list VDD [expr {$feed_pitch / 2}] VSS $feed_pitch] {
-    foreach side {-3 -2 -1 1 2 3} {
+    foreach side $sides {
         add_pdn_stripe -grid core -layer M6 -width 0.544 -pitch $feed_pitch \
             -offset [expr {$first_row + $side * $row_step}] -nets $net
     }
