@@ -6,6 +6,8 @@ ROUTER_DRC_FOLDER   ?= $(BUILD)/checks/router_drc
 ROUTER_DRC_EXPECTED ?= 0
 ROUTER_DRC_GCELL    ?=
 ROUTER_DRC_CASES    := tests/cases/router_drc
+# the session that runs the check: OpenROAD by default, or the router's own (PNR_RUN)
+ROUTER_DRC_RUN      ?= openroad -no_splash -exit
 
 .PHONY: router-drc router-drc-fails
 
@@ -13,7 +15,7 @@ router-drc: $(STACK)/stamp
 	@test -f $(ROUTER_DRC_DEF) || { echo "router_drc: no layout $(ROUTER_DRC_DEF)"; exit 1; }
 	@mkdir -p $(ROUTER_DRC_FOLDER)
 	@ROUTER_DRC_DEF=$(ROUTER_DRC_DEF) ROUTER_DRC_REPORT=$(ROUTER_DRC_FOLDER)/drc.rpt ROUTER_DRC_EXPECTED=$(ROUTER_DRC_EXPECTED) \
-	    ROUTER_DRC_GCELL=$(ROUTER_DRC_GCELL) openroad -no_splash -exit scripts/check_router_drc.tcl > $(ROUTER_DRC_FOLDER)/check.log 2>&1; \
+	    ROUTER_DRC_GCELL=$(ROUTER_DRC_GCELL) $(ROUTER_DRC_RUN) scripts/check_router_drc.tcl > $(ROUTER_DRC_FOLDER)/check.log 2>&1; \
 	    status=$$?; grep -E '^(router_drc|Error)' $(ROUTER_DRC_FOLDER)/check.log; \
 	    grep -q '^router_drc: total ' $(ROUTER_DRC_FOLDER)/check.log || { tail -5 $(ROUTER_DRC_FOLDER)/check.log; exit 1; }; \
 	    exit $$status
@@ -27,6 +29,11 @@ router-drc-fails: $(STACK)/stamp
 	    echo "router_drc passed $(ROUTER_DRC_CASES)/spacing.def"; exit 1; fi
 	@grep -q '^router_drc: Metal Spacing  *M2  *[1-9]' $(ROUTER_DRC_FOLDER)/case_spacing.log || \
 	    { tail -5 $(ROUTER_DRC_FOLDER)/case_spacing.log; exit 1; }
+	@if ROUTER_DRC_DEF=$(ROUTER_DRC_CASES)/spacing.def ROUTER_DRC_REPORT=$(ROUTER_DRC_FOLDER)/case_spacing_router.rpt \
+	    $(PNR_RUN) scripts/check_router_drc.tcl > $(ROUTER_DRC_FOLDER)/case_spacing_router.log 2>&1; then \
+	    echo "router_drc passed $(ROUTER_DRC_CASES)/spacing.def in the router's session"; exit 1; fi
+	@grep -q '^router_drc: Metal Spacing  *M2  *[1-9]' $(ROUTER_DRC_FOLDER)/case_spacing_router.log || \
+	    { tail -5 $(ROUTER_DRC_FOLDER)/case_spacing_router.log; exit 1; }
 	@if ROUTER_DRC_RECOUNT=1 ROUTER_DRC_REPORT=$(ROUTER_DRC_CASES)/corrupt.rpt \
 	    openroad -no_splash -exit scripts/check_router_drc.tcl > $(ROUTER_DRC_FOLDER)/case_corrupt.log 2>&1; then \
 	    echo "router_drc passed $(ROUTER_DRC_CASES)/corrupt.rpt"; exit 1; fi
@@ -66,8 +73,12 @@ router-drc-windows-fails:
 # the four shipped layouts: release 1.1, the grade's base and change, and the compact derivative
 ROUTER_DRC_SHIPPED := $(DESIGN)_eco/layout $(DESIGN)_1200/final $(DESIGN)_1200_eco/layout $(DESIGN)_compact/final
 
+# Each must give no marker in the router's own session, which checks the die as one window, and
+# none that OpenROAD's reports at every cell size.
 router-drc-shipped:
 	@status=0; for layout in $(ROUTER_DRC_SHIPPED); do \
-	    $(CHECK_MAKE) router-drc-windows ROUTER_DRC_DEF=build/$$layout/$(DESIGN).def \
-	        ROUTER_DRC_FOLDER=build/router_drc/$$(echo $$layout | tr / _) || status=1; \
+	    folder=build/router_drc/$$(echo $$layout | tr / _); echo "router_drc: $$layout"; \
+	    $(CHECK_MAKE) router-drc ROUTER_DRC_DEF=build/$$layout/$(DESIGN).def ROUTER_DRC_FOLDER=$$folder/router \
+	        ROUTER_DRC_RUN="$(PNR_RUN)" ROUTER_DRC_EXPECTED=0 || status=1; \
+	    $(CHECK_MAKE) router-drc-windows ROUTER_DRC_DEF=build/$$layout/$(DESIGN).def ROUTER_DRC_FOLDER=$$folder || status=1; \
 	done; exit $$status

@@ -93,12 +93,17 @@ Every class in the table, on every layer and in all three layouts, is an artefac
 Use of the check
 ----------------
 
-``make router-drc`` fails on any count other than ``ROUTER_DRC_EXPECTED`` (0 by default), so on these layouts it fails::
+``make router-drc`` fails on any count other than ``ROUTER_DRC_EXPECTED`` (0 by default), so in an OpenROAD session it fails on these layouts::
 
     router_drc: total 162 markers in build/router_drc/base/drc.rpt
     router_drc: FAIL 162 markers where 0 are expected
 
-A run with ``ROUTER_DRC_GCELL=600`` moves the windows. A marker that appears at both cell sizes deserves a look at the shapes. ``make router-drc-fails`` sees the check refuse a DEF with two M2 wires 12 nm apart end to end (4 markers, 1 Metal Spacing) and a report with a cut-off box line. A whole-die call takes about 2 minutes on 4 threads.
+A shipped layout is therefore judged in two ways (``make router-drc-shipped``, which ``make signoff`` runs on release 1.1, the base, the change and the compact derivative). The check runs once in the router's own session (``ROUTER_DRC_RUN`` set to the router's command line), which checks the die as one window and must report no marker. It then runs in OpenROAD at three global routing cell sizes, the DEF's 0.57 um, 0.50 um and 0.60 um (``make router-drc-windows``), and ``scripts/compare_router_drc.py`` fails on any marker that all three runs report at the same place, rule and layer, since a real fault stays where it is when the windows move. On the base the three runs give 162, 161 and 109 markers and none in all three; pairwise, 0.57 and 0.60 um share 2 and 0.50 and 0.60 um share 26. ``make router-drc-fails`` sees the check refuse a DEF with two M2 wires 12 nm apart end to end in both sessions (4 markers in OpenROAD, 3 in the router's, 1 Metal Spacing on M2 in each) and a report with a cut-off box line, and ``make router-drc-windows-fails`` sees the comparison refuse a marker that every run reports and an unreadable report. A whole-die call takes about 2 minutes on 4 threads in OpenROAD and 2 seconds in the router.
+
+The compact derivative
+----------------------
+
+On the compact derivative's final DEF (``build/hj_slice_compact/final/hj_slice.def``, flow of commit 3b44242) the router's session reports 0 markers, and OpenROAD reports 144, 125 and 132 at the three cell sizes, none in all three. The 144 at the DEF's own cells fall into the same classes as the others' (corner spacing 21, end-of-line keepout 84, end-of-line spacing 10, metal spacing 23, minimum width 6), so the derivative's flow makes no class of its own.
 
 Not checked
 -----------
