@@ -54,6 +54,25 @@ hj_slice_1200_eco,setup_slack_ns,0.025675
 hj_slice_1200_eco,synth_cells,13543
 hj_slice_1200_eco,timed_endpoints,21564
 hj_slice_1200_eco,wire_length_um,243566
+hj_slice_compact,bench_block_latency_beyond_24_cycles,45
+hj_slice_compact,bench_block_latency_cycles,10
+hj_slice_compact,bench_build_tuples_per_kcycle,1000
+hj_slice_compact,bench_cmd_busy_tail_pclk,12
+hj_slice_compact,bench_probe_latency_cycles,8
+hj_slice_compact,bench_probe_tuples_per_kcycle,1000
+hj_slice_compact,cell_area_um2,2901.3
+hj_slice_compact,core_area_um2,26888.4
+hj_slice_compact,die_area_um2,28345
+hj_slice_compact,excepted_endpoints,1900
+hj_slice_compact,exceptions,20
+hj_slice_compact,hold_slack_ns,0.013092
+hj_slice_compact,max_delays_ns,15.938
+hj_slice_compact,period_ns,0.938
+hj_slice_compact,power_mw,139.567
+hj_slice_compact,setup_slack_ns,0.041084
+hj_slice_compact,synth_cells,13480
+hj_slice_compact,timed_endpoints,21564
+hj_slice_compact,wire_length_um,254875
 hj_slice_eco,bench_block_latency_beyond_24_cycles,45
 hj_slice_eco,bench_block_latency_cycles,10
 hj_slice_eco,bench_build_tuples_per_kcycle,1000
