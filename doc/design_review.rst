@@ -246,3 +246,45 @@ The plan's section Spare cells and a metal-only change (release 2.1) was reviewe
      - The release run of ``make signoff`` (run record Release 2.1).
 
 The reviewer's area for the spares, 1.47 um2 a group, holds (45.6 um2 for the 31 groups that the cover took). The counter's timing and the resets and CLEAR on a saturated counter were left to the change's tests and sign-off: the saturation run reads the counter after a CLEAR and after ``rst_n`` from saturation, and the path through the new gates has more than 100 ps of setup at SS in the flow's timing (run record Metal-only change of release 2.1).
+
+Release 3.0: the compact derivative
+-----------------------------------
+
+The plan's section Compact derivative (release 3.0) and its draft limits were reviewed against the requirements, the project's flow and records: the outline, the band and column widths, the pin slots per edge, the feed points and the drop, the M7 share, the cell room and the run order. D1 to D5 below are the findings, with how each is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The requirements' starting utilization of 52% and a die of 29,000 um2 cannot both hold: the planned core gives 61.5% before taps, and the floorplan check fails any start more than 2 points from 52%.
+     - serious
+     - The derivative's start is its own figure, which its outline gives; the floorplan check reads the figure for each level from its settings (``START_UTILIZATION``), 52 for every earlier level and 63 for the shipped outline (63.5% with taps).
+     - The floorplan check on every layout of ``make signoff``; ``make GRADE=compact compact-util-fails`` sees it refuse the derivative's layout with 52.
+   * - D2
+     - At a 40 um feed pitch the smaller core holds 27 feed points, and the drop would come to about 3% per rail; sign-off's drop cannot run before routing.
+     - serious
+     - The drop was read on the placed layouts with OpenROAD's solver and by sign-off on the first routed layouts. The plan's 36 um (35 points) gave 2.75% and 2.67% on the shipped outline, over the 2.5% aim, so the pitch is 34.02 um, 44 points, with M7 at 29.5% of its tracks.
+     - Run record Grid and drop of the compact derivative; sign-off's ir check and the grid track check of the release run.
+   * - D3
+     - The 123 APB, ``pclk``, ``presetn`` and scan pins would need to stand in the 5 um between the core's west end and the bucket store, which the floorplan check holds, and the register corner's rows fall under the tap script's least row piece.
+     - serious
+     - For this level those pins stand anywhere west of ``clk`` and ``rst_n`` (``APB_PINS_WEST_OF = clock_pins``), in release 1.1's order and at its distances from the west end, with their wires on M5 over the western bucket macros. The register file and its crossings stand in the west column and the band.
+     - The floorplan check's pin rules and ``make compact-check-fails`` (a pin on the wrong edge, a pin out of order, an APB pin east of ``clk``); sign-off's frozen pin order; the APB budget in sign-off's slack check.
+   * - D4
+     - ``make signoff`` gains a flow and a fifth sign-off run; a fourth overlapping run was once ended for memory, and the derivative's pin order needs release 1.1's final DEF.
+     - moderate
+     - The derivative's flow starts once release 1.1's layout exists and its sign-off once the change's has ended; ``make signoff`` checks free disk first.
+     - The release run of ``make signoff`` (run record Release 3.0).
+   * - D5
+     - The plan's smallest die of about 196 x 140 um gives a core under the 192.2 um that the floorplan script needs beside the north row.
+     - minor
+     - The floor is a core of 192.24 x 136.08 um (die 196.56 x 140.40 um, 27,597 um2), which was built as outline C.
+     - Run record Floorplan study of the compact derivative.
+
+Congestion was estimated by track counts in the review; it was read at global route of each outline instead (run record Floorplan study of the compact derivative). The skew of the clock trees and how sign-off applies ``pin_order`` on a new outline were left open there: the release run's clock tree check gives the first, and sign-off's frozen check passed the pin order on each routed outline.

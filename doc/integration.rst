@@ -672,3 +672,159 @@ Views of release 2.1
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make GRADE=1200 change-views`` writes the views of the changed layout into ``build/hj_slice_1200_eco/views/``, the views of section Views made from its database, and ``make GRADE=1200 change-views-readback`` reads them back and compares its abstract with release 1.1's. The abstract is release 1.1's in outline and every pin. The Liberty models differ from release 2.0's by the change's gates and by the base's new clock tree, which is shorter than release 2.0's (run record Liberty models of the 1.2 GHz grade).
+
+Release 3.0: the compact derivative
+-----------------------------------
+
+Release 3.0 is release 2.1's function implemented again at release 1.1's targets on a die of 28,345 um2, 17.1% less than release 1.1's (plan, section Compact derivative (release 3.0)). Its ports, their sides and their order along each edge, its clocks, resets, port budgets, bring-up and scan modes are those of release 1.1, and DROP_COUNT saturates at 0xFFFF as in release 2.1 (section DROP_COUNT). What differs for the chip is the outline and the pins' positions, the grid and its feed points, and the views. The figures of this section come from the run record Release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Release 1.1
+     - Release 3.0
+   * - Die
+     - 217.89 x 156.87 um (34,180 um2)
+     - 199.206 x 142.29 um (28,345 um2)
+   * - Core
+     - 213.57 x 152.55 um, eight rows inside the die
+     - 194.886 x 137.97 um, eight rows inside the die
+   * - Macros
+     - 24, in three rows of facing pairs
+     - the same rows, pairs, orientations and channels
+   * - Cells
+     - 17,487 placed
+     - 18,220 placed, 450 of them spares
+   * - Worst setup slack, function mode, SS
+     - +48.4 ps
+     - +41.1 ps
+   * - Worst hold slack, SS and FF
+     - +33.4 ps, +12.5 ps
+     - +32.1 ps, +13.1 ps
+   * - Power at the workload, TT
+     - 139.26 mW
+     - 139.57 mW
+   * - Feed points, VDD and VSS
+     - 20 and 15, every 40 um
+     - 24 and 20, every 34.02 um
+   * - Static drop, TT, VDD and VSS
+     - 2.23%, 2.44%
+     - 1.98%, 2.21%
+   * - DROP_COUNT after 65,535 drops
+     - wraps to 0
+     - holds 0xFFFF
+
+Outline and pins of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep their layers, shapes (0.024 x 0.084 um, touching the die edge) and spacing, their edges, and release 1.1's order along each edge. Each edge's group has moved as one with the smaller outline, so that the chip's wiring to the slice keeps its order and only its positions change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 33 33
+
+   * - Interface
+     - Edge
+     - Layer
+     - Release 1.1
+     - Release 3.0
+   * - Tuple input, 67 pins
+     - west
+     - M4
+     - y from 53.100 to 89.388 um
+     - y from 38.508 to 74.796 um
+   * - Match output, 291 pins
+     - east
+     - M4
+     - y from 38.508 to 75.180 um
+     - y from 30.972 to 67.644 um, at x = 199.206 um
+   * - ``clk``, ``rst_n``
+     - south
+     - M5
+     - x 91.980 and 99.852 um
+     - x 74.172 and 82.044 um, in the bucket store's channel under the clock root
+   * - APB, ``pclk``, ``presetn``, scan, 123 pins
+     - south
+     - M5
+     - x from 3.180 to 24.396 um
+     - the same x, from 3.180 to 24.396 um
+
+The APB and scan pins keep their x, and on this outline most of them stand under the westernmost bucket macro (``u_bucket_bank0`` from x = 6.8 um), whose wires leave them on M5 over the macro. Sign-off's frozen check holds the ports and the pin order against release 1.1's final layout, and the project's comparison of the LEF abstracts gives "485 pins compared (483 signal, 2 supply), by edge (67 west, 291 east, 125 south, 0 north), same pins, on the same edges in the same order". Like release 1.1's, the abstract blocks every layer from M1 to M7 over the die but at the pins.
+
+The port budgets of section Port timing hold as written. The margins at SS, the largest delay outside the block at which each group still closes, are these (``make GRADE=compact report-port-margins``, release 1.1's from the same report on its layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Group
+     - Budget
+     - Release 1.1
+     - Release 3.0
+   * - Tuple inputs
+     - 610 ps
+     - 662.4 ps
+     - 647.7 ps
+   * - ``s_tuple_tready``
+     - 610 ps
+     - 757.9 ps
+     - 730.3 ps
+   * - ``m_match_tready``
+     - 420 ps
+     - 590.3 ps
+     - 620.1 ps
+   * - Match outputs
+     - 420 ps
+     - 643.7 ps
+     - 717.2 ps
+   * - APB inputs
+     - 2,000 ps
+     - 4,201.7 ps
+     - 4,164.6 ps
+   * - APB outputs
+     - 2,000 ps
+     - 4,655.2 ps
+     - 4,648.2 ps
+
+Clocks of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees are built with a non-default rule of double spacing on their trunks, as release 2.1's are, and no clock path slew limit is set, as in release 1.1. At SS the ``clk`` tree reaches its flops at 248.7 ps on average with 18.6 ps of skew (release 1.1: 231.2 ps and 21.8 ps), and ``pclk`` at 114.6 ps with 3.8 ps (117.3 ps and 8.9 ps). The worst slew on any pin of the trees is 59.0 ps at SS, 45.0 ps at TT and 41.4 ps at FF (release 1.1: 59.4, 50.7 and 47.5 ps).
+
+Power and feed points of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps release 1.1's layers and widths with the pitch set for the smaller core: one strap of each net on M5, M6 and M7 every 34.02/7 = 4.86 um, VDD at x and y = 4.590 + 4.86 i um and VSS at 7.020 + 4.86 i um, and two more M6 straps of 0.544 um on each side of every feed row at 0.704 um steps (three in release 1.1, for which this pitch leaves no room). The grid takes 19.3% of the M5 tracks, 34.2% of M6 and 29.5% of M7, within the 30% of the chip's power plan. The M7 straps run from y = 2.151 to 140.139 um and are the supply pins.
+
+The chip supplies each rail at 44 feed points, each a 0.544 um square on an M7 strap of its rail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Rail
+     - Points
+     - x (um)
+     - y (um)
+   * - VDD
+     - 24
+     - 19.170, 53.190, 87.210, 121.230, 155.250, 189.270
+     - 19.170, 53.190, 87.210, 121.230
+   * - VSS
+     - 20
+     - 36.180, 70.200, 104.220, 138.240, 172.260
+     - 36.180, 70.200, 104.220, 138.240
+
+At 139.6 mW and 0.7 V each rail carries about 199 mA, 8.3 mA a VDD point and 10.0 mA a VSS point on average. Sign-off reads a drop of 1.98% on VDD (13.8 mV at ``u_desc_bank1.u_ram``) and 2.21% on VSS (15.5 mV at ``u_bucket_bank0.u_ram``), within the block's 2.5% share of section Drop budget, so the chip keeps its 0.5%. The power for the drop is that of section Power used for the drop, with the same macro figures.
+
+Scan of release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+The 16 chains of section Scan are stitched afresh on the derivative's placement, each of one clock domain (270 flops on chains 0 to 12, 259 on chain 13, 254 on chains 14 and 15), and the 30 spare flops are in no chain. At SS a change of ``scan_en`` needs 980.1 ps before the next ``clk`` edge (962.6 ps before ``pclk``), against 1,089.9 ps in release 1.1, still more than the 938 ps period.
+
+Views of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=compact views`` writes the views of section Views from the derivative's final database into ``build/hj_slice_compact/views/``, and ``make GRADE=compact views-readback`` reads them back. The sign-off configuration is ``signoff/hj_slice_compact.toml``.

@@ -116,7 +116,7 @@ Every output comes straight from a flip-flop. All ports except ``pclk``, ``prese
 Speed grades
 ~~~~~~~~~~~~
 
-The slice is delivered in two speed grades, release 1.1 and the 1.2 GHz grade. The grade was first released as release 2.0, with the RTL of release 1.1, and is delivered from release 2.1 with one change of function made on its masks: DROP_COUNT saturates instead of wrapping (section Registers). Both grades have the ports above on the same pins, and the same registers, resets and test modes. The rules and cycle counts of this document hold for both. The two grades differ in the function-mode rate of ``clk``, in the port budgets that follow from it, and from release 2.1 in DROP_COUNT. A budget is the delay that the block leaves outside it on each port, counted from the mean clock arrival at the block's registers, as the integration notes give in section Port timing.
+The slice is delivered in two speed grades, release 1.1 and the 1.2 GHz grade. The grade was first released as release 2.0, with the RTL of release 1.1, and is delivered from release 2.1 with one change of function made on its masks: DROP_COUNT saturates instead of wrapping (section Registers). Both grades have the ports above on the same pins, and the same registers, resets and test modes. The rules and cycle counts of this document hold for both. The two grades differ in the function-mode rate of ``clk``, in the port budgets that follow from it, and from release 2.1 in DROP_COUNT. Release 3.0 is release 2.1's function at release 1.1's rates on a smaller outline, so it saturates DROP_COUNT and otherwise behaves as release 1.1; its ports, registers, resets and test modes are those above, with the pins in release 1.1's order along each edge. A budget is the delay that the block leaves outside it on each port, counted from the mean clock arrival at the block's registers, as the integration notes give in section Port timing.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +147,7 @@ The slice is delivered in two speed grades, release 1.1 and the 1.2 GHz grade. T
      - 9.38 ns
      - 8.33 ns
    * - DROP_COUNT after 65,535 drops
-     - Wraps to 0
+     - Wraps to 0 in release 1.1, holds 0xFFFF in release 3.0
      - Wraps to 0 in release 2.0, holds 0xFFFF from release 2.1
 
 The bounds in ``pclk`` cycles of section Registers hold at the grade's function-mode rates as well, because only the core clock is faster.
@@ -254,7 +254,7 @@ Cases where requests meet
    * - Main and overflow entries reach 2,048
      - Further build tuples are dropped as described above; probes are unaffected.
    * - A drop while DROP_COUNT holds 0xFFFF
-     - From release 2.1 DROP_COUNT stays at 0xFFFF and DROP_ERROR stays 1 until ``rst_n`` or a CLEAR clears both; BUILD_COUNT still counts the tuple. Release 1.1 and release 2.0 wrap DROP_COUNT to 0.
+     - In releases 2.1 and 3.0 DROP_COUNT stays at 0xFFFF and DROP_ERROR stays 1 until ``rst_n`` or a CLEAR clears both; BUILD_COUNT still counts the tuple. Release 1.1 and release 2.0 wrap DROP_COUNT to 0.
    * - Overflow store full in COMPACTED
      - The late insert spills to the main chain; the next probe or RELINK starts a pass, which folds all 256 overflow entries into the chain store and frees the overflow store.
 
@@ -322,7 +322,7 @@ The register file is in the APB clock domain. Every access completes without wai
    * - 0x020
      - DROP_COUNT
      - RO
-     - Build tuples dropped, 16 bits. From release 2.1 it saturates at 0xFFFF.
+     - Build tuples dropped, 16 bits. Releases 2.1 and 3.0 saturate it at 0xFFFF.
    * - 0x024
      - SPILL_COUNT
      - RO
@@ -336,7 +336,7 @@ The register file is in the APB clock domain. Every access completes without wai
      - RW
      - Hash mask i at 0x040 + 4i. Not reset; software writes all nine before the first CLEAR.
 
-The counters wrap, except DROP_COUNT from release 2.1 on, which holds 0xFFFF once it gets there, so that software reading it now and then can tell that more than 65,535 build tuples were dropped. The counters, OCCUPANCY and the drop error are cleared by ``rst_n`` and when a CLEAR starts its sweep.
+The counters wrap, except DROP_COUNT in releases 2.1 and 3.0, which holds 0xFFFF once it gets there, so that software reading it now and then can tell that more than 65,535 build tuples were dropped. The counters, OCCUPANCY and the drop error are cleared by ``rst_n`` and when a CLEAR starts its sweep.
 
 .. list-table:: STATUS
    :header-rows: 1

@@ -613,3 +613,136 @@ The counter's flops are scan flops with only a QN output, so the layout holds th
      - hold' = (increment & all ones) | (hold & hold), onto the old hold net
 
 The change's own configuration is ``signoff/hj_slice_1200_eco.toml``, recorded as ``hj_slice_1200_eco``. It includes the grade's locked limits, power settings and seven-metal LEF, takes the resynthesized patched RTL as ``files.synth``, and runs the grade's bench runs on the patched testbench. Its [frozen] table starts from the base's final DEF and keeps ports, pins, pin order, outline, the clock tree and the base layers, and holds M5, M6, M7, V4, V5 and V6 as layers; its goals hold the cells added, removed, moved and resized at 0 and the nets routed again at 30, the number of nets that the change touches (``build/hj_slice_1200_eco/layout/touched.tsv``).
+
+Compact derivative (release 3.0)
+--------------------------------
+
+Release 1.1's outline was derived at a starting utilization of 52%, so about half of its die holds neither macros nor cells: 14,466 um2 of macros and about 2,800 um2 of placed cells in 34,180 um2. Release 3.0 is a second implementation of release 2.1's function at release 1.1's 1.066 GHz targets on a smaller outline, so that the chip's 32 slices take less die. It keeps every macro, unit, port and target, and only its starting utilization follows from the outline. Releases 1.0, 1.1, 2.0 and 2.1 keep their outline and their 52% start, and their layouts rebuild unchanged.
+
+The derivative is built by the same flow scripts with its own settings (``flow/grade_compact.mk``, ``make GRADE=compact``) in build/hj_slice_compact/. Its sources are the frozen RTL with release 1.1's status copy patch and release 2.1's DROP_COUNT patch, which ``make compact-source`` applies to a copy in that folder, synthesized afresh at 0.938 ns. The testbench is the frozen one with both bench patches, and it prints and bounds the CMD_BUSY tail at 0.938 ns.
+
+Outline
+~~~~~~~
+
+The macro rows set the outline. The north row (chain store) and the south row (bucket store) are each 42 um tall, the band pairs under the north row 42 um with the 2 um of two halos above them, so the rows take 42 + 2 + 42 + 42 = 128 um of the core's height. The north row's four pairs with their 14 um channels are 190.2 um wide, and the floorplan script needs 2 um of core beside them. At an aspect of 1.4 and a margin of eight rows, every um of band under the middle row adds about 1.4 um of width, and the smallest outline that these rows allow has a core of 192.24 x 136.08 um (die 196.56 x 140.40 um, 27,597 um2) with a band of 8.1 um. A die of 29,000 um2 gives a core of 197.15 x 139.59 um and a band of 11.6 um.
+
+Three outlines between those were built to GDS and judged at placement and global route (run record Floorplan study of the compact derivative). The plan's outline of 28,994 um2 closed with +61.6 ps of setup at SS. The floor closed timing with +24.1 ps, but the spare groups could not reach the cells in the strip under the north row beside the descriptor pairs (42.8 um against 20 um), and one cut spacing violation stayed. The outline between them closed with +54.3 ps and no violation, and it is shipped on whole sites and rows at 1.4:1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.1
+     - Release 3.0
+   * - Core, sites x rows
+     - 3955 x 565
+     - 3609 x 511
+   * - Core, um
+     - 213.57 x 152.55
+     - 194.886 x 137.97
+   * - Die, um
+     - 217.89 x 156.87
+     - 199.206 x 142.29
+   * - Die area, um2
+     - 34,180
+     - 28,345 (17.1% less)
+   * - Starting utilization, taps included
+     - 52.5%
+     - 63.5%
+
+The floorplan check reads the starting utilization that it holds within 2 points from each level's settings (``START_UTILIZATION``): 52 for every earlier level and 63 for the derivative. With 52 it refuses the derivative's layout (``make GRADE=compact compact-util-fails``).
+
+Regions
+~~~~~~~
+
+The macros stand in release 1.1's three rows and pairs, in the same order and orientations, with the same 14 um channels and 1 um halos, placed by the same queries. Only the room around them shrinks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Region
+     - Release 1.1
+     - Release 3.0
+     - Contents
+   * - Band under the middle row
+     - 24.5 um
+     - 9.9 um
+     - relinker, descriptor pipeline, probe path west to east
+   * - Beside each end of the north row
+     - 11.7 um
+     - 2.4 um
+     - pin buffers of the chain store
+   * - West column, at the middle row's west end
+     - 30.0 um
+     - 20.6 um
+     - ingress, hash, append, and the register file and its crossings
+   * - East column, at the middle row's east end
+     - 29.7 um
+     - 20.3 um
+     - packer, match queue, egress
+   * - West of the bucket store
+     - 23.3 um
+     - 4.7 um
+     - a few rows, under the tap script's least row piece of 6 um
+
+The register file, its crossings and its 506 ``pclk`` flops now stand in the west column and the western band, 42 um or more from their pins, which the 2.0 ns APB budget in a 5 ns period allows. The band carries the same east-west buses on half its tracks, and the east-west nets may also use M6 over the middle row. Global routing of the shipped outline ends with no gcell over its capacity, its tightest gcell at the middle row's foot at 105% of what detailed routing can fill.
+
+Pins
+~~~~
+
+The pins keep the requirements' edges and release 1.1's order along each edge, and their positions follow the smaller outline (``PIN_ORDER_DEF``, the pin script's mode for a new outline). Each edge's group of pins keeps its layers, shapes and spacing and moves as one: the tuple pins (west) and the match pins (east) keep their height against the macro rows, mapped through the edges of the rows, the APB, ``pclk``, ``presetn`` and scan pins keep their distance from the west end, 3.18 to 24.40 um, and ``clk`` and ``rst_n`` go to the middle of the bucket store's channel nearest the core's middle. Only about 5 um of the south edge remain west of the bucket store, so for this level the APB and scan pins may stand anywhere west of ``clk`` and ``rst_n`` (``APB_PINS_WEST_OF = clock_pins``), under the western bucket macros too, and their wires run north on M5 over those macros. The floorplan check holds that rule and the pin order against release 1.1's final layout, and refuses a pin on the wrong edge and a pin out of release 1.1's order (``make compact-check-fails``).
+
+Sign-off's [frozen] table keeps the ports and the pin order, each pin's edge and place along it, of release 1.1's final layout, and the project compares the derivative's LEF abstract with release 1.1's by each pin's edge and order, layer and shape (``make check-lef-compare-order``).
+
+Grid and feed points
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.1's strap scheme (section Power) with the feed pitch set again for the smaller core. At 40 um the core would hold 27 feed points against 35, each taking about 30% more current. The plan's 36 um gives 35 points (20 VDD, 15 VSS), straps 36/7 = 5.143 um apart and 27.7% of the M7 tracks by the track check. A pitch under about 34 um would take more than 30% of M7, and the straps cannot stand closer than pdngen's least M5 pitch of 4.858 um, a feed pitch of 34.006 um.
+
+Sign-off read 2.55% and 2.63% on the plan's outline at 36 um and 2.75% and 2.67% on the shipped one, over the aim of 2.5% per rail, so the feed pitch is 34.02 um, just above that floor: 44 feed points (24 VDD, 20 VSS, the VSS lattice four rows high), straps 4.86 um apart, and 19.3%, 34.2% and 29.5% of the M5, M6 and M7 tracks. At this strap pitch the outer band strap of each feed row would overlap a core strap of the other net, so each feed row carries two band straps on each side (``FEED_ROW_STRAPS = 2``), where release 1.1's carries three; pdngen had left the third out at 36 um as well. Sign-off reads 1.98% on VDD and 2.21% on VSS (run record Grid and drop of the compact derivative):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Layout
+     - Feed points
+     - M7 share
+     - VDD
+     - VSS
+   * - Release 1.1, 40 um
+     - 35
+     - 24.9%
+     - 2.23%
+     - 2.44%
+   * - Plan's outline, 36 um
+     - 35
+     - 27.7%
+     - 2.55%
+     - 2.63%
+   * - Shipped outline, 36 um
+     - 35
+     - 27.7%
+     - 2.75%
+     - 2.67%
+   * - Shipped outline, 34.02 um
+     - 44
+     - 29.5%
+     - 1.98%
+     - 2.21%
+
+Spares and clock trees
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries release 2.1's 30 spare groups, chosen by the same script and held by the same rules (section Spare groups). On this outline legalization pushed groups a row over the edge of a macro channel, since a row that straddles a pair's top edge runs through the channel's top 0.15 um. For this level the groups are fixed at their places before legalization, and their places keep off the tap cells (``SPARE_FIX_PLACES = 1``), so the other cells make room for them. The groups then reach every cell within 18.3 um and 30.6 um for the nearest and second group on the placed layout.
+
+The clock trees are built as release 2.1's base builds them, with the trunks under the non-default rule (``CTS_NDR = half``), and sign-off reads the layout through the seven-metal LEF. The constraints set no clock path slew limit, as release 1.1's do not. At SS the ``clk`` tree reaches its flops at 248.7 ps on average with 18.6 ps of skew, against release 1.1's 231.2 ps and 21.8 ps, and its worst pin slew is 59.0 ps at SS, 45.0 ps at TT and 41.4 ps at FF (release 1.1: 59.4, 50.7 and 47.5 ps), which the project's clock tree check reads at every pin and corner.
+
+Building and signing off the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=compact <stage>`` builds a stage in build/hj_slice_compact/, for example ``make GRADE=compact final``. The floorplan reads release 1.1's final layout for the pin order, so ``make signoff`` starts the derivative's flow once release 1.1's layout exists, and its sign-off once the change's sign-off has ended, so that no more than three sign-off runs overlap.
+
+The configuration is ``signoff/hj_slice_compact.toml``, recorded as ``hj_slice_compact``. It includes the derivative's locked limits (release 1.1's, with the die at most 29,000 um2) and its own feed points (``signoff/hj_slice_compact.power.toml``, written by ``make GRADE=compact power-sources``), gives each mode release 1.1's figures for the constraints, and reads the layout through the seven-metal LEF. It runs the twelve bench runs of release 2.1's configuration at 0.938 ns.
