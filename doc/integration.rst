@@ -299,7 +299,8 @@ Every flop is a scan flop, stitched into 16 chains from ``scan_in[i]`` to ``scan
      - 587.3 ps
      - 526.7 ps
      - 669.9 ps, 143.7 ps (``u_regs.read_data[8]``)
- The functional ports keep their function-mode budgets in shift mode, and the tester takes 2.0 ns of each 10 ns period outside the block on the scan ports. In function mode ``scan_out`` follows the last flop of each chain and is not timed, so the chip must not capture it there.
+
+The functional ports keep their function-mode budgets in shift mode, and the tester takes 2.0 ns of each 10 ns period outside the block on the scan ports. In function mode ``scan_out`` follows the last flop of each chain and is not timed, so the chip must not capture it there.
 
 Power
 -----

@@ -656,7 +656,7 @@ The floorplan check reads the starting utilization that it holds within 2 points
 Regions
 ~~~~~~~
 
-The macros stand in release 1.1's three rows and pairs, in the same order and orientations, with the same 14 um channels and 1 um halos, placed by the same queries. Only the room around them shrinks:
+The macros stand in release 1.1's three rows and pairs, in the same order and orientations, with the same 14 um channels and 1 um halos, placed by the same queries. Each channel still carries the pins, key comparators, capture flops and hold buffers of its pair, which the data flow does not change, so the channels keep their width, and only the room around the rows shrinks:
 
 .. list-table::
    :header-rows: 1
@@ -687,7 +687,7 @@ The macros stand in release 1.1's three rows and pairs, in the same order and or
      - 4.7 um
      - a few rows, under the tap script's least row piece of 6 um
 
-The register file, its crossings and its 506 ``pclk`` flops now stand in the west column and the western band, 42 um or more from their pins, which the 2.0 ns APB budget in a 5 ns period allows. The band carries the same east-west buses on half its tracks, and the east-west nets may also use M6 over the middle row. Global routing of the shipped outline ends with no gcell over its capacity, its tightest gcell at the middle row's foot at 105% of what detailed routing can fill.
+The register file, its crossings and its 506 ``pclk`` flops now stand in the west column and the western band, 42 um or more from their pins, which the 2.0 ns APB budget in a 5 ns period allows. On the shipped layout the 686 cells of ``u_regs`` lie between x = 2.3 and 69.3 um, 41% of them within 20 um of the west end between y = 40 and 80 um and 48% east of there in the band and at the foot of the middle row, and the APB ports keep more than 2.1 ns of slack on their 2.0 ns budget at SS. The band carries the same east-west buses on half its tracks, and the east-west nets may also use M6 over the middle row. Global routing of the shipped outline ends with no gcell over its capacity, its tightest gcell at the middle row's foot at 105% of what detailed routing can fill.
 
 Pins
 ~~~~

@@ -21,3 +21,8 @@ release_1_0,adc0ff8,signoff,0.049,0.000,0.012,0,0,17291,17471
 release_1_1,1e73ba2,signoff,0.048,0.000,0.012,0,0,17292,17487
 release_2_0,60397e0,signoff,0.021,0.000,0.013,0,0,17340,17820
 release_2_1,6d110b3,signoff,0.026,0.000,0.012,0,0,17569,18202
+compact_outline_a,9a35640,signoff,0.077,0.000,0.010,0,0,17357,18242
+compact_outline_b,9a35640,final,0.054,0.000,0.013,1,0,,
+compact_outline_c,9a35640,final,0.024,0.000,0.014,3,1,,
+compact_outline_b_36um,9a35640,signoff,0.047,0.000,0.013,0,0,17366,18187
+compact_outline_b_34um,1afdb13,signoff,0.041,0.000,0.013,0,0,17367,18220
