@@ -25,7 +25,7 @@ Two steps of the run failed, and both were mended by the two commits after c5cd4
 - The base's and the change's own checks ran side by side and both wrote ``build/hj_slice_1200/check_floorplan.log``, so the change's printed floorplan lines were the base's. Each verdict is its own session's exit status, and both passed. Commit f330b69 gives each layout its own log. Run again on the same build, the change's check reads ``10 used spares ... each a spare cell of the layout``, ``no output of the 424 unused spares drives a net``, ``every input of the 424 unused spares is on its group's tie net`` and ``check_floorplan: all rules hold``.
 - The change's LEF abstract listed VDD and VSS ahead of the signal pins, because its database is read from its DEF, and the comparison with release 1.1's abstract failed on the pin order alone (``pin order differs at place 1 of 485 shared pins``). Commit 6d110b3 writes the supply pins last. On the same build the base's and release 1.1's abstracts come out byte for byte as before, and the change's reads ``485 pins compared (483 signal, 2 supply), outline 217.89 BY 156.87, same outline and pins``.
 
-The views of release 1.1, the base and the change were built and read back in the run: each abstract routes in a wrapper with 483 of 483 signal nets and 0 violations, the LVS netlists hold every supply pin on VDD or VSS, and the base's abstract equals release 1.1's. ``make signoff`` on a clean checkout of commit 6d110b3 was started at 03:47 as well. It ended at 03:56, with its first sign-off runs in error, and CI beside it failed, when the machine's disk filled (``No space left on device``), and it was not run again, because a whole run takes about 90 minutes and would not have ended within the session. The release therefore rests on the run of c5cd4a1 with the two steps run again at 6d110b3 on its build.
+The views of release 1.1, the base and the change were built and read back in the run: each abstract routes in a wrapper with 483 of 483 signal nets and 0 violations, the LVS netlists hold every supply pin on VDD or VSS, and the base's abstract equals release 1.1's. ``make signoff`` on a clean checkout of commit 6d110b3 was started at 03:47 as well. It ended at 03:56, with its first sign-off runs in error, and CI beside it failed, when the machine's disk filled (``No space left on device``), and it was not run again, because a whole run takes about 90 minutes and would not have ended within the session. The release therefore rested on the run of c5cd4a1 with the two steps run again at 6d110b3 on its build. Release 3.0's release run, a clean ``make signoff`` of commit a6d8457, then ran release 2.1's four configurations from end to end on the same layouts (release 1.0's ``bbf22dc1``, release 1.1's ``d3d782f1``, the base's ``a5d57ea1`` and the change's ``0fd82b10``), each with SIGNOFF PASS within its record, with the own checks, masks, views, read-back and abstract comparisons of release 1.1, the base and the change passing (run record Release 3.0).
 
 ``signoff run signoff/hj_slice_1200_eco.toml --release`` gave SIGNOFF PASS (30 checks) on the development build, whose layouts equal the release run's byte for byte.
 

@@ -103,7 +103,7 @@ A shipped layout is therefore judged in two ways (``make router-drc-shipped``, w
 The compact derivative
 ----------------------
 
-On the compact derivative's final DEF (``build/hj_slice_compact/final/hj_slice.def``, flow of commit 3b44242) the router's session reports 0 markers, and OpenROAD reports 144, 125 and 132 at the three cell sizes, none in all three. The 144 at the DEF's own cells fall into the same classes as the others' (corner spacing 21, end-of-line keepout 84, end-of-line spacing 10, metal spacing 23, minimum width 6), so the derivative's flow makes no class of its own.
+On the compact derivative's shipped layout (release run of commit a6d8457, run record Release 3.0) the router's session reports 0 markers, and OpenROAD reports 183, 120 and 121 at the three cell sizes, none in all three. The 183 at the DEF's own cells fall into the same classes as the others' (end-of-line keepout 105, metal spacing 29, corner spacing 26, end-of-line spacing 21, minimum width 2), so the derivative's flow makes no class of its own. In the same run release 1.1 gave 143, 153 and 97 and the base and the change 162, 161 and 109 each, none in all three, and 0 in the router's session. A first layout of the derivative at a 36 um feed pitch gave 144, 125 and 132.
 
 Not checked
 -----------
