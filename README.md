@@ -12,7 +12,7 @@ Release 3.0 is commit a6d8457, the compact derivative: release 2.1's function (r
 
 `make signoff` on a clean checkout of a6d8457 with an empty build folder (106 minutes) rebuilt releases 1.0 and 1.1 byte for byte, the grade's base and change byte for byte as in release 2.1, and the compact derivative from synthesis to GDS, and gave SIGNOFF PASS in all five configurations, `signoff/hj_slice.toml`, `hj_slice_eco.toml`, `hj_slice_1200.toml`, `hj_slice_1200_eco.toml` and `hj_slice_compact.toml`, each within its record; the change's sign-off started after the base's had ended and the derivative's after the change's. Every own check passed on the four layouts of release 1.1, the base, the change and the derivative, the floorplan check refused the derivative's layout at 52%, the views of all four were built and read back, the abstracts of the base and the change equal release 1.1's and the derivative's keeps its pins by edge and order, and the router's own check found no marker over the whole die of any of the four. `signoff run signoff/hj_slice_compact.toml --release` gave SIGNOFF PASS (30 checks) on the development build whose layout the release run rebuilt byte for byte, and CI passed on a6d8457 in 16 minutes. This run is also the whole `make signoff` of release 2.1's configurations that release 2.1 lacked. Commits after a6d8457 change only documents. The figures below come from these runs (run record Release 3.0).
 
-Closed: the compact derivative with every limit of its configuration at SS, TT and FF in both modes (die 28,345 um2 within 29,000; drop 1.98% and 2.21% within the 2.5% aimed at; M7 29.5% of its tracks; SLVT 0.8%), its floorplan study of three outlines, the router's check over the whole die of every shipped layout (the 143 to 162 markers that OpenROAD's check gives are artefacts of its windows, run record Router's design rule check over the whole die), one whole `make signoff` of release 2.1's configurations from a clean checkout (the release run above), and everything closed in release 2.1: its spare groups and metal-only change, the CMD_BUSY tail at the grade's rates in the change's configuration, the cause of the grade's longer clock tree, the grade's Liberty models against release 1.1's, release 1.1 with the release bars, the probe latency of 10 cycles for every probe whose first match lies among the first 24 entries of its block, the hand-off views of every release, and the integration notes.
+Closed: the compact derivative with every limit of its configuration at SS, TT and FF in both modes (die 28,345 um2 within 29,000; drop 1.98% and 2.21% within the 2.5% aimed at; M7 29.5% of its tracks; SLVT 0.8%), its floorplan study of three outlines, the router's check over the whole die of every shipped layout (the 143 to 183 markers that OpenROAD's check gives are artefacts of its windows, run record Router's design rule check over the whole die), one whole `make signoff` of release 2.1's configurations from a clean checkout (the release run above), and everything closed in release 2.1: its spare groups and metal-only change, the CMD_BUSY tail at the grade's rates in the change's configuration, the cause of the grade's longer clock tree, the grade's Liberty models against release 1.1's, release 1.1 with the release bars, the probe latency of 10 cycles for every probe whose first match lies among the first 24 entries of its block, the hand-off views of every release, and the integration notes.
 
 Open: the CMD_BUSY tail in the 1.2 GHz grade's base configuration, which runs release 1.1's locked testbench (measured in the change's), and two limits of the specification that eight single-port bank macros cannot reach, in every release, listed below with their figures and in the pending list under the project's own keys, which the verdict does not judge. Every other target in the table below is met in every release.
 
