@@ -96,7 +96,7 @@ Release 1.0's configuration gives SIGNOFF PASS in the same run with its recorded
 - At SS a change of `scan_en` needs 1,089.9 ps to settle before the next `clk` edge in release 1.1, more than the 938 ps period, and 1,076.4 ps in release 2.1's base against 833 ps (1,043.4 ps in release 2.0) and 980.1 ps in release 3.0 against 938 ps, so a function-rate capture cannot follow the fall of `scan_en` in the next cycle (run record Settling time of scan_en; the grade's in `make GRADE=1200 scan-enable-report`).
 - In releases 1.0, 1.1 and 3.0 the own clock tree check reads the slew at every pin of the tree but judges no limit, since their SDC sets none (release 3.0's worst pin reads 59.0 ps at SS); the grade's SDC sets 60 ps on every clock path, which the check judges. The worst pin of release 2.1's base is 56.0 ps at SS, 4.0 ps under it.
 - The base's configuration runs release 1.1's locked testbench, which measures how many `pclk` edges CMD_BUSY stays 1 after a command's end only at release 1.1's rates (`clk` 0.928 to 0.948 ns), so at 0.833 ns it neither prints nor bounds that tail (pending `cmd_busy_tail_1200`). Release 2.1's configuration runs the change's testbench, which bounds it at 0.833 ns and prints 12, exactly the limit, at both rates; the count can be one edge pessimistic, so a pass is sound but leaves no margin.
-- Sign-off reads the grade's clock trunks, routed under a rule of double spacing, against the LEF's default spacing only ("nets with a non-default rule were held to the LEF's spacing, not to that rule's"); the double spacing is the router's and no check confirms it (run record Clock rule of the 1.2 GHz grade).
+- Sign-off reads the clock trunks of the grade and of the derivative, routed under a rule of double spacing, against the LEF's default spacing only ("nets with a non-default rule were held to the LEF's spacing, not to that rule's"); the double spacing is the router's and no check confirms it (run record Clock rule of the 1.2 GHz grade).
 - The grade's drop of 2.67% on VSS leaves the chip 0.33% of the supply where release 1.1 leaves 0.5%. M5 straps over the register files, where the drop peaks, moved it by under 0.1 point and were taken out (run record Static drop of the 1.2 GHz grade).
 - The grade's port margins come from the flow's extraction, about 7% more capacitance than sign-off's, so they err low.
 - The idle-read rule of the testbench judges a cycle idle only 16 cycles after the last activity, so short gaps between tuples are counted only inside its exact-count spans; back-to-back traffic under back-pressure and passes started by probes are not counted exactly.
