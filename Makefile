@@ -173,18 +173,18 @@ versions:
 clean:
 	rm -rf $(BUILD) $(STACK)
 
-include checks.mk
-include masks.mk
-include spares_checks.mk
-include ci.mk
-include views.mk
-include eco.mk
-include drop_count.mk
-include mutants_drop_count.mk
-include grade_reports.mk
-include analysis.mk
-include compact.mk
-include compact_checks.mk
-include grid.mk
-include congestion.mk
-include router_drc.mk
+include mk/checks.mk
+include mk/masks.mk
+include mk/spares_checks.mk
+include mk/ci.mk
+include mk/views.mk
+include mk/eco.mk
+include mk/drop_count.mk
+include mk/mutants_drop_count.mk
+include mk/grade_reports.mk
+include mk/analysis.mk
+include mk/compact.mk
+include mk/compact_checks.mk
+include mk/grid.mk
+include mk/congestion.mk
+include mk/router_drc.mk

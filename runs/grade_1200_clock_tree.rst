@@ -97,10 +97,10 @@ From register to register the released grade has 25.3 ps of setup at SS and 39.2
 Commands
 --------
 
-::
+The targets stand in ``mk/analysis.mk``, which the Makefile includes (when these ran, the file stood at the root and was named with ``-f``)::
 
-    make -f Makefile -f analysis.mk report-clock-compare
-    make -f Makefile -f analysis.mk report-clock-compare ANALYSIS_GRADE_LAYOUT=build/analysis/grade20_release/hj_slice \
+    make report-clock-compare
+    make report-clock-compare ANALYSIS_GRADE_LAYOUT=build/analysis/grade20_release/hj_slice \
         CLOCK_COMPARE_FOLDER=build/analysis/clock_compare_release
     make report-port-margins MARGIN_LAYOUT=build/hj_slice_eco/layout/hj_slice.def \
         MARGIN_SPEF=build/hj_slice_eco/layout/hj_slice.spef MARGIN_FOLDER=build/analysis/port_margins/base
@@ -108,7 +108,7 @@ Commands
         make report-port-margins MARGIN_LAYOUT=build/analysis/grade20_release/hj_slice.def \
         MARGIN_SPEF=build/analysis/grade20_release/hj_slice.spef MARGIN_FOLDER=build/analysis/port_margins/grade_release
 
-``report-clock-compare`` gives the grade's session the figures of ``flow/grade_1200.mk`` (``ANALYSIS_GRADE_FIGURES``) and takes them from the base session. The report fails on a tree net without routed wire, a register that its tree does not reach and a corner at which no register is timed, and ``make -f Makefile -f analysis.mk report-clock-compare-fails`` sees it refuse the clock tree check's placed case::
+``report-clock-compare`` gives the grade's session the figures of ``flow/grade_1200.mk`` (``ANALYSIS_GRADE_FIGURES``) and takes them from the base session. The report fails on a tree net without routed wire, a register that its tree does not reach and a corner at which no register is timed, and ``make report-clock-compare-fails`` sees it refuse the clock tree check's placed case::
 
     report_clock_compare refuses tests/cases/check_clock_tree: FAIL 2 nets of the clk tree have no routed wire, first clk
 

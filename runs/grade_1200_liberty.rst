@@ -62,16 +62,16 @@ The two layouts of the grade differ from each other by 22.1 ps in the ``clk`` tr
 Commands
 --------
 
-Release 1.1's views were written with ``make views`` and the folders given, because ``make eco-views`` passes its own ``VIEWS`` to the inner make and would write into build/hj_slice_eco/views. ``analysis-views-base`` and ``analysis-views-grade`` of ``analysis.mk`` run the same::
+Release 1.1's views were written with ``make views`` and the folders given, because ``make eco-views`` passes its own ``VIEWS`` to the inner make and would write into build/hj_slice_eco/views. ``analysis-views-base`` and ``analysis-views-grade`` of ``mk/analysis.mk`` run the same (when these ran, the file stood at the root and was named with ``-f``; the Makefile now includes it)::
 
     make views THREADS=4 VIEWS=build/analysis/views11 VIEWS_WORK=build/analysis/views11-work \
         VIEWS_FINAL=build/analysis/rel11/hj_slice VIEWS_STAGE_INPUTS=build/analysis/rel11/inputs.sha256
     make GRADE=1200 views THREADS=4 VIEWS=build/analysis/views20 VIEWS_WORK=build/analysis/views20-work \
         VIEWS_FINAL=build/analysis/grade20/hj_slice VIEWS_STAGE_INPUTS=build/analysis/grade20/inputs.sha256
-    make -f Makefile -f analysis.mk compare-liberty
-    make -f Makefile -f analysis.mk compare-liberty ANALYSIS_GRADE_VIEWS=build/analysis/views20_release \
+    make compare-liberty
+    make compare-liberty ANALYSIS_GRADE_VIEWS=build/analysis/views20_release \
         LIBERTY_FOLDER=build/analysis/liberty_release
-    make -f Makefile -f analysis.mk compare-liberty-fails
+    make compare-liberty-fails
 
 build/analysis/rel11/ holds a copy of the rebuilt layout of release 1.1. ``compare-liberty`` writes every figure to ``figures.tsv`` and its summary to ``summary.txt`` in its folder::
 

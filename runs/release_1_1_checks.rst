@@ -21,7 +21,7 @@ The locked limits of the 1.2 GHz grade were added to the lock after release 1.1,
 Views read back
 ---------------
 
-``make eco-views-readback`` (the views of ``build/hj_slice_eco/views``, read as ``make views-readback`` reads release 1.0's) ran on the same build in 2.6 minutes with eight threads. The read-back scripts had release 1.0's folders written into them, and now take their folders from the environment that views.mk exports, a change made for this run. Results:
+``make eco-views-readback`` (the views of ``build/hj_slice_eco/views``, read as ``make views-readback`` reads release 1.0's) ran on the same build in 2.6 minutes with eight threads. The read-back scripts had release 1.0's folders written into them, and now take their folders from the environment that mk/views.mk exports, a change made for this run. Results:
 
 ================================ =====================================================================
 View                             Result

@@ -208,4 +208,4 @@ check-clock-tree-fails:
 	@grep -q "^FAIL .* over the SDC's limit" $(CHECKS)/clock_tree_case/func_SS.log || \
 	    (echo "check-clock-tree did not judge the slews"; exit 1)
 	@echo "check-clock-tree refuses tests/cases/check_clock_tree"
-include lef_compare.mk
+include mk/lef_compare.mk
