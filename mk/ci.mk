@@ -84,7 +84,8 @@ ci: $(CI_STEPS)
 # has ended, so that no more than three runs overlap. Then the project's own checks and the
 # hand-off views on the layouts of release 1.1, the base, the change and the derivative, the
 # abstracts compared with release 1.1's, the masks that the change makes again, the router's check
-# over the whole die of each shipped layout, and the reports of the base and the derivative.
+# over the whole die of each shipped layout, the reports of the base and the derivative, and the
+# worst tuple port paths of the three shipped layouts with the hold buffers on their nets.
 # The patched sources are written once, ahead of the parallel parts, since all of them read them.
 ECO_CONFIG      := signoff/$(DESIGN)_eco.toml
 CHANGE_CONFIG   := signoff/$(DESIGN)_1200_eco.toml
@@ -155,8 +156,12 @@ signoff: signoff-disk
 	$(GRADE_MAKE) change-views-readback || status=1; \
 	$(COMPACT_MAKE) views-readback || status=1; \
 	$(GRADE_MAKE) report-port-margins report-slvt scan-enable-report || status=1; \
-	$(COMPACT_MAKE) report-port-margins report-slvt scan-enable-report report-grid-drop || status=1; \
+	$(COMPACT_MAKE) report-port-margins report-slvt scan-enable-report report-grid-drop report-port-paths || status=1; \
 	$(MAKE) --no-print-directory report-port-margins MARGIN_LAYOUT=$(ECO)/layout/$(DESIGN).def \
 	    MARGIN_SPEF=$(ECO)/layout/$(DESIGN).spef MARGIN_FOLDER=$(ECO)/reports/port_margins || status=1; \
+	$(MAKE) --no-print-directory report-port-paths PATHS_LAYOUT=$(ECO)/layout/$(DESIGN).def PATHS_VIEWS=$(ECO)/views \
+	    PATHS_FOLDER=$(ECO)/reports/port_paths || status=1; \
+	$(GRADE_MAKE) report-port-paths PATHS_LAYOUT=$(CHANGE_LAYOUT).def PATHS_VIEWS=$(CHANGE)/views \
+	    PATHS_FOLDER=$(CHANGE)/reports/port_paths PATHS_PORT='s_tuple_tdata[20]' || status=1; \
 	$(MAKE) --no-print-directory router-drc-shipped || status=1; \
 	exit $$status

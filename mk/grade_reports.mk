@@ -52,3 +52,35 @@ report-slvt: $(STACK)/stamp
 	    grep -Eq "^report_slvt: $$line" $$log || { echo "report-slvt: no line '$$line'"; status=1; }; \
 	done; \
 	exit $$status
+
+# one input port's worst setup and hold paths at SS and FF, and the endpoints that need the hold
+# buffers on its net, from the views' parasitics (one corner a session)
+PATHS_LAYOUT  ?= $(BUILD)/final/$(DESIGN).def
+PATHS_VIEWS   ?= $(BUILD)/views
+PATHS_SDC     ?= constraints/$(DESIGN).func.sdc
+PATHS_PORT    ?= s_tuple_tvalid
+PATHS_CORNERS := SS FF
+PATHS_FOLDER  ?= $(BUILD)/reports/port_paths
+PATHS_LINES   := 'port' 'worst setup' 'worst hold' 'hold buffers on the net' 'done'
+
+.PHONY: report-port-paths
+report-port-paths: $(STACK)/stamp
+	@rm -rf $(PATHS_FOLDER) && mkdir -p $(PATHS_FOLDER)
+	@test -f "$(PATHS_LAYOUT)" || { echo "report-port-paths: no layout $(PATHS_LAYOUT)"; exit 1; }
+	@status=0; sessions=""; \
+	for corner in $(PATHS_CORNERS); do \
+	    spef=$(PATHS_VIEWS)/$(DESIGN)_$$(echo $$corner | tr A-Z a-z).spef; \
+	    test -f $$spef || { echo "report-port-paths: no parasitics $$spef"; exit 1; }; \
+	    PATHS_DEF=$(PATHS_LAYOUT) PATHS_SPEF=$$spef PATHS_SDC=$(PATHS_SDC) PATHS_CORNER=$$corner PATHS_PORT=$(PATHS_PORT) \
+	        openroad -threads $(REPORT_THREADS) -no_splash -exit scripts/report_port_paths.tcl \
+	        > $(PATHS_FOLDER)/$$corner.log 2>&1 & sessions="$$sessions $$!"; \
+	done; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	for corner in $(PATHS_CORNERS); do \
+	    log=$(PATHS_FOLDER)/$$corner.log; \
+	    grep -E '^(FAIL|Error|report_port_paths:)' $$log || tail -5 $$log; \
+	    for line in $(PATHS_LINES); do \
+	        grep -Eq "^report_port_paths: $$corner $$line" $$log || { echo "report-port-paths: no line '$$line' for $$corner"; status=1; }; \
+	    done; \
+	done; \
+	exit $$status
