@@ -180,7 +180,7 @@ The grade implements release 1.1's RTL again at 0.833 ns (plan, section Speed gr
      - Fix or reason for none
      - Covered by
    * - G1
-     - The tuple port's path inside the slice, ``s_tuple_tvalid`` into the enable of the ingress skid's clock gate (``u_ingress.u_skid_gate``), took 248.6 ps on the released layout. With the partitioner's 610 ps unchanged, the boundary path would need 610 + 248.6 + 30 = 888.6 ps, 55.6 ps over the period of 833 ps.
+     - The tuple port's path inside the slice, ``s_tuple_tvalid`` into the enable of the ingress skid's clock gate (``u_ingress.u_skid_gate``), took 249.6 ps on the released layout. With the partitioner's 610 ps unchanged, the boundary path would need 610 + 249.6 + 30 = 889.6 ps, 56.6 ps over the period of 833 ps.
      - serious
      - The tuple budget is 542 ps in and out, because the requirements state it as 65% of the period and the whole chip closes by the same split at 1.2 GHz. The partitioner must close its side 68 ps faster than for release 1.1. The match budget keeps its share of the period, 373 ps.
      - The integration notes state 542 ps and 373 ps as the chip's requirements on the partitioner and the match consumer (section The 1.2 GHz grade (release 2.0)). The run record Release 2.0: the 1.2 GHz grade gives the slice's margin at SS on both ports, the largest input and output delay at which each still closes, 560.8 ps and 650.0 ps on the tuple port and 489.8 ps and 549.4 ps on the match port.
@@ -198,7 +198,7 @@ The grade implements release 1.1's RTL again at 0.833 ns (plan, section Speed gr
      - The minimum length of ``rst_n`` at the grade's ratio of the clocks, where 32 ``clk`` cycles take less time than in release 1.1.
      - checked, no fault
      - None needed. The minimum is 32 ``clk`` cycles and 4 ``pclk`` cycles together, which holds at any ratio.
-     - The reset runs of the locked bench at 0.833 ns, ``test=core_reset`` and the ``rst_n`` rounds of ``test=commands,seed=5,copies``.
+     - The reset runs of the locked bench at the grade's rate (``clk`` 0.834 ns in the bench), ``test=core_reset`` and the ``rst_n`` rounds of ``test=commands,seed=5,copies``.
 
 Release 2.1: spare cells and the metal-only change
 --------------------------------------------------

@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-``hj_slice`` is delivered to the chip as a hard block, routed on the seven-metal ASAP7 stack (M1 to M7, with no shape on V7, M8, V8, M9 or V9). It holds 24 SRAM macros and 4,277 scan flops and is closed at 0.938 ns (1.066 GHz) at SS, 0.63 V, 100 C. The accelerator places 32 copies, one per partition. What the block does at its ports and registers is specified in the interface document, and these notes give what the chip needs to place, connect, time, power and test it.
+``hj_slice`` is delivered to the chip as a hard block, routed on the seven-metal ASAP7 stack (M1 to M7, with no shape on V7, M8, V8, M9 or V9). It holds 24 SRAM macros and 4,277 scan flops, and every release is closed at SS, 0.63 V, 100 C. The accelerator places 32 copies, one per partition. What the block does at its ports and registers is specified in the interface document, and these notes give what the chip needs to place, connect, time, power and test it.
 
-The block is delivered as release 1.1, commit 92bd252: release 1.0's routed database (commit adc0ff8) with one functional change applied as an ECO, under which CMD_BUSY reads 1 until the status copies hold the state after the command. The figures of the table below come from the whole sign-off run of release 1.1's configuration (run record Release 1.1: the status copy change). The sections after it keep the figures of release 1.0's runs where they name them: the change moved the worst setup slack by 1.0 ps (through the mean clock arrival that the port budgets count from) and no other figure of the run by more than 0.1 ps. Two limits of the specification are still missed, and they are listed under Known misses. Release 2.0, the 1.2 GHz grade, is a second implementation of the same RTL in the same outline and pins, and the last section gives what differs for it.
+Three layouts of the block are shipped. Release 1.1 (commit 92bd252) runs ``clk`` at 0.938 ns (1.066 GHz). It is release 1.0's routed database (commit adc0ff8) with one functional change applied as an ECO, under which CMD_BUSY reads 1 until the status copies hold the state after the command. Release 2.1 is the 1.2 GHz grade (0.833 ns) in release 1.1's outline and pins, built again with spare cells and carrying a metal-only change under which DROP_COUNT saturates. Release 3.0 is the compact derivative, release 2.1's function at release 1.1's rate on a die 17.1% smaller. The table below and the sections after it, up to the 1.2 GHz grade, give release 1.1's figures from the whole sign-off run of its configuration (run record Release 1.1: the status copy change), and they name any other run that they cite. The later sections give what differs for the 1.2 GHz grade, first as release 2.0 built it and then for release 2.1's layout, and for release 3.0. Two limits of the specification are still missed in every release, and they are listed under Known misses.
 
 .. list-table::
    :header-rows: 1
@@ -130,16 +130,16 @@ Every output is driven straight from a flip-flop, and every input is captured at
      - 2.0 ns in shift mode, none in function mode
      - about 7.9 ns
 
-The tuple budget assumes that the partitioner launches ``s_tuple_tvalid``, ``s_tuple_tdata`` and ``s_tuple_tuser`` from registers on the same clock, so that they reach the block's pins within 610 ps of the mean clock arrival at the block's registers, clock skew between the two included. It also assumes that the partitioner's crossbar takes ``s_tuple_tready`` unregistered across the die to its registers within 610 ps of that edge as well. The tuple input is the tightest path of the block at +49.4 ps, so the partitioner must keep within 610 ps.
+The tuple budget assumes that the partitioner launches ``s_tuple_tvalid``, ``s_tuple_tdata`` and ``s_tuple_tuser`` from registers on the same clock, so that they reach the block's pins within 610 ps of the mean clock arrival at the block's registers, clock skew between the two included. It also assumes that the partitioner's crossbar takes ``s_tuple_tready`` unregistered across the die to its registers within 610 ps of that edge as well. The tuple input is the tightest path of the block at +48.4 ps, so the partitioner must keep within 610 ps.
 
 The match budget assumes that the consumer drives ``m_match_tready`` to the east pin within 420 ps of the mean arrival, and that it captures ``m_match_tvalid``, ``m_match_tdata``, ``m_match_tkeep`` and ``m_match_tlast`` with at most 420 ps from the pins to its registers. ``m_match_tready`` enables only the output register and its skid buffer, so the consumer can derive it from its logic within that budget. The APB budget leaves 2.0 ns of the 5.0 ns period to the APB interconnect on each side.
 
-The mean arrival follows the clock pin by the insertion delay of the block's tree (see Clocks). At SS an input that meets 610 ps therefore reaches the pin no later than 825 ps after the edge at the ``clk`` pin. The Liberty models include the insertion delay, and the integration SDC of each mode notes it at each corner.
+The mean arrival follows the clock pin by the insertion delay of the block's tree (see Clocks). With sign-off's mean arrival at SS (215.2 ps), an input that meets 610 ps therefore reaches the pin no later than 825 ps after the edge at the ``clk`` pin. The Liberty models include the insertion delay. The integration SDC of each mode notes in comments the mean arrival after a sharp edge at each clock pin, taken from the views' own timing without the driving buffer: 190.8, 144.2 and 118.0 ps at SS, TT and FF for ``clk`` and 87.2, 66.4 and 54.6 ps for ``pclk`` in release 1.1. Sign-off drives each clock pin through the ``BUFx4_ASAP7_75t_L`` of the port budgets, so its arrivals in section Clocks are later.
 
 Margins at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Hold at the port registers is checked against a minimum delay of 0 on each port. An input hold slack of 21.3 ps means that the input may change up to 21.3 ps before the block's mean clock arrival, with the 8 ps hold uncertainty still kept. An output hold slack of 41.0 ps means that the output stays unchanged for 41.0 ps beyond the mean arrival plus 8 ps, which covers the hold time of the chip's capturing register together with its clock lateness against the block's. The worst port of each group, with the block's extracted wires:
+Hold at the port registers is checked against a minimum delay of 0 on each port. An input hold slack of 20.9 ps means that the input may change up to 20.9 ps before the block's mean clock arrival, with the 8 ps hold uncertainty still kept. An output hold slack of 41.4 ps means that the output stays unchanged for 41.4 ps beyond the mean arrival plus 8 ps, which covers the hold time of the chip's capturing register together with its clock lateness against the block's. The worst port of each group in release 1.1, by sign-off with the block's extracted wires:
 
 .. list-table::
    :header-rows: 1
@@ -149,29 +149,29 @@ Hold at the port registers is checked against a minimum delay of 0 on each port.
      - Setup slack, SS
      - Hold slack, FF
    * - Tuple inputs
-     - +49.4 ps (``s_tuple_tvalid``)
-     - +21.3 ps (``s_tuple_tdata[25]``)
+     - +48.4 ps (``s_tuple_tvalid``)
+     - +20.9 ps (``s_tuple_tdata[25]``)
    * - ``s_tuple_tready``
-     - +155.8 ps
-     - +51.1 ps
+     - +156.7 ps
+     - +51.5 ps
    * - ``m_match_tready``
-     - +172.1 ps
-     - +20.6 ps
+     - +171.1 ps
+     - +20.2 ps
    * - Match outputs
-     - +226.8 ps (``m_match_tvalid``)
-     - +41.0 ps (``m_match_tdata[242]``)
+     - +227.8 ps (``m_match_tvalid``)
+     - +41.4 ps (``m_match_tdata[242]``)
    * - APB inputs
-     - +2,208.4 ps (``apb_paddr[5]``)
-     - +13.0 ps (``apb_pwdata[4]``)
+     - +2,209.0 ps (``apb_paddr[5]``)
+     - +13.1 ps (``apb_pwdata[4]``)
    * - APB outputs
-     - +2,661.0 ps (``apb_prdata[6]``)
-     - +42.1 ps (``apb_prdata[5]``)
+     - +2,660.1 ps (``apb_prdata[6]``)
+     - +42.3 ps (``apb_prdata[5]``)
    * - ``scan_in``, shift mode
-     - +7,724.4 ps
+     - +7,725.0 ps (``scan_in[15]``)
      - +14.3 ps (``scan_in[14]``)
    * - ``scan_out``, shift mode
-     - +7,708.8 ps
-     - +36.6 ps (``scan_out[14]``)
+     - +7,698.3 ps (``scan_out[14]``)
+     - +55.5 ps (``scan_out[0]``)
 
 The scan ports are timed in shift mode and the others in function mode, whose hold figures shift mode repeats. Paths that touch a macro are estimates, since the macros have typical timing views only.
 
@@ -199,8 +199,8 @@ Clocks
      - Period, function and shift
      - Uncertainty, setup and hold
      - Sinks
-     - Mean arrival after the pin, SS, TT, FF
-     - Port registers from the mean, SS
+     - Mean arrival after the pin by sign-off, SS, TT, FF
+     - Port registers from the mean by sign-off, SS
    * - ``clk``
      - 0.938 ns, 10 ns
      - 30 ps, 8 ps
@@ -210,11 +210,11 @@ Clocks
    * - ``pclk``
      - 5.0 ns, 10 ns
      - 150 ps, 8 ps
-     - 506 flops
-     - 107.5, 79.1, 63.2 ps
-     - within 4.1 ps
+     - 508 flops
+     - 107.7, 79.2, 63.3 ps
+     - within 3.7 ps
 
-Sign-off reads a clock skew of 19.8 ps, and the largest clock slew at TT is 33.0 ps against the limit of 60 ps. The uncertainties are margins of the block and must cover the jitter of the chip's clocks at the block's pins.
+Sign-off reads a clock skew at SS of 19.8 ps on ``clk`` and 5.6 ps on ``pclk``, and the largest clock slew at TT is 33.0 ps against the limit of 60 ps. The project's clock tree check, on the flow's extraction, reads a mean arrival at SS of 231.2 ps with 21.8 ps of skew at the ``clk`` flops and 117.3 ps with 8.9 ps at the ``pclk`` flops. The later sections compare the trees of the other releases by both. The uncertainties are margins of the block and must cover the jitter of the chip's clocks at the block's pins.
 
 Resets
 ------
@@ -392,7 +392,7 @@ The block takes 2.5% of the supply on each rail, which covers both figures. That
 Power used for the drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The activity is that of the testbench's workload run (``test=workload``) on the final netlist in function mode, with ``clk`` at 0.938 ns and ``pclk`` at 5 ns. It builds 1,536 tuples, writes RELINK and probes 4,096 keys with at most two matches each, with ``s_tuple_tvalid`` and ``m_match_tready`` held high, in 9,261.5 ns. It measures 1,000 build and 1,000 probe tuples a thousand cycles, which is the full load. The run annotates all 72,832 pins, and since it runs without cell delays, glitch power is left out. Each macro draws the figure of the specification on top of its Liberty power at that activity:
+The activity is that of the testbench's workload run (``test=workload``) on the final netlist in function mode, with ``clk`` at 0.938 ns and ``pclk`` at 5 ns. It builds 1,536 tuples, writes RELINK and probes 4,096 keys with at most two matches each, with ``s_tuple_tvalid`` and ``m_match_tready`` held high, in 9,411.5 ns. It measures 1,000 build and 1,000 probe tuples a thousand cycles, which is the full load. The run annotates all 72,892 pins, and since it runs without cell delays, glitch power is left out. Each macro draws the figure of the specification on top of its Liberty power at that activity:
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +440,7 @@ The Liberty models treat the macros by their typical views at all corners, so ti
 Known misses
 ------------
 
-Sign-off's pending list holds two misses of the specification's probe limits, under the project's own keys. Both come from the bucket store, whose eight single-port banks give eight entries of a block a cycle.
+Sign-off's pending list holds two misses of the specification's probe limits, under the project's own keys. Both come from the bucket store, whose eight single-port banks give eight entries of a block a cycle. They hold in every release, and sign-off's record of every configuration gives the same 45 cycles. Three designs were tried against the latency miss (design review, rows C2 and L1 to L6).
 
 .. list-table::
    :header-rows: 1
@@ -456,13 +456,15 @@ Sign-off's pending list holds two misses of the specification's probe limits, un
      - One cycle for each row set, ceil(n/8) cycles for n entries (2 or 3 up to 24 entries), even with at most two matches, against one cycle in the limit (``test=chains``).
      - ``s_tuple_tready`` falls for ceil(n/8) - 1 cycles on each such probe, so probes of such buckets arrive at less than one a cycle.
 
-Sign-off left some things out, and the figures above rest on these limits:
+Sign-off left some things out in every release, and the figures above rest on these limits (run record Whole sign-off of release 1.0):
 
-- The macros are black boxes taken as their LEF pins in DRC and LVS, their timing views are typical only, and their power is what Liberty and the figures above state.
-- The DRC deck ran on 71 of the die's 352 windows and found no violation beyond the rules that stock blocks break too.
+- The macros are black boxes taken as their LEF pins in DRC and LVS. Their timing views are typical only, so paths through them carry a 10% derate and are estimates, and their power is the figure of the specification on top of Liberty's.
+- The DRC deck ran on a draw of 71 of the die's 352 windows on release 1.1's outline and the grade's (run record Release 2.1) and of 60 of the die's 300 windows on the derivative's, and found no violation beyond the rules that stock blocks break too.
 - The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device.
 - The kit has no antenna rules, so antennas were not checked.
 - Equivalence was proved with ``scan_en`` at 0 and without the scan outputs, which the project's shift simulation covers instead.
+
+The routing of every shipped layout is also checked over the whole die, and that check has limits of its own. OpenROAD's design rule check (``drt::check_drc``) reports false markers along its windows, every 3.99 um with the DEF's routing cells: 143 on release 1.1's die, 162 on each of release 2.1's base and change (the 18 in the change's region among them) and 183 on the derivative's, and the shapes break no rule at any of them. The router's own session checks the die as one window and reports none on any of the four layouts (run record Router's design rule check over the whole die). A shipped layout may have no marker that OpenROAD reports at all three routing cell sizes, but that rule cannot show that a real fault under a window line, where that checker misses metal, is absent, and only the router's single-window check covers that case. The scratch routing session of release 2.1's change reports about 250 markers between held wires and the pins that the session lets go, which the spliced layout does not have (run record Metal-only change of release 2.1).
 
 The 1.2 GHz grade (release 2.0)
 -------------------------------
@@ -593,7 +595,7 @@ Clocks and resets of the grade
    * - Clock
      - Period, function and shift
      - Uncertainty, setup and hold
-     - Mean arrival after the pin, SS, TT, FF
+     - Mean arrival after the pin by sign-off, SS, TT, FF
    * - ``clk``
      - 0.833 ns, 10 ns
      - 30 ps, 8 ps
@@ -642,7 +644,7 @@ The drop in the grade is expected at about 2.51% on VDD and 2.75% on VSS, releas
 Scan of the grade
 ~~~~~~~~~~~~~~~~~
 
-The grade has the 16 chains of section Scan, each of one clock domain, stitched afresh on the grade's placement. Their lengths and order are given by the grade's scan report (270 flops on chains 0 to 12, 259 on chain 13, 254 on chains 14 and 15). The settling times of ``scan_en`` in section Scan are those of release 1.1's layout. In the grade a change of ``scan_en`` needs 1,043.4 ps (1,115.6 ps before ``pclk``) before the next ``clk`` edge at SS.
+The grade has the 16 chains of section Scan, each of one clock domain, stitched afresh on the grade's placement. Their lengths and order are given by the grade's scan report (270 flops on chains 0 to 12, 259 on chain 13, 254 on chains 14 and 15). The settling times of ``scan_en`` in section Scan are those of release 1.1's layout. In release 2.0's grade a change of ``scan_en`` needed 1,043.4 ps (1,115.6 ps before ``pclk``) before the next ``clk`` edge at SS. In release 2.1's base it needs 1,076.4 ps (1,122.9 ps before ``pclk``), by ``make GRADE=1200 scan-enable-report`` (run record Release 2.1). Both exceed the period of 833 ps, so here too a capture at the function-mode rate cannot follow the fall of ``scan_en`` in the next ``clk`` cycle.
 
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
@@ -652,7 +654,35 @@ Views of the grade
 Release 2.1: the grade with spare cells and a saturating DROP_COUNT
 --------------------------------------------------------------------
 
-From release 2.1 the 1.2 GHz grade ships the layout of a metal-only change made on a new base. The base is the grade built again from synthesis with 31 spare groups (plan, section Spare cells and a metal-only change (release 2.1)), and the change makes DROP_COUNT saturate at 0xFFFF (interface document, section Registers). Release 2.0's layout is not shipped again; it is rebuilt from its own commit. The outline, pins, pin order, pin shapes and supply pins are those of release 1.1, so the grade still takes release 1.1's place in the chip, and the port budgets, clocks, resets, scan and the drop budget of section The 1.2 GHz grade (release 2.0) hold as written. What differs for the chip is DROP_COUNT, the masks and the views. The base's margins at SS, the largest delay at which each port group still closes, are 564.8 ps on the tuple inputs, 661.8 ps on ``s_tuple_tready``, 487.3 ps on ``m_match_tready`` and 561.1 ps on the match outputs, against the requirements of 542 and 373 ps (run record Release 2.1), and sign-off's setup and hold of the changed layout are +25.7 ps and +11.6 ps.
+From release 2.1 the 1.2 GHz grade ships the layout of a metal-only change made on a new base. The base is the grade built again from synthesis with 31 spare groups (plan, section Spare cells and a metal-only change (release 2.1)), and the change makes DROP_COUNT saturate at 0xFFFF (interface document, section Registers). Release 2.0's layout is not shipped again; it is rebuilt from its own commit. The outline, pins, pin order, pin shapes and supply pins are those of release 1.1, so the grade still takes release 1.1's place in the chip. The port budgets, the clock periods and uncertainties, the resets, scan and the drop budget of section The 1.2 GHz grade (release 2.0) hold as written, and the figures of that section that release 2.1's layout changes are given below. What differs for the chip is DROP_COUNT, the masks and the views. The base's margins at SS, the largest delay at which each port group still closes, are 564.8 ps on the tuple inputs, 661.8 ps on ``s_tuple_tready``, 487.3 ps on ``m_match_tready`` and 561.1 ps on the match outputs, against the requirements of 542 and 373 ps (run record Release 2.1). Release 2.1's figures below are sign-off's on the changed layout, except where the project's clock tree check, on the flow's extraction, is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Worst setup and hold slack, SS and FF
+     - +20.9 ps, +12.6 ps
+     - +25.7 ps, +11.6 ps
+   * - ``clk`` mean arrival after the pin by sign-off, SS, TT, FF
+     - 253.5, 190.0, 153.9 ps
+     - 224.3, 168.0, 136.4 ps
+   * - ``pclk`` mean arrival after the pin by sign-off, SS, TT, FF
+     - 108.0, 79.4, 63.5 ps
+     - 108.2, 79.5, 63.5 ps
+   * - Spare on the wire from ``rst_n``, SS
+     - 771.7 ps
+     - 771.8 ps
+   * - Worst port hold slack at FF, input
+     - +23.3 ps
+     - +11.6 ps (``apb_pwdata[12]``), +22.6 ps on the tuple inputs
+   * - Worst port hold slack at FF, output
+     - +42.1 ps
+     - +42.9 ps (``m_match_tdata[125]``)
+
+Sign-off reads a ``clk`` skew of 21.2 ps at SS. The project's clock tree check reads 245.0 ps of mean insertion with 26.9 ps of skew at the ``clk`` flops and 117.9 ps with 7.3 ps at the ``pclk`` flops at SS, the same on the base and on the changed layout.
 
 DROP_COUNT
 ~~~~~~~~~~
@@ -701,9 +731,9 @@ Release 3.0 is release 2.1's function implemented again at release 1.1's targets
    * - Worst setup slack, function mode, SS
      - +48.4 ps
      - +41.1 ps
-   * - Worst hold slack, SS and FF
+   * - Worst hold slack, SS and FF, both modes
      - +33.4 ps, +12.5 ps
-     - +32.1 ps, +13.1 ps
+     - +32.0 ps, +13.1 ps
    * - Power at the workload, TT
      - 139.26 mW
      - 139.57 mW
@@ -752,7 +782,7 @@ The pins keep their layers, shapes (0.024 x 0.084 um, touching the die edge) and
      - x from 3.180 to 24.396 um
      - the same x, from 3.180 to 24.396 um
 
-The APB and scan pins keep their x, and on this outline most of them stand under the westernmost bucket macro (``u_bucket_bank0`` from x = 6.8 um), whose wires leave them on M5 over the macro. Sign-off's frozen check holds the ports and the pin order against release 1.1's final layout, and the project's comparison of the LEF abstracts gives "485 pins compared (483 signal, 2 supply), by edge (67 west, 291 east, 125 south, 0 north), same pins, on the same edges in the same order". Like release 1.1's, the abstract blocks every layer from M1 to M7 over the die but at the pins.
+The APB and scan pins keep their x, and on this outline most of them stand under the westernmost bucket macro (``u_bucket_bank0`` from x = 6.8 um), whose wires leave them on M5 over the macro. Sign-off's frozen check holds the ports and the pin order against release 1.1's final layout, and the project's comparison of the LEF abstracts gives "485 pins compared (483 signal, 2 supply), by edge (67 west, 291 east, 125 south, 0 north), outline 217.89 BY 156.87 in the reference and 199.206 BY 142.29 in the candidate, same pins, on the same edges in the same order". Like release 1.1's, the abstract blocks every layer from M1 to M7 over the die but at the pins.
 
 The port budgets of section Port timing hold as written. The margins at SS, the largest delay outside the block at which each group still closes, are these (``make GRADE=compact report-port-margins``, release 1.1's from the same report on its layout):
 
@@ -792,7 +822,7 @@ The port budgets of section Port timing hold as written. The margins at SS, the 
 Clocks of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~
 
-The clock trees are built with a non-default rule of double spacing on their trunks, as release 2.1's are, and no clock path slew limit is set, as in release 1.1. At SS the ``clk`` tree reaches its flops at 248.7 ps on average with 18.6 ps of skew (release 1.1: 231.2 ps and 21.8 ps), and ``pclk`` at 114.6 ps with 3.8 ps (117.3 ps and 8.9 ps). The worst slew on any pin of the trees is 59.0 ps at SS, 45.0 ps at TT and 41.4 ps at FF (release 1.1: 59.4, 50.7 and 47.5 ps).
+The clock trees are built with a non-default rule of double spacing on their trunks, as release 2.1's are, and no clock path slew limit is set, as in release 1.1. By the project's clock tree check, on the flow's extraction, the ``clk`` tree reaches its flops at SS at 248.7 ps on average with 18.6 ps of skew (release 1.1: 231.2 ps and 21.8 ps), and ``pclk`` at 114.6 ps with 3.8 ps (117.3 ps and 8.9 ps). By sign-off the mean arrival at SS is 226.9 ps with 17.6 ps of skew on ``clk`` and 104.8 ps with 3.5 ps on ``pclk`` (release 1.1: 215.2 ps and 19.8 ps, 107.7 ps and 5.6 ps). The worst slew on any pin of the trees, by the clock tree check, is 59.0 ps at SS, 45.0 ps at TT and 41.4 ps at FF (release 1.1: 59.4, 50.7 and 47.5 ps).
 
 Power and feed points of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -363,7 +363,7 @@ The technology allows no M6 or M7 wire wider than 0.544 um, so M7 is at its wide
      - 25%
      - 24.9% (at most 30%)
 
-Signals take 6% of the M5 tracks, 14% of M6 and 3% of M7. On the routed layout sign-off reads 15.7 mV (2.2%) on VDD and 16.6 mV (2.4%) on VSS, worst at the descriptor register files, which draw the most current for their size. M7 keeps about 3 points of its budget in hand.
+Signals take 6% of the M5 tracks, 14% of M6 and 3% of M7. On release 1.1's routed layout sign-off reads a drop of 2.23% (15.6 mV) on VDD, worst at the descriptor register file ``u_desc_bank2.u_ram`` at (159.508, 94.032) um, since these files draw the most current for their size, and 2.44% (17.1 mV) on VSS, worst at a buffer at (11.934, 153.360) um, 31 um north of the last VSS feed row. The grid keeps 5.1 points of its 30% of the M7 tracks in hand (24.9% taken), or 2.1 points if the signals' 3.0% of M7 is counted against the same 30%.
 
 Timing budgets
 --------------
@@ -406,7 +406,11 @@ Verification
 
 A reference model (``tb/hj_model.sv``, transaction level) implements the table model of the interface document and is the testbench's scoreboard. The self-checking testbench was written from the interface document and this plan, separately from the RTL. Its sustained workload builds 1,536 tuples with no bucket over eight entries, issues RELINK and waits for it, and probes 4,096 keys with at most two matches each, with ``s_tuple_tvalid`` and ``m_match_tready`` held high. It prints ``FIGURE build_tuples_per_kcycle``, ``FIGURE probe_tuples_per_kcycle`` and ``FIGURE probe_latency_cycles``. The run ``test=chains`` probes blocks of 8 to 300 entries and prints ``FIGURE block_latency_cycles``, the largest latency of a probe whose first match lies among the first 24 entries, and ``FIGURE block_latency_beyond_24_cycles`` for the others.
 
-Release 1.1's testbench is the same file with a patch (eco/hj_slice_tb.patch). In every run it checks the first reads after CMD_BUSY falls: STATUS must show neither STATE 0 nor STATE 2 of the command itself and must show INITIALIZED, and OCCUPANCY and the counters must lie between the reference model's values at the command's end and at the read. ``+pclk_ns`` and ``+clk_ns`` set the clock periods, and ``+copies`` runs a sequence of commands on an idle core and with tuples in flight, second commands written as CMD_BUSY falls, and ``rst_n`` or ``presetn`` alone while CMD_BUSY waits for the copies. It prints ``FIGURE cmd_busy_tail_pclk``, the largest count of ``pclk`` edges from ``s_tuple_tready`` rising at a command's end to CMD_BUSY falling.
+Release 1.1's testbench is the same file with a patch (eco/hj_slice_tb.patch). In every run it checks the first reads after CMD_BUSY falls: STATUS must show neither STATE 0 nor STATE 2 of the command itself and must show INITIALIZED, and OCCUPANCY and the counters must lie between the reference model's values at the command's end and at the read. ``+pclk_ns`` and ``+clk_ns`` set the clock periods, and ``+copies`` runs a sequence of commands on an idle core and with tuples in flight, second commands written as CMD_BUSY falls, and ``rst_n`` or ``presetn`` alone while CMD_BUSY waits for the copies. It prints ``FIGURE cmd_busy_tail_pclk``, the largest count of ``pclk`` edges from ``s_tuple_tready`` rising at a command's end to CMD_BUSY falling. The runs ``test=commands,seed=5,copies``, ``test=random,seed=12,pclk_ns=25,copies`` and ``test=random,seed=13,clk_ns=4.73,copies`` assert ``presetn`` alone 2 to 7 ``pclk`` cycles after a command ends. CMD_BUSY then falls without a fresh copy, as in release 1.0, and the copies can show the state from before the command's end for one copy cycle (interface document, section Cases where requests meet; design review, row E1).
+
+Every run also checks the read rule of section Memories. The testbench judges a cycle idle only 16 cycles after the last tuple, beat, command, pass or reset step, and it counts reads exactly over spans that start idle. Short gaps between tuples are therefore judged only inside those spans, and back-to-back traffic under back-pressure and passes started by probes are not counted exactly.
+
+Sign-off's mutant check catches 29 of 30 mutants and 20 of 20 control mutants in release 1.1's configuration and in release 3.0's (run records Release 1.1: the status copy change and Release 3.0). The survivor is the term ``~status_request_synced`` of ``u_regs.status_release`` stuck at 1. The ``+copies`` sequence and the first-read check of every command were tried on it, and it changes no output: the mirror is loaded only after a status acknowledge has fallen, so waiting for that fall before the load adds nothing, and the term is redundant in the change as built. Mutant 19 (the descriptor read enable) is caught in release 1.1 by the idle-read check, and no longer by chance timing.
 
 Speed grade of 1.2 GHz
 ----------------------
@@ -487,7 +491,7 @@ The requirements state the tuple budget as 65% of the core period, and the match
      - about 12% more
      - Mostly in the macros, whose clock pins draw power on every edge
 
-The worst path behind the tuple pins, ``s_tuple_tvalid`` into the enable of the ingress skid's clock gate (``u_ingress.u_skid_gate``), took 248.6 ps on release 1.1's layout. At 542 ps the block keeps 261 ps, which holds that path with 12.4 ps to spare if it is no slower in the grade, whereas release 1.1's 610 ps would leave 193 ps, 55.6 ps short of it (design review row G1). The partitioner must therefore close its side 68 ps faster than for release 1.1, and the integration notes state 542 ps and 373 ps as the chip's requirements.
+The worst path behind the tuple pins, ``s_tuple_tvalid`` into the enable of the ingress skid's clock gate (``u_ingress.u_skid_gate``), took 249.6 ps on release 1.1's layout at SS: 98.1 ps from the pin to the gate, 47.8 ps of setup at the gate, and 103.7 ps by which the clock at the register that the budget counts from lags the clock at the gate. At 542 ps the block keeps 261 ps, which holds that path with 11.4 ps to spare if it is no slower in the grade, whereas release 1.1's 610 ps would leave 193 ps, 56.6 ps short of it (design review row G1). The partitioner must therefore close its side 68 ps faster than for release 1.1, and the integration notes state 542 ps and 373 ps as the chip's requirements.
 
 The bound on the wires between the clocks and the bound on ``rst_n`` follow the core period in the constraints. Neither is among the locked limits, because a locked limit on maximum delays would also cap the 5 ns bound on ``presetn``. The grade's configuration gives the crossings' bound in its function mode (``CROSSING_BOUND_PS``), and its run record quotes the bound that sign-off read.
 
@@ -500,13 +504,13 @@ The die (217.89 x 156.87 um), the core (213.57 x 152.55 um), the macro places an
 
 The floorplan also keeps M5 off a 0.2 um strip inside the pin edge of each descriptor register file (``REGFILE_PIN_KEEPOUT``), ending 30 nm short of the pins. Without it the router reached those pins over the macro and broke the spacing to the files' M4 supply stripes, which end 48 nm inside the pin edge. The ECO stage routes a net that it leaves in violation again ahead of all others, for up to two rounds (``ECO_ROUTE_ROUNDS``), which cleared the one violation that the grade's route left (run record First placement of the 1.2 GHz grade).
 
-The clock trees are built to release 1.1's skew target, with a non-default rule of double spacing on the upper half of each tree's levels, the trunks (``CTS_NDR = half``). The tree builder reads the grade's limit on the clock slew below and aims its leaves at 54 ps, where release 1.1's aim at 60 ps, so the grade's ``clk`` tree has seven or eight levels against four to six and about 46 ps more insertion at SS (run record Clock tree of the 1.2 GHz grade). The rule has widths for M1 to M7 only, so sign-off reads the grade's layout through the seven-metal technology LEF that the flow uses, which the configuration lists under [platform]. Releases 1.0 and 1.1 keep the default rule, because their sign-off reads the DEF against the kit's nine-metal LEF, which refuses such a rule. A first layout of the grade with the rule was read by sign-off in this way, and its timing checks passed (run record Clock rule of the 1.2 GHz grade).
+The clock trees are built to release 1.1's skew target, with a non-default rule of double spacing on the upper half of each tree's levels, the trunks (``CTS_NDR = half``). The tree builder reads the grade's limit on the clock slew below and aims its leaves at 54 ps, where release 1.1's aim at 60 ps, so release 2.0's ``clk`` tree had seven or eight levels against four to six and about 46 ps more insertion at SS by the project's clock tree check (run record Clock tree of the 1.2 GHz grade). Release 2.1's base has 13.8 ps more than release 1.1 by that check (245.0 against 231.2 ps at the flops) and 9.0 ps more by sign-off (224.2 against 215.2 ps). The rule has widths for M1 to M7 only, so sign-off reads the grade's layout through the seven-metal technology LEF that the flow uses, which the configuration lists under [platform]. Releases 1.0 and 1.1 keep the default rule, because their sign-off reads the DEF against the kit's nine-metal LEF, which refuses such a rule. A first layout of the grade with the rule was read by sign-off in this way, and its timing checks passed (run record Clock rule of the 1.2 GHz grade). Sign-off's routing check holds the nets of the rule to the LEF's default spacing only ("nets with a non-default rule were held to the LEF's spacing, not to that rule's"), so the double spacing of the trunks, in the grade and in the compact derivative, is the router's and no check confirms it.
 
-The constraints of the grade limit the slew on every clock path to 60 ps (``set_max_transition -clock_path``, from ``CLOCK_PATH_SLEW_PS``) in both modes. The project's clock tree check then judges each pin of both trees, buffers, gates and clock pins, at SS, TT and FF, and fails where one is over. Releases 1.0 and 1.1 set no such limit. The worst pin of the trees reads 57.5 ps at SS, 39.8 ps at TT and 31.1 ps at FF.
+The constraints of the grade limit the slew on every clock path to 60 ps (``set_max_transition -clock_path``, from ``CLOCK_PATH_SLEW_PS``) in both modes. The project's clock tree check then judges each pin of both trees, buffers, gates and clock pins, at SS, TT and FF, and fails where one is over. Releases 1.0, 1.1 and 3.0 set no such limit, so on their trees the check reads the slew at every pin but judges none (release 3.0's worst pin reads 59.0 ps at SS, run record Release 3.0). The worst pin of the grade's trees reads 57.5 ps at SS, 39.8 ps at TT and 31.1 ps at FF in release 2.0 (run record Release 2.0: the 1.2 GHz grade), and 56.0, 39.8 and 33.1 ps in release 2.1's base, 4.0 ps under the limit at SS (run record Release 2.1).
 
 The grid is that of section Power. M5 and M6 straps may be added only where the grade's drop map needs them, M7 stays within 30% of its tracks, and the feed points stay on M7 at the same 40 um pitch. The grade adds none, M7 takes 24.9% of its tracks, and sign-off reads a drop of 2.51% on VDD and 2.67% on VSS (run record Static drop of the 1.2 GHz grade).
 
-Flops and the clock trees are LVT. SLVT is used only where setup needs it, at most 32% of instances, and the grade uses 1.2% (221 cells).
+Flops and the clock trees are LVT. SLVT is used only where setup needs it, at most 32% of instances. Release 2.0 used 1.2% (221 cells), and release 2.1's base uses 1.5% (282 of 18,202 cells).
 
 The grade's netlist closed setup at 0.833 ns with positive slack at every stage, at SS: +65.8 ps after placement (ideal clocks), +12.7 ps after the clock trees, +12.8 ps after repair at global route and +20.9 ps on the final database in sign-off (run record First placement of the 1.2 GHz grade).
 
@@ -517,7 +521,7 @@ Building and signing off the grade
 
 The sign-off configuration of the grade is ``signoff/hj_slice_1200.toml``, which the record of sign-off lists as ``hj_slice_1200``. It includes the grade's locked limits (``signoff/hj_slice_1200.limits.toml``) and the feed points of release 1.1, gives each mode the grade's figures for the constraints, and reads the layout through the seven-metal technology LEF. Its [frozen] table keeps the ports, pins, pin order and outline of release 1.1's final layout, and the locked goals hold the die width and height at 217.89 um and 156.87 um. A project check compares the grade's LEF abstract with release 1.1's, outline, pin names and order and every pin shape, the supply pins included. The grade is released on SIGNOFF PASS of its configuration.
 
-The configuration runs the twelve bench runs of release 1.1's configuration with ``clk`` at 0.833 ns, since sign-off gives the period of the first clock to each run. The run ``test=random,seed=13,clk_ns=4.73,copies`` keeps its slow core clock, because it tests the ratio of the clocks. The function checks of the grade passed: lock, design, bench (16 of 16), coverage and mutants. The mutants gave 29 of 30 and 20 of 20, and the survivor is that of release 1.1, the term ``~status_request_synced`` of ``u_regs.status_release`` stuck at 1.
+The configuration runs the twelve bench runs of release 1.1's configuration at the grade's rate, since sign-off gives the period of the first clock (0.833 ns) to each run, which the bench applies as 0.834 ns. The run ``test=random,seed=13,clk_ns=4.73,copies`` keeps its slow core clock, because it tests the ratio of the clocks. The function checks of the grade passed: lock, design, bench (16 of 16), coverage and mutants. The mutants gave 29 of 30 and 20 of 20, and the survivor is that of release 1.1, the term ``~status_request_synced`` of ``u_regs.status_release`` stuck at 1.
 
 Spare cells and a metal-only change (release 2.1)
 -------------------------------------------------
@@ -566,7 +570,7 @@ A spare group is one fixed set of 14 LVT cells and a tie cell. Every input of th
 
 A group is 5.45 um wide in one row (1.47 um2). The gates are ``dont_touch``, so that repair neither sizes nor removes them. The flop is left free, because a ``dont_touch`` flop stops the tree builder, and it is no clock sink, since its clock is tied. Spare cells are not counted in the size check, which counts the synthesized netlist, and they draw leakage only.
 
-The grade's flow places the groups in its placement stage, after the scan chains are stitched and before the last legalization and the clock trees (``flow/spares.tcl``, turned on by ``SPARE_GROUPS`` in ``flow/grade_1200.mk``; the default of 0 keeps releases 1.0 and 1.1 as they are). The groups serve every standard cell outside the macro channels: the band's control, descriptor, relinker and packer logic, the ingress corner, the register corner and the few cells that placement puts beside the macro rows. A first legalization gives the cells their places. The script then finds by query every stretch of a row that holds a group outside the macros, their 1 um halos, the channels of the facing pairs and the register files' pin keepout, and chooses among them. It first covers every cell within 18 um of a group and 33 um of two, 2 um inside the plan's reach of 20 and 35 um for the groups' own legalization, and every free place in the rows within 18.5 and 33.5 um, for the buffers that the trees and repair add later wherever there is room. It then adds groups up to 30 where the most logic stands per group. On the base the cover alone takes 31 groups (465 cells, 2.6% of the placed cells and 45.6 um2), which lie from 18.25 um of the farthest cell for the nearest group to 32.97 um for the second (run record Spare groups in the 1.2 GHz grade's base). The spares are fixed once legalized, and they are numbered ``spare_g00`` upwards from the south-west, their cells named ``spare_gNN_ROLE``.
+The grade's flow places the groups in its placement stage, after the scan chains are stitched and before the last legalization and the clock trees (``flow/spares.tcl``, turned on by ``SPARE_GROUPS`` in ``flow/grade_1200.mk``; the default of 0 keeps releases 1.0 and 1.1 as they are). The groups serve every standard cell outside the macro channels: the band's control, descriptor, relinker and packer logic, the ingress corner, the register corner and the few cells that placement puts beside the macro rows. A first legalization gives the cells their places. The script then finds by query every stretch of a row that holds a group outside the macros, their 1 um halos, the channels of the facing pairs and the register files' pin keepout, and chooses among them. It first covers every cell within 18 um of a group and 33 um of two, 2 um inside the plan's reach of 20 and 35 um for the groups' own legalization, and every free place in the rows within 18.5 and 33.5 um, for the buffers that the trees and repair add later wherever there is room. It then adds groups up to 30 where the most logic stands per group. On the base the cover alone takes 31 groups, one more than the 30 aimed at (465 cells, 2.6% of the placed cells and 45.6 um2), which lie from 18.25 um of the farthest cell for the nearest group to 32.97 um for the second (run record Spare groups in the 1.2 GHz grade's base). The spares are fixed once legalized, and they are numbered ``spare_g00`` upwards from the south-west, their cells named ``spare_gNN_ROLE``.
 
 Spare flops are in no chain, and their scan enables are tied low rather than on ``scan_en``, which would take 30 more loads on a net that already settles in about 1 ns at SS. The scan stitching, the floorplan and scan target check, the scan check and the ``scan_en`` report leave out the name pattern ``spare_*`` for that reason, and each still fails a functional flop whose scan enable is off ``scan_en``. The floorplan and scan target check holds the groups to this section: their count (27 to 33) and cells by group, no output of a spare that no change has taken driving a net, no tie reaching a functional pin, no spare under a macro, in a halo, a channel or the pin keepout, and the reach of 20 and 35 um from every functional cell outside the channels.
 
@@ -584,7 +588,7 @@ The change of release 2.1
 
 DROP_COUNT saturates at 0xFFFF instead of wrapping, until ``rst_n`` or a CLEAR clears it (interface document, section Registers). DROP_ERROR, the other counters and every other behaviour are those of release 1.1. The RTL patch takes the increment of ``drop_count`` only while it is not all ones, and the testbench patch makes the model's DROP_COUNT saturate, checks DROP_COUNT and DROP_ERROR around the saturation point, after a CLEAR and after ``rst_n`` in the run ``test=capacity,seed=3,saturate,copies``, and measures and bounds the CMD_BUSY tail at the grade's rates.
 
-The counter's flops are scan flops with only a QN output, so the layout holds the inverted count. In the base's netlist each bit's next state comes from one AND-OR gate (``AO32``) of the increment with the bit's sum and of a hold term with the bit's own value, where the hold term is the AND of no clear and no drop. The plan first assumed the increment folded into an adder's carry input, which would have needed only a gated increment. Here the increment is left as it is: at all ones every sum bit is 0, so the hold term alone is widened, hold' = hold | (increment & all ones), and the count keeps its value. The widened term is put between the old hold gate and its 16 loads, so the existing hold net keeps its wiring and only the old gate's output is cut from it. The detect is built on QN from ten gates of the two groups nearest the counter, each group taking eight bits so that one net runs between them:
+The counter's flops are scan flops with only a QN output, so the layout holds the inverted count. In the base's netlist each bit's next state comes from one AND-OR gate (``AO32``) of the increment with the bit's sum and of a hold term with the bit's own value, where the hold term is the AND of no clear and no drop. The plan first assumed the increment folded into an adder's carry input, which would have needed only a gated increment of nine gates. Here the increment is left as it is: at all ones every sum bit is 0, so the hold term alone is widened, hold' = hold | (increment & all ones), and the count keeps its value. The widened term is put between the old hold gate and its 16 loads, so the existing hold net keeps its wiring and only the old gate's output is cut from it. The detect is built on QN from ten gates of the two groups nearest the counter, each group taking eight bits so that one net runs between them (run record Metal-only change of release 2.1):
 
 .. list-table::
    :header-rows: 1
@@ -614,6 +618,10 @@ The counter's flops are scan flops with only a QN output, so the layout holds th
 
 The change's own configuration is ``signoff/hj_slice_1200_eco.toml``, recorded as ``hj_slice_1200_eco``. It includes the grade's locked limits, power settings and seven-metal LEF, takes the resynthesized patched RTL as ``files.synth``, and runs the grade's bench runs on the patched testbench. Its [frozen] table starts from the base's final DEF and keeps ports, pins, pin order, outline, the clock tree and the base layers, and holds M5, M6, M7, V4, V5 and V6 as layers; its goals hold the cells added, removed, moved and resized at 0 and the nets routed again at 30, the number of nets that the change touches (``build/hj_slice_1200_eco/layout/touched.tsv``).
 
+Release 1.1's testbench, which is locked and which the base's configuration runs, measures how many ``pclk`` edges CMD_BUSY stays 1 after a command's end only at release 1.1's rates (``clk`` 0.928 to 0.948 ns). At the grade's rate (``clk`` 0.834 ns in the bench) it neither prints nor bounds that tail, which stands as ``cmd_busy_tail_1200`` on sign-off's pending list (run record Release 2.0: the 1.2 GHz grade). The change's testbench measures and bounds it at both rates, and ``FIGURE cmd_busy_tail_pclk`` reads 12, exactly the limit, at the grade's rate in release 2.1's configuration and at 0.938 ns in release 3.0's (run record Release 2.1, and sign-off's record of release 3.0's run). The count can be one edge pessimistic, so a pass is sound but leaves no margin.
+
+Sign-off's mutant draws, the default and seeds 1 to 12, never put a mutant on the saturation term. Five hand-made mutants of it, the unpatched RTL among them, are each caught by the saturation run (``make change-mutants``, which CI runs, 5 of 5 in run record Release 2.1). The saturation run reads DROP_COUNT only while the slice is idle, not in the cycle in which it reaches 0xFFFF.
+
 Compact derivative (release 3.0)
 --------------------------------
 
@@ -626,7 +634,7 @@ Outline
 
 The macro rows set the outline. The north row (chain store) and the south row (bucket store) are each 42 um tall, the band pairs under the north row 42 um with the 2 um of two halos above them, so the rows take 42 + 2 + 42 + 42 = 128 um of the core's height. The north row's four pairs with their 14 um channels are 190.2 um wide, and the floorplan script needs 2 um of core beside them. At an aspect of 1.4 and a margin of eight rows, every um of band under the middle row adds about 1.4 um of width, and the smallest outline that these rows allow has a core of 192.24 x 136.08 um (die 196.56 x 140.40 um, 27,597 um2) with a band of 8.1 um. A die of 29,000 um2 gives a core of 197.15 x 139.59 um and a band of 11.6 um.
 
-Three outlines between those were built to GDS and judged at placement and global route (run record Floorplan study of the compact derivative). The plan's outline of 28,994 um2 closed with +61.6 ps of setup at SS. The floor closed timing with +24.1 ps, but the spare groups could not reach the cells in the strip under the north row beside the descriptor pairs (42.8 um against 20 um), and one cut spacing violation stayed. The outline between them closed with +54.3 ps and no violation, and it is shipped on whole sites and rows at 1.4:1:
+Three outlines between those were built to GDS and judged at placement and global route (run record Floorplan study of the compact derivative). The plan's outline of 28,994 um2 closed with +61.6 ps of setup at SS. The floor closed timing with +24.1 ps, but the spare groups could not reach the cells in the strip under the north row beside the descriptor pairs (42.8 um against 20 um), and one V5 cut spacing violation stayed through both rounds of the last stage. No repair of either was tried, and no outline between the floor and the shipped one. The outline between them closed with +54.3 ps and no violation, and it is shipped on whole sites and rows at 1.4:1:
 
 .. list-table::
    :header-rows: 1
@@ -687,7 +695,7 @@ The macros stand in release 1.1's three rows and pairs, in the same order and or
      - 4.7 um
      - a few rows, under the tap script's least row piece of 6 um
 
-The register file, its crossings and its 506 ``pclk`` flops now stand in the west column and the western band, 42 um or more from their pins, which the 2.0 ns APB budget in a 5 ns period allows. On the shipped layout the 686 cells of ``u_regs`` lie between x = 2.3 and 69.3 um, 41% of them within 20 um of the west end between y = 40 and 80 um and 48% east of there in the band and at the foot of the middle row, and the APB ports keep more than 2.1 ns of slack on their 2.0 ns budget at SS. The band carries the same east-west buses on half its tracks, and the east-west nets may also use M6 over the middle row. Global routing of the shipped outline ends with no gcell over its capacity, its tightest gcell at the middle row's foot at 105% of what detailed routing can fill.
+The register file, its crossings and its 508 ``pclk`` flops now stand in the west column and the western band, 42 um or more from their pins, which the 2.0 ns APB budget in a 5 ns period allows. On the shipped layout the 686 cells of ``u_regs`` lie between x = 2.3 and 69.3 um, 41% of them within 20 um of the west end between y = 40 and 80 um and 48% east of there in the band and at the foot of the middle row, and the APB ports keep more than 2.1 ns of slack on their 2.0 ns budget at SS. The band carries the same east-west buses on half its tracks, and the east-west nets may also use M6 over the middle row. Global routing of the shipped outline ends with no gcell over its capacity, its tightest gcell at the middle row's foot at 105% of what detailed routing can fill. The flow starts detailed routing all the same from a global route whose gcells stay over their adjusted capacity but under their raw tracks, as two outlines of the study did (one and three gcell edges, the floor among them). The congestion picture (``make congestion-image``) counts blocked tracks with used ones, so it reads 85 to 100% over the macros, and only the rows between them carry information (run record Floorplan study of the compact derivative).
 
 Pins
 ~~~~
@@ -701,7 +709,7 @@ Grid and feed points
 
 The grid is release 1.1's strap scheme (section Power) with the feed pitch set again for the smaller core. At 40 um the core would hold 27 feed points against 35, each taking about 30% more current. The plan's 36 um gives 35 points (20 VDD, 15 VSS), straps 36/7 = 5.143 um apart and 27.7% of the M7 tracks by the track check. A pitch under about 34 um would take more than 30% of M7, and the straps cannot stand closer than pdngen's least M5 pitch of 4.858 um, a feed pitch of 34.006 um.
 
-Sign-off read 2.55% and 2.63% on the plan's outline at 36 um and 2.75% and 2.67% on the shipped one, over the aim of 2.5% per rail, so the feed pitch is 34.02 um, just above that floor: 44 feed points (24 VDD, 20 VSS, the VSS lattice four rows high), straps 4.86 um apart, and 19.3%, 34.2% and 29.5% of the M5, M6 and M7 tracks. At this strap pitch the outer band strap of each feed row would overlap a core strap of the other net, so each feed row carries two band straps on each side (``FEED_ROW_STRAPS = 2``), where release 1.1's carries three; pdngen had left the third out at 36 um as well. Sign-off reads 1.98% on VDD and 2.21% on VSS (run record Grid and drop of the compact derivative):
+Sign-off read 2.55% and 2.63% on the plan's outline at 36 um and 2.75% and 2.67% on the shipped one, over the aim of 2.5% per rail, so the feed pitch is 34.02 um, just above that floor: 44 feed points (24 VDD, 20 VSS, the VSS lattice four rows high), straps 4.86 um apart, and 19.3%, 34.2% and 29.5% of the M5, M6 and M7 tracks. At this strap pitch the outer band strap of each feed row would overlap a core strap of the other net, so each feed row carries two band straps on each side (``FEED_ROW_STRAPS = 2``), where release 1.1's carries three; pdngen had left the third out at 36 um as well, without a warning. Sign-off reads 1.98% on VDD and 2.21% on VSS (run record Grid and drop of the compact derivative):
 
 .. list-table::
    :header-rows: 1
@@ -733,12 +741,16 @@ Sign-off read 2.55% and 2.63% on the plan's outline at 36 um and 2.75% and 2.67%
      - 1.98%
      - 2.21%
 
+The derivative's drop therefore needs the chip to feed 44 points where release 1.1 needs 35, and its grid stays 0.5 point under the limit of 30% of the M7 tracks.
+
+Before routing, the drop can be read on a placed layout (``make GRADE=compact report-grid-drop``). On release 1.1 that reading is 1.13 to 1.21 times sign-off's routed figure, and 1.65 times in the north-west corner, where placement had crowded buffers that the later stages spread, so it ranks layouts but does not stand in for sign-off's figure (run record Grid and drop of the compact derivative).
+
 Spares and clock trees
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative carries release 2.1's 30 spare groups, chosen by the same script and held by the same rules (section Spare groups). On this outline legalization pushed groups a row over the edge of a macro channel, since a row that straddles a pair's top edge runs through the channel's top 0.15 um. For this level the groups are fixed at their places before legalization, and their places keep off the tap cells (``SPARE_FIX_PLACES = 1``), so the other cells make room for them. The groups then reach every cell within 18.3 um and 30.6 um for the nearest and second group on the placed layout.
+The derivative carries spare groups chosen by the same script and held by the same rules as release 2.1's (section Spare groups), 30 of them where release 2.1's base has 31. On this outline legalization pushed groups a row over the edge of a macro channel, since a row that straddles a pair's top edge runs through the channel's top 0.15 um. For this level the groups are fixed at their places before legalization, and their places keep off the tap cells (``SPARE_FIX_PLACES = 1``), so the other cells make room for them. The groups then reach every cell within 18.3 um and 30.6 um for the nearest and second group on the placed layout, and within 18.20 um and 30.64 um on the final layout (floorplan check of the release run).
 
-The clock trees are built as release 2.1's base builds them, with the trunks under the non-default rule (``CTS_NDR = half``), and sign-off reads the layout through the seven-metal LEF. The constraints set no clock path slew limit, as release 1.1's do not. At SS the ``clk`` tree reaches its flops at 248.7 ps on average with 18.6 ps of skew, against release 1.1's 231.2 ps and 21.8 ps, and its worst pin slew is 59.0 ps at SS, 45.0 ps at TT and 41.4 ps at FF (release 1.1: 59.4, 50.7 and 47.5 ps), which the project's clock tree check reads at every pin and corner.
+The clock trees are built as release 2.1's base builds them, with the trunks under the non-default rule (``CTS_NDR = half``), and sign-off reads the layout through the seven-metal LEF. The constraints set no clock path slew limit, as release 1.1's do not. By the project's clock tree check, on the flow's extraction, the ``clk`` tree reaches its flops at SS at 248.7 ps on average with 18.6 ps of skew, against release 1.1's 231.2 ps and 21.8 ps, and its worst pin slew is 59.0 ps at SS, 45.0 ps at TT and 41.4 ps at FF (release 1.1: 59.4, 50.7 and 47.5 ps), read at every pin and corner. Sign-off reads a mean arrival of 226.9 ps with 17.6 ps of skew at SS, against release 1.1's 215.2 ps and 19.8 ps.
 
 Building and signing off the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

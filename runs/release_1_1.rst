@@ -67,7 +67,7 @@ The worst setup path is still the tuple port, ``s_tuple_tvalid`` into the enable
 Own checks and function
 -----------------------
 
-``make eco-checks`` passed on the changed layout: floorplan and scan targets, equivalence of the layout's netlist with the patched RTL, the scan shift (16 chains, 4,277 flops, 5,360 bits compared, none differing), the four-state reset check (0 of 5 outputs unknown), the SLVT share (1.3%), the GDS layers and grid tracks (M7 24.9%) and the clock tree. The floorplan check counted fill cells as logic in the pin channels on a routed layout and now leaves them out. The patched bench passes all twelve runs, fails all twelve on release 1.0's RTL, and gives ``FIGURE cmd_busy_tail_pclk 12``. Mutants on the patched RTL are 29 of 30 and 20 of 20: the survivor, the term ``~status_request_synced`` of ``status_release`` stuck at 1, changes no output (README, Known misses and weaknesses).
+``make eco-checks`` passed on the changed layout: floorplan and scan targets, equivalence of the layout's netlist with the patched RTL, the scan shift (16 chains, 4,277 flops, 5,360 bits compared, none differing), the four-state reset check (0 of 5 outputs unknown), the SLVT share (1.3%), the GDS layers and grid tracks (M7 24.9%) and the clock tree. The floorplan check counted fill cells as logic in the pin channels on a routed layout and now leaves them out. The patched bench passes all twelve runs, fails all twelve on release 1.0's RTL, and gives ``FIGURE cmd_busy_tail_pclk 12``. Mutants on the patched RTL are 29 of 30 and 20 of 20: the survivor, the term ``~status_request_synced`` of ``status_release`` stuck at 1, changes no output (plan, section Verification).
 
 Clean rebuild
 -------------
