@@ -3,7 +3,7 @@ Integration notes
 
 ``hj_slice`` is delivered to the chip as a hard block, routed on the seven-metal ASAP7 stack (M1 to M7, with no shape on V7, M8, V8, M9 or V9). It holds 24 SRAM macros and 4,277 scan flops, and every release is closed at SS, 0.63 V, 100 C. The accelerator places 32 copies, one per partition. What the block does at its ports and registers is specified in the interface document, and these notes give what the chip needs to place, connect, time, power and test it.
 
-Three layouts of the block are shipped. Release 1.1 (commit 92bd252) runs ``clk`` at 0.938 ns (1.066 GHz). It is release 1.0's routed database (commit adc0ff8) with one functional change applied as an ECO, under which CMD_BUSY reads 1 until the status copies hold the state after the command. Release 2.1 is the 1.2 GHz grade (0.833 ns) in release 1.1's outline and pins, built again with spare cells and carrying a metal-only change under which DROP_COUNT saturates. Release 3.0 is the compact derivative, release 2.1's function at release 1.1's rate on a die 17.1% smaller. The table below and the sections after it, up to the 1.2 GHz grade, give release 1.1's figures from the whole sign-off run of its configuration (run record Release 1.1: the status copy change), and they name any other run that they cite. The later sections give what differs for the 1.2 GHz grade, first as release 2.0 built it and then for release 2.1's layout, and for release 3.0. Two limits of the specification are still missed in every release, and they are listed under Known misses.
+Three layouts of the block are shipped. Release 1.1 (commit 92bd252) runs ``clk`` at 0.938 ns (1.066 GHz). It is release 1.0's routed database (commit adc0ff8) with one functional change applied as an ECO, under which CMD_BUSY reads 1 until the status copies hold the state after the command. Release 2.1 is the 1.2 GHz grade (0.833 ns) in release 1.1's outline and pins, built again with spare cells and carrying a metal-only change under which DROP_COUNT saturates. Release 3.0 is the compact derivative, release 2.1's function at release 1.1's rate on a die 17.1% smaller. The table below and the sections after it, up to the 1.2 GHz grade, give release 1.1's figures from sign-off of its configuration in the release run of release 3.1 (run record Release 3.1), which rebuilt release 1.1's layout byte for byte, and they name any other run that they cite. The later sections give what differs for the 1.2 GHz grade, first as release 2.0 built it and then for release 2.1's layout, and for release 3.0. Two limits of the specification are still missed in every release, and they are listed under Known misses.
 
 .. list-table::
    :header-rows: 1
