@@ -6,7 +6,7 @@ hj_slice ships in three layouts with the same ports and pin order: release 1.1 a
 Release 3.1
 -----------
 
-Release 3.1 is the hand-off of release 3.0's layouts. It changes no RTL, constraint, flow setting or limit, and every final DEF of ``make signoff`` is byte for byte release 3.0's (SHA-256 prefixes):
+Release 3.1 (commit 435800f) is the hand-off of release 3.0's layouts at their levels: release 1.1 at 0.938 ns, release 2.1 at 0.833 ns and release 3.0 at 0.938 ns on its own outline. It changes no RTL, constraint, flow setting or limit, and every final DEF of ``make signoff`` is byte for byte release 3.0's (SHA-256 prefixes):
 
 ========================= =========== ==========================================
 Layout                    DEF         Configuration
@@ -205,7 +205,7 @@ A scan stitch inside the hash unit's mask register, whose two flops hang on two 
 Further figures of the shipped layouts
 --------------------------------------
 
-These figures have no limit of the specification, or are checks that the README's table does not repeat. They are from the release run of release 3.1, whose layouts are release 3.0's, unless a run is named.
+These figures have no limit of the specification, or are checks that the README's table does not repeat. They are from the release runs of release 3.0 and release 3.1, whose reports agree, unless a run is named.
 
 =========================================== =============================== ================================ ===============================
 Figure                                      Release 1.1                     Release 2.1                      Release 3.0

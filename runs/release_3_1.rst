@@ -1,12 +1,17 @@
 Release 3.1: the hand-off of release 3.0's layouts
 ==================================================
 
-Release 3.1 changes no RTL, constraint, flow setting or limit. It moves the make includes into ``mk/``, adds ``make report-port-paths`` to ``make signoff`` for the tuple ports of the three shipped layouts, shortens the README to a first page, and gives each release's description, settings, worst paths and commands in the release notes. Every final DEF must come out byte for byte as in release 3.0.
+Release 3.1 is commit 435800f. It changes no RTL, constraint, flow setting or limit. It moves the make includes into ``mk/``, adds ``make report-port-paths`` to ``make signoff`` for the tuple ports of the three shipped layouts, shortens the README to a first page, and gives each release's description, settings, worst paths and commands in the release notes. Every final DEF must come out byte for byte as in release 3.0.
 
-The run of commit 28e8a35
--------------------------
+The release run
+---------------
 
-``make signoff`` ran on a clean checkout of commit 28e8a35 (the make includes in ``mk/`` and the port path report) with an empty build folder, from 11:18 to 13:07 (108.6 minutes, exit status 0). Nothing else heavy ran on the machine: beside it there were only edits of documents and reads of an earlier build's reports. It found 107 GB free before it started, the build folder held 12 GB at its end, and the largest process took 9.4 GB. The five final DEFs have the sums of release 3.0:
+``make signoff`` ran on a clean checkout of commit 435800f with an empty build folder from 13:29 to 15:31 (121.7 minutes, exit status 0), with nothing else on the machine but a memory log every 30 seconds. It found 106 GB free before it started, the build folder held 12 GB at its end, the largest process took 9.4 GB, and free memory fell to 6.6 GB at 13:44. Every verdict, record, own check, view read-back, abstract comparison, router's check and DEF sum below came out as in the first run, and sign-off's timing reports of the three shipped layouts are byte for byte those of the first run. CI (``bash .ci/run`` with an empty HOME, on a clean clone of 435800f) passed in 21.2 minutes (``ci: every step ran and passed``) beside the ``--release`` run of the derivative below, before the release run started. ``signoff run signoff/hj_slice_compact.toml --release`` gave SIGNOFF PASS (30 checks, record 21 of 21) on the build of the first run, whose final DEFs equal this run's.
+
+The first run
+-------------
+
+``make signoff`` first ran on a clean checkout of commit 28e8a35 (the make includes in ``mk/`` and the port path report, before the documents of 435800f) with an empty build folder, from 11:18 to 13:07 (108.6 minutes, exit status 0). Nothing else heavy ran on the machine: beside it there were only edits of documents and reads of an earlier build's reports. It found 107 GB free before it started, the build folder held 12 GB at its end, and the largest process took 9.4 GB. The five final DEFs have the sums of release 3.0:
 
 =========================== ========== ====================================== ==========================
 Layout                      DEF        Configuration                          Verdict

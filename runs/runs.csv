@@ -27,4 +27,5 @@ compact_outline_c,9a35640,final,0.024,0.000,0.014,3,1,,
 compact_outline_b_36um,9a35640,signoff,0.047,0.000,0.013,0,0,17366,18187
 compact_outline_b_34um,1afdb13,signoff,0.041,0.000,0.013,0,0,17367,18220
 release_3_0,a6d8457,signoff,0.041,0.000,0.013,0,0,17367,18220
-release_3_1,28e8a35,signoff,0.041,0.000,0.013,0,0,17367,18220
+release_3_1_first,28e8a35,signoff,0.041,0.000,0.013,0,0,17367,18220
+release_3_1,435800f,signoff,0.041,0.000,0.013,0,0,17367,18220

@@ -8,7 +8,7 @@ Release 1.1 (1.066 GHz), release 2.1 (1.2 GHz) and release 3.0 (1.066 GHz, compa
 
 ## Status
 
-Three layouts ship, each signed off with SIGNOFF PASS: release 1.1 (commit 92bd252, 0.938 ns, `signoff/hj_slice_eco.toml`), release 2.1 (commit 6d110b3, the 1.2 GHz grade at 0.833 ns with a metal-only change, `signoff/hj_slice_1200_eco.toml`) and release 3.0 (commit a6d8457, 0.938 ns on a die 17.1% smaller, `signoff/hj_slice_compact.toml`). Release 3.1 hands off release 3.0's layouts byte for byte. It changes only the documents, the place of the make includes and the reports. The figures below come from `make signoff` of commit 28e8a35 on a clean checkout, which gave SIGNOFF PASS in all five configurations, within their records, and passed every own check (run record Release 3.1).
+Three layouts ship, each signed off with SIGNOFF PASS: release 1.1 (commit 92bd252, 0.938 ns, `signoff/hj_slice_eco.toml`), release 2.1 (commit 6d110b3, the 1.2 GHz grade at 0.833 ns with a metal-only change, `signoff/hj_slice_1200_eco.toml`) and release 3.0 (commit a6d8457, 0.938 ns on a die 17.1% smaller, `signoff/hj_slice_compact.toml`). Release 3.1 is commit 435800f. Its layouts are release 3.0's, byte for byte, and it changes only the documents, the place of the make includes and the reports. The figures below come from `make signoff` of commit 435800f on a clean checkout, which gave SIGNOFF PASS in all five configurations, within their records, and passed every own check, and from the same run of commit 28e8a35, whose reports are identical (run record Release 3.1). Commits after 435800f change only documents.
 
 ## Targets and results
 
@@ -61,8 +61,8 @@ The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs of
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing test (`make ci`): sign-off's lock, design, bench, coverage and mutant checks on all five configurations, the flow through placement with the floorplan, scan, supply and equivalence checks, and the early sign-off, in about 16 minutes |
-| `make signoff` | Every level from a clean checkout to GDS, the whole `signoff run` of the five configurations, the own checks, views and read-back of the four shipped layouts and the abstract comparisons. Alone on this machine (15 cores, 47 GB) it took 109 minutes with nothing else running and left 12 GB in build/. It needs 60 GB free, and nothing heavy should run beside it |
+| `bash .ci/run` | The landing test (`make ci`): sign-off's lock, design, bench, coverage and mutant checks on all five configurations, the flow through placement with the floorplan, scan, supply and equivalence checks, and the early sign-off, in 16 minutes alone (release 3.0) and 21 minutes beside a sign-off run (release 3.1) |
+| `make signoff` | Every level from a clean checkout to GDS, the whole `signoff run` of the five configurations, the own checks, views and read-back of the four shipped layouts and the abstract comparisons. Alone on this machine (15 cores, 47 GB) it took 109 and 122 minutes in two runs with nothing else heavy beside it and left 12 GB in build/. It needs 60 GB free, and nothing heavy should run beside it |
 | `make eco-views`, `make GRADE=1200 change-views`, `make GRADE=compact views` | The hand-off views of releases 1.1, 2.1 and 3.0 (GDS, LEF, Liberty by corner and mode, netlists, SPEF, SDC by mode, database, manifest) in the release's build folder under views/ |
 
 The other commands are in the release notes, section Commands, and the make includes in `mk/`.
