@@ -6,7 +6,7 @@ Release 3.1 is commit 435800f. It changes no RTL, constraint, flow setting or li
 The release run
 ---------------
 
-``make signoff`` ran on a clean checkout of commit 435800f with an empty build folder from 13:29 to 15:31 (121.7 minutes, exit status 0), with nothing else on the machine but a memory log every 30 seconds. It found 106 GB free before it started, the build folder held 12 GB at its end, the largest process took 9.4 GB, and free memory fell to 6.6 GB at 13:44. Every verdict, record, own check, view read-back, abstract comparison, router's check and DEF sum below came out as in the first run, and sign-off's timing reports of the three shipped layouts are byte for byte those of the first run. CI (``bash .ci/run`` with an empty HOME, on a clean clone of 435800f) passed in 21.2 minutes (``ci: every step ran and passed``) beside the ``--release`` run of the derivative below, before the release run started. ``signoff run signoff/hj_slice_compact.toml --release`` gave SIGNOFF PASS (30 checks, record 21 of 21) on the build of the first run, whose final DEFs equal this run's.
+``make signoff`` ran on a clean checkout of commit 435800f with an empty build folder from 13:29 to 15:31 (121.7 minutes, exit status 0), with nothing else on the machine but a memory log every 30 seconds. It found 106 GB free before it started, the build folder held 12 GB at its end, the largest process took 9.4 GB, and free memory fell to 6.6 GB at 13:44. Every verdict, record, own check, view read-back, abstract comparison, router's check and DEF sum below came out as in the first run, and sign-off's timing reports of the three shipped layouts are byte for byte those of the first run. CI (``bash .ci/run`` with an empty HOME, on a clean clone of 435800f) passed in 21.2 minutes (``ci: every step ran and passed``) beside the ``--release`` run of the derivative below, before the release run started. CI passed again alone in 15.0 minutes on commit 3944ace, which adds this record. ``signoff run signoff/hj_slice_compact.toml --release`` gave SIGNOFF PASS (30 checks, record 21 of 21) on the build of the first run, whose final DEFs equal this run's.
 
 The first run
 -------------

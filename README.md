@@ -61,8 +61,8 @@ The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs of
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing test (`make ci`): sign-off's lock, design, bench, coverage and mutant checks on all five configurations, the flow through placement with the floorplan, scan, supply and equivalence checks, and the early sign-off, in 16 minutes alone (release 3.0) and 21 minutes beside a sign-off run (release 3.1) |
-| `make signoff` | Every level from a clean checkout to GDS, the whole `signoff run` of the five configurations, the own checks, views and read-back of the four shipped layouts and the abstract comparisons. Alone on this machine (15 cores, 47 GB) it took 109 and 122 minutes in two runs with nothing else heavy beside it and left 12 GB in build/. It needs 60 GB free, and nothing heavy should run beside it |
+| `bash .ci/run` | The landing test (`make ci`): sign-off's lock, design, bench, coverage and mutant checks on all five configurations, the flow through placement with the floorplan, scan, supply and equivalence checks, and the early sign-off, in 15 minutes alone and 21 minutes beside a sign-off run (release 3.1) |
+| `make signoff` | Every level from a clean checkout to GDS, the whole `signoff run` of the five configurations, the own checks, views and read-back of releases 1.1, 2.1 and 3.0 and of the grade's base, and the abstract comparisons. Alone on this machine (15 cores, 47 GB) it took 109 and 122 minutes in two runs with nothing else heavy beside it and left 12 GB in build/. It needs 60 GB free, and nothing heavy should run beside it |
 | `make eco-views`, `make GRADE=1200 change-views`, `make GRADE=compact views` | The hand-off views of releases 1.1, 2.1 and 3.0 (GDS, LEF, Liberty by corner and mode, netlists, SPEF, SDC by mode, database, manifest) in the release's build folder under views/ |
 
 The other commands are in the release notes, section Commands, and the make includes in `mk/`.
