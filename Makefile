@@ -181,6 +181,7 @@ include mk/views.mk
 include mk/eco.mk
 include mk/drop_count.mk
 include mk/mutants_drop_count.mk
+include mk/mutant_draws.mk
 include mk/grade_reports.mk
 include mk/analysis.mk
 include mk/compact.mk

@@ -39,7 +39,7 @@ ci-function:
 
 ci-flow: place check check-fails check-placed check-placed-fails equiv check-lef-compare-fails \
          spares-checks-fails report-mask-changes-fails compact-checks-fails router-drc-fails router-drc-windows-fails \
-         report-grid-drop-fails
+         report-grid-drop-fails mutant-draws-fails
 
 ci-early: place
 	$(call signoff_gate,--early $(BUILD)/place/$(DESIGN).def,$(CI_OUT)/early.log)
