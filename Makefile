@@ -178,10 +178,12 @@ include mk/masks.mk
 include mk/spares_checks.mk
 include mk/ci.mk
 include mk/views.mk
+include mk/bench.mk
 include mk/eco.mk
 include mk/drop_count.mk
 include mk/mutants_drop_count.mk
 include mk/mutant_draws.mk
+include mk/bench_misses.mk
 include mk/grade_reports.mk
 include mk/analysis.mk
 include mk/compact.mk

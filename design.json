@@ -47,21 +47,21 @@
   "bench": {
     "top": "hj_slice_tb",
     "files": [
-      "tb/hj_model.sv",
-      "tb/hj_slice_tb.sv"
+      "build/hj_slice_bench/src/tb/hj_model.sv",
+      "build/hj_slice_bench/src/tb/hj_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=chains +seed=1",
-      "+test=overflow +seed=2",
+      "+test=chains +seed=1 +checks",
+      "+test=overflow +seed=2 +checks",
       "+test=capacity +seed=3",
-      "+test=registers +seed=4",
+      "+test=registers +seed=4 +checks +busy_at_acknowledge",
       "+test=commands +seed=5",
       "+test=core_reset +seed=6",
-      "+test=apb_reset +seed=7",
+      "+test=apb_reset +seed=7 +checks",
       "+test=stall +seed=8",
       "+test=random +seed=11",
       "+test=random +seed=12",

@@ -55,13 +55,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=chains +seed=1",
-      "+test=overflow +seed=2",
+      "+test=chains +seed=1 +checks",
+      "+test=overflow +seed=2 +checks",
       "+test=capacity +seed=3",
-      "+test=registers +seed=4",
+      "+test=registers +seed=4 +checks",
       "+test=commands +seed=5 +copies",
       "+test=core_reset +seed=6",
-      "+test=apb_reset +seed=7",
+      "+test=apb_reset +seed=7 +checks",
       "+test=stall +seed=8",
       "+test=random +seed=11",
       "+test=random +seed=12 +pclk_ns=25 +copies",

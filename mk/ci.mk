@@ -34,7 +34,7 @@ define signoff_gate_config
 	    grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' $(3) || (echo "no verdict in $(3)"; exit 1)
 endef
 
-ci-function:
+ci-function: bench-source
 	$(call signoff_gate,--only $(CI_FUNCTION) --out $(CI_OUT)/function,$(CI_OUT)/function.log)
 
 ci-flow: place check check-fails check-placed check-placed-fails equiv check-lef-compare-fails \
@@ -63,9 +63,11 @@ ci-change-function: change-source
 	$(call signoff_gate_config,signoff/$(DESIGN)_1200_eco.toml,--only $(CI_FUNCTION) --out $(CI_OUT)/change_function,$(CI_OUT)/change_function.log)
 	$(MAKE) --no-print-directory change-mutants
 
-# the compact derivative: its function checks on its own patched copy
+# the compact derivative: its function checks on its own patched copy, and the testbench's listed
+# misses, which must still fail as listed
 ci-compact-function: compact-source
 	$(call signoff_gate_config,signoff/$(DESIGN)_compact.toml,--only $(CI_FUNCTION) --out $(CI_OUT)/compact_function,$(CI_OUT)/compact_function.log)
+	$(MAKE) --no-print-directory bench-misses
 
 ci-grade-early: ci-grade-flow
 	$(call signoff_gate_config,$(GRADE_CONFIG),--early $(GRADE_BUILD)/place/$(DESIGN).def --out $(CI_OUT)/grade_early,$(CI_OUT)/grade_early.log)
@@ -110,7 +112,7 @@ signoff-disk:
 signoff: signoff-disk
 	@$(MAKE) --no-print-directory final
 	@mkdir -p build/signoff
-	$(MAKE) --no-print-directory eco-source change-source compact-source
+	$(MAKE) --no-print-directory eco-source change-source compact-source bench-source
 	@($(GRADE_MAKE) final change-synth > build/signoff/grade_flow.log 2>&1 && \
 	  $(GRADE_MAKE) eco-drop-count change-gds > build/signoff/change_flow.log 2>&1; echo $$? > build/signoff/grade_flow.status) & grade=$$!; \
 	    $(MAKE) --no-print-directory eco-synth eco-gds || { wait; exit 1; }; \

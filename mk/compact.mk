@@ -8,13 +8,15 @@ COMPACT_RTL     := $(addprefix $(COMPACT_SOURCE)/,$(FROZEN_RTL))
 
 .PHONY: compact-source
 
-$(COMPACT_SOURCE)/inputs.sha256: $(FROZEN_RTL) $(wildcard tb/*) $(wildcard models/*) $(COMPACT_PATCHES) FORCE
+$(COMPACT_SOURCE)/inputs.sha256: $(FROZEN_RTL) $(wildcard tb/*) $(wildcard models/*) $(COMPACT_PATCHES) \
+                                 $(BENCH_PATCHES) $(BENCH_INCLUDES) FORCE
 	$(sums)
 
 $(COMPACT_SOURCE)/stamp: $(COMPACT_SOURCE)/inputs.sha256
 	rm -rf $(COMPACT_SOURCE)/rtl $(COMPACT_SOURCE)/tb $(COMPACT_SOURCE)/models
 	cp -r rtl tb models $(COMPACT_SOURCE)/
 	for patch in $(COMPACT_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(COMPACT_SOURCE) < $$patch || exit 1; done
+	$(call bench_apply,$(COMPACT_SOURCE))
 	@touch $@
 
 compact-source: $(COMPACT_SOURCE)/stamp

@@ -6,13 +6,15 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-source eco-synth eco-layout eco-gds eco-checks eco-views eco-views-readback
 
-$(ECO_SOURCE)/inputs.sha256: $(FROZEN_RTL) $(wildcard tb/*) $(wildcard models/*) $(ECO_PATCHES) FORCE
+$(ECO_SOURCE)/inputs.sha256: $(FROZEN_RTL) $(wildcard tb/*) $(wildcard models/*) $(ECO_PATCHES) $(BENCH_PATCHES) \
+                             $(BENCH_INCLUDES) FORCE
 	$(sums)
 
 $(ECO_SOURCE)/stamp: $(ECO_SOURCE)/inputs.sha256
 	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/models
 	cp -r rtl tb models $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
+	$(call bench_apply,$(ECO_SOURCE))
 	@touch $@
 
 eco-source: $(ECO_SOURCE)/stamp
