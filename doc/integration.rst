@@ -183,7 +183,7 @@ The records and beats are specified in the interface document, section Match rec
 - The consumer must accept a null beat (``m_match_tkeep`` all zero, ``m_match_tdata`` zero, ``m_match_tlast`` high) and take its ``m_match_tlast``. It closes a probe when nothing is left to send in the probe's last compare result and an earlier beat of the probe has already left. An interconnect or width converter between the block and the consumer must pass such beats, since dropping them loses the end of the probe. Records must be counted by ``m_match_tkeep``, as MATCH_COUNT does, not by beats.
 - The partitioner's reorder window of 10 cycles covers every probe that starts no pass and whose first match lies among the first 24 entries of its block, whatever the length of the block (10 cycles at most in the run ``test=chains``, 8 on the workload). A first match further into a block comes later, which is the first miss below. Probes leave in the order of acceptance, so the records of later probes wait behind a late one.
 - The block takes one tuple a cycle while blocks hold at most eight entries, overflow chains at most one, and probes at most two matches. Longer blocks and more matches lower ``s_tuple_tready`` for the extra cycles, and blocks of more than eight entries do so even with two matches or fewer, which is the second miss below.
-- A probe that finds build tuples appended since the last pass runs a pass of up to about 3,100 cycles first. Software avoids it by writing RELINK after the build (see Bring-up).
+- A probe that finds build tuples appended since the last pass runs a pass of up to about 2,600 cycles first. Software avoids it by writing RELINK after the build (see Bring-up).
 - The consumer may hold ``m_match_tready`` low for any number of cycles. The match queue then fills (14 records, CONFIG.MATCH_QUEUE_DEPTH) and ``s_tuple_tready`` falls, and nothing is lost. A CLEAR waits until all records have left, so the consumer must keep draining while software clears the table.
 
 Clocks

@@ -272,7 +272,7 @@ A result occupies one cycle, or one cycle for each beat that it sends when it se
 
 Two cases lie beyond what eight single-port bank macros can give, since they deliver eight entries a cycle, and both are misses of the latency and throughput limits. A probe whose first match lies beyond entry 24 of its block has a latency of 7 + k cycles, over the limit of 10 cycles (11 for entries 25 to 32, and one cycle more for each further eight entries). A probe of a block of more than eight entries occupies one cycle for each row set, ceil(n/8) cycles for n entries (two or three up to 24 entries), even with at most two matches, against one cycle in the limit.
 
-A pass takes about one cycle per table entry plus two per bucket (at most about 3,100 cycles). CLEAR takes 128 cycles after the drain.
+A pass takes about one cycle per table entry plus one per bucket (at most about 2,600 cycles, and 2,516 cycles for 2,000 entries in the testbench). CLEAR takes 128 cycles after the drain. A CLEAR written while the core sweeps the descriptors after ``rst_n`` waits for that sweep to end, so ``s_tuple_tready`` rises no sooner than 256 cycles after the core leaves reset.
 
 Registers
 ---------
@@ -336,7 +336,7 @@ The register file is in the APB clock domain. Every access completes without wai
      - RW
      - Hash mask i at 0x040 + 4i. Not reset; software writes all nine before the first CLEAR.
 
-The counters wrap, except DROP_COUNT in releases 2.1 and 3.0, which holds 0xFFFF once it gets there, so that software reading it now and then can tell that more than 65,535 build tuples were dropped. The counters, OCCUPANCY and the drop error are cleared by ``rst_n`` and when a CLEAR starts its sweep.
+The counters wrap, except DROP_COUNT in releases 2.1 and 3.0, which holds 0xFFFF once it gets there, so that software reading it now and then can tell that more than 65,535 build tuples were dropped. The counters, OCCUPANCY and the drop error are cleared by ``rst_n`` and when a CLEAR starts its sweep. BUILD_COUNT and PROBE_COUNT count a tuple when it leaves the hash stage, a few cycles after its transfer while the pipeline moves. A tuple accepted while the pipeline is held (back-pressure from the output, a multi-cycle probe, a pass) is counted only once the pipeline moves on, so for as long as the hold lasts these two registers can read up to three fewer tuples than were accepted (the skid buffer, the input register and the hash stage), however fresh the copy. This departs from the rule that a value read is at most 24 ``pclk`` cycles old, and is an open item of the block (``probe_count_at_port``).
 
 .. list-table:: STATUS
    :header-rows: 1

@@ -222,7 +222,7 @@ A pass starts after the stages ahead of stage 2 have drained. It first writes th
 #. walks the overflow chain for the overflow count, writes each entry to the bucket store, copies it to the chain store at the free pointer F and puts its next pointer in the staging row: F + 1 for every copy but the last, and the old main-chain head for the last, so that the main chain becomes the overflow chain followed by the old main chain;
 #. writes base, count, chain head (the first copy, if any), the version plus one and a cleared overflow head and count.
 
-The overflow free pointer returns to zero at the end of the pass, the table enters COMPACTED and the held probe reads its descriptor one cycle after the relinker's last descriptor write. A pass takes about one cycle per entry plus two per bucket, at most about 3,100 cycles.
+The overflow free pointer returns to zero at the end of the pass, the table enters COMPACTED and the held probe reads its descriptor one cycle after the relinker's last descriptor write. A pass takes about one cycle per entry plus one per bucket, at most about 2,600 cycles (2,516 cycles for 2,000 entries in the testbench's run ``test=apb_reset,seed=7,checks``).
 
 Commands
 --------
