@@ -59,6 +59,7 @@ def main():
         rows.append((config, int(seed), status, sets, survivors))
 
     with open(args.csv, 'w') as out:
+        out.write('# written by scripts/mutant_draws.py from the reports of sign-off\'s mutant check\n')
         out.write('configuration,seed,verdict,all_caught,all_drawn,control_caught,control_drawn,survivors\n')
         for config, seed, status, sets, survivors in rows:
             named = ' | '.join(f'{kind} {path}:{line}: {text}' for kind, path, line, text in survivors)
