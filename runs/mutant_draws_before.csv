@@ -2,31 +2,31 @@
 configuration,seed,verdict,all_caught,all_drawn,control_caught,control_drawn,survivors
 hj_slice_eco,1,pass,29,30,20,20,"all rtl/hj_regs.v:143: u_regs.apb_paddr[9] stuck at 0 in '10'd6: register_value = mirror[89:58];', in the logic of u_regs.register_listed (Yosys's $eq, pin A, bit 7 of 10)"
 hj_slice_eco,2,pass,30,30,20,20,""
-hj_slice_eco,3,pass,29,30,19,20,"all rtl/hj_sync.v:13: u_regs.u_busy_sync.stage1 stuck at 0 | control rtl/hj_desc.v:99: u_desc.desc_word[51] stuck at 0 in 'desc_word[52:44] + 9'd1', in the logic of u_desc.overflow_count (Yosys's $add, pin A, bit 7 of 9)"
-hj_slice_eco,4,pass,28,30,18,20,"all rtl/hj_desc.v:102: u_desc.late_word[30] stuck at 1 in 'desc_main ? main_word : late_word', in the logic of u_desc.update_word (Yosys's $mux, pin A, bit 7 of 30) | all rtl/hj_regs.v:116: 'command_request | acknowledge_synced | busy_synced' stuck at 0 in 'command_request | acknowledge_synced | busy_synced | (copy_wait != COPY_IDLE)', in the logic of u_regs.command_busy | control rtl/hj_probe.v:109: u_desc.read_probe stuck at 1 in 'read_valid & read_probe', in the logic of u_probe.probe_next | control rtl/hj_regs.v:287: u_regs.status_acknowledge_synced inverted in '~status_acknowledge_synced', in the logic of u_regs.snapshot"
+hj_slice_eco,3,pass,29,30,19,20,"all rtl/hj_sync.v:13: u_regs.u_busy_sync.stage1 stuck at 0 ## control rtl/hj_desc.v:99: u_desc.desc_word[51] stuck at 0 in 'desc_word[52:44] + 9'd1', in the logic of u_desc.overflow_count (Yosys's $add, pin A, bit 7 of 9)"
+hj_slice_eco,4,pass,28,30,18,20,"all rtl/hj_desc.v:102: u_desc.late_word[30] stuck at 1 in 'desc_main ? main_word : late_word', in the logic of u_desc.update_word (Yosys's $mux, pin A, bit 7 of 30) ## all rtl/hj_regs.v:116: 'command_request | acknowledge_synced | busy_synced' stuck at 0 in 'command_request | acknowledge_synced | busy_synced | (copy_wait != COPY_IDLE)', in the logic of u_regs.command_busy ## control rtl/hj_probe.v:109: u_desc.read_probe stuck at 1 in 'read_valid & read_probe', in the logic of u_probe.probe_next ## control rtl/hj_regs.v:287: u_regs.status_acknowledge_synced inverted in '~status_acknowledge_synced', in the logic of u_regs.snapshot"
 hj_slice_eco,5,pass,29,30,20,20,"all rtl/hj_desc.v:188: u_desc.sweep_row[5] inverted (Yosys's $dff, pin Q, bit 5 of 7)"
-hj_slice_eco,6,pass,28,30,19,20,"all rtl/hj_regs.v:221: u_regs.status_release stuck at 1 | all rtl/hj_ctrl.v:130: u_ctrl.mode[0] stuck at 1 (Yosys's $dff, pin Q, bit 0 of 2) | control rtl/hj_egress.v:90: u_egress.skid_valid stuck at 0 in '~skid_valid', in the logic of u_ctrl.egress_idle"
+hj_slice_eco,6,pass,28,30,19,20,"all rtl/hj_regs.v:221: u_regs.status_release stuck at 1 ## all rtl/hj_ctrl.v:130: u_ctrl.mode[0] stuck at 1 (Yosys's $dff, pin Q, bit 0 of 2) ## control rtl/hj_egress.v:90: u_egress.skid_valid stuck at 0 in '~skid_valid', in the logic of u_ctrl.egress_idle"
 hj_slice_eco,7,pass,30,30,20,20,""
-hj_slice_eco,8,pass,29,30,19,20,"all rtl/hj_regs.v:144: u_regs.apb_paddr[8] stuck at 0 in '10'd7: register_value = mirror[121:90];', in the logic of u_regs.register_listed (Yosys's $eq, pin A, bit 6 of 10) | control rtl/hj_regs.v:221: '~status_request_synced' stuck at 1 in 'status_acknowledge & ~status_request_synced', in the logic of u_regs.status_release"
+hj_slice_eco,8,pass,29,30,19,20,"all rtl/hj_regs.v:144: u_regs.apb_paddr[8] stuck at 0 in '10'd7: register_value = mirror[121:90];', in the logic of u_regs.register_listed (Yosys's $eq, pin A, bit 6 of 10) ## control rtl/hj_regs.v:221: '~status_request_synced' stuck at 1 in 'status_acknowledge & ~status_request_synced', in the logic of u_regs.status_release"
 hj_slice_eco,9,pass,30,30,19,20,"control rtl/hj_ctrl.v:131: u_core_reset_sync.stage2 stuck at 1 as the condition of 'if (core_reset) begin', in the logic of u_ctrl.mode"
-hj_slice_eco,10,pass,28,30,19,20,"all rtl/hj_append.v:122: u_append.slot[2] stuck at 1 in 'slot == index', in the logic of u_append.staging (Yosys's $eq, pin A, bit 2 of 3) | all rtl/hj_pack.v:238: u_pack.empty stuck at 1 in '(pending_count == 2'd0) & ~opened & ~stage_valid & empty', in the logic of u_ctrl.pack_idle | control rtl/hj_ctrl.v:234: u_ctrl.probe_count[24] stuck at 0 in 'probe_count <= probe_count + 32'd1;', in the logic of u_ctrl.probe_count (Yosys's $mux, pin A, bit 24 of 32)"
+hj_slice_eco,10,pass,28,30,19,20,"all rtl/hj_append.v:122: u_append.slot[2] stuck at 1 in 'slot == index', in the logic of u_append.staging (Yosys's $eq, pin A, bit 2 of 3) ## all rtl/hj_pack.v:238: u_pack.empty stuck at 1 in '(pending_count == 2'd0) & ~opened & ~stage_valid & empty', in the logic of u_ctrl.pack_idle ## control rtl/hj_ctrl.v:234: u_ctrl.probe_count[24] stuck at 0 in 'probe_count <= probe_count + 32'd1;', in the logic of u_ctrl.probe_count (Yosys's $mux, pin A, bit 24 of 32)"
 hj_slice_compact,1,pass,29,30,20,20,"all rtl/hj_regs.v:143: u_regs.apb_paddr[9] stuck at 0 in '10'd6: register_value = mirror[89:58];', in the logic of u_regs.register_listed (Yosys's $eq, pin A, bit 7 of 10)"
 hj_slice_compact,2,pass,30,30,20,20,""
-hj_slice_compact,3,pass,29,30,19,20,"all rtl/hj_sync.v:13: u_regs.u_busy_sync.stage1 stuck at 0 | control rtl/hj_desc.v:99: u_desc.desc_word[51] stuck at 0 in 'desc_word[52:44] + 9'd1', in the logic of u_desc.overflow_count (Yosys's $add, pin A, bit 7 of 9)"
-hj_slice_compact,4,pass,28,30,18,20,"all rtl/hj_desc.v:102: u_desc.late_word[30] stuck at 1 in 'desc_main ? main_word : late_word', in the logic of u_desc.update_word (Yosys's $mux, pin A, bit 7 of 30) | all rtl/hj_regs.v:116: 'command_request | acknowledge_synced | busy_synced' stuck at 0 in 'command_request | acknowledge_synced | busy_synced | (copy_wait != COPY_IDLE)', in the logic of u_regs.command_busy | control rtl/hj_probe.v:109: u_desc.read_probe stuck at 1 in 'read_valid & read_probe', in the logic of u_probe.probe_next | control rtl/hj_regs.v:287: u_regs.status_acknowledge_synced inverted in '~status_acknowledge_synced', in the logic of u_regs.snapshot"
+hj_slice_compact,3,pass,29,30,19,20,"all rtl/hj_sync.v:13: u_regs.u_busy_sync.stage1 stuck at 0 ## control rtl/hj_desc.v:99: u_desc.desc_word[51] stuck at 0 in 'desc_word[52:44] + 9'd1', in the logic of u_desc.overflow_count (Yosys's $add, pin A, bit 7 of 9)"
+hj_slice_compact,4,pass,28,30,18,20,"all rtl/hj_desc.v:102: u_desc.late_word[30] stuck at 1 in 'desc_main ? main_word : late_word', in the logic of u_desc.update_word (Yosys's $mux, pin A, bit 7 of 30) ## all rtl/hj_regs.v:116: 'command_request | acknowledge_synced | busy_synced' stuck at 0 in 'command_request | acknowledge_synced | busy_synced | (copy_wait != COPY_IDLE)', in the logic of u_regs.command_busy ## control rtl/hj_probe.v:109: u_desc.read_probe stuck at 1 in 'read_valid & read_probe', in the logic of u_probe.probe_next ## control rtl/hj_regs.v:287: u_regs.status_acknowledge_synced inverted in '~status_acknowledge_synced', in the logic of u_regs.snapshot"
 hj_slice_compact,5,pass,29,30,20,20,"all rtl/hj_desc.v:188: u_desc.sweep_row[5] inverted (Yosys's $dff, pin Q, bit 5 of 7)"
-hj_slice_compact,6,pass,28,30,19,20,"all rtl/hj_regs.v:221: u_regs.status_release stuck at 1 | all rtl/hj_ctrl.v:130: u_ctrl.mode[0] stuck at 1 (Yosys's $dff, pin Q, bit 0 of 2) | control rtl/hj_egress.v:90: u_egress.skid_valid stuck at 0 in '~skid_valid', in the logic of u_ctrl.egress_idle"
+hj_slice_compact,6,pass,28,30,19,20,"all rtl/hj_regs.v:221: u_regs.status_release stuck at 1 ## all rtl/hj_ctrl.v:130: u_ctrl.mode[0] stuck at 1 (Yosys's $dff, pin Q, bit 0 of 2) ## control rtl/hj_egress.v:90: u_egress.skid_valid stuck at 0 in '~skid_valid', in the logic of u_ctrl.egress_idle"
 hj_slice_compact,7,pass,30,30,20,20,""
-hj_slice_compact,8,pass,29,30,19,20,"all rtl/hj_regs.v:144: u_regs.apb_paddr[8] stuck at 0 in '10'd7: register_value = mirror[121:90];', in the logic of u_regs.register_listed (Yosys's $eq, pin A, bit 6 of 10) | control rtl/hj_regs.v:221: '~status_request_synced' stuck at 1 in 'status_acknowledge & ~status_request_synced', in the logic of u_regs.status_release"
+hj_slice_compact,8,pass,29,30,19,20,"all rtl/hj_regs.v:144: u_regs.apb_paddr[8] stuck at 0 in '10'd7: register_value = mirror[121:90];', in the logic of u_regs.register_listed (Yosys's $eq, pin A, bit 6 of 10) ## control rtl/hj_regs.v:221: '~status_request_synced' stuck at 1 in 'status_acknowledge & ~status_request_synced', in the logic of u_regs.status_release"
 hj_slice_compact,9,pass,30,30,19,20,"control rtl/hj_ctrl.v:131: u_core_reset_sync.stage2 stuck at 1 as the condition of 'if (core_reset) begin', in the logic of u_ctrl.mode"
-hj_slice_compact,10,pass,28,30,19,20,"all rtl/hj_append.v:122: u_append.slot[2] stuck at 1 in 'slot == index', in the logic of u_append.staging (Yosys's $eq, pin A, bit 2 of 3) | all rtl/hj_pack.v:238: u_pack.empty stuck at 1 in '(pending_count == 2'd0) & ~opened & ~stage_valid & empty', in the logic of u_ctrl.pack_idle | control rtl/hj_ctrl.v:234: u_ctrl.probe_count[24] stuck at 0 in 'probe_count <= probe_count + 32'd1;', in the logic of u_ctrl.probe_count (Yosys's $mux, pin A, bit 24 of 32)"
+hj_slice_compact,10,pass,28,30,19,20,"all rtl/hj_append.v:122: u_append.slot[2] stuck at 1 in 'slot == index', in the logic of u_append.staging (Yosys's $eq, pin A, bit 2 of 3) ## all rtl/hj_pack.v:238: u_pack.empty stuck at 1 in '(pending_count == 2'd0) & ~opened & ~stage_valid & empty', in the logic of u_ctrl.pack_idle ## control rtl/hj_ctrl.v:234: u_ctrl.probe_count[24] stuck at 0 in 'probe_count <= probe_count + 32'd1;', in the logic of u_ctrl.probe_count (Yosys's $mux, pin A, bit 24 of 32)"
 hj_slice_1200_eco,1,pass,29,30,20,20,"all rtl/hj_regs.v:143: u_regs.apb_paddr[9] stuck at 0 in '10'd6: register_value = mirror[89:58];', in the logic of u_regs.register_listed (Yosys's $eq, pin A, bit 7 of 10)"
 hj_slice_1200_eco,2,pass,30,30,20,20,""
-hj_slice_1200_eco,3,pass,29,30,19,20,"all rtl/hj_sync.v:13: u_regs.u_busy_sync.stage1 stuck at 0 | control rtl/hj_desc.v:99: u_desc.desc_word[51] stuck at 0 in 'desc_word[52:44] + 9'd1', in the logic of u_desc.overflow_count (Yosys's $add, pin A, bit 7 of 9)"
-hj_slice_1200_eco,4,pass,28,30,18,20,"all rtl/hj_desc.v:102: u_desc.late_word[30] stuck at 1 in 'desc_main ? main_word : late_word', in the logic of u_desc.update_word (Yosys's $mux, pin A, bit 7 of 30) | all rtl/hj_regs.v:116: 'command_request | acknowledge_synced | busy_synced' stuck at 0 in 'command_request | acknowledge_synced | busy_synced | (copy_wait != COPY_IDLE)', in the logic of u_regs.command_busy | control rtl/hj_probe.v:109: u_desc.read_probe stuck at 1 in 'read_valid & read_probe', in the logic of u_probe.probe_next | control rtl/hj_regs.v:287: u_regs.status_acknowledge_synced inverted in '~status_acknowledge_synced', in the logic of u_regs.snapshot"
+hj_slice_1200_eco,3,pass,29,30,19,20,"all rtl/hj_sync.v:13: u_regs.u_busy_sync.stage1 stuck at 0 ## control rtl/hj_desc.v:99: u_desc.desc_word[51] stuck at 0 in 'desc_word[52:44] + 9'd1', in the logic of u_desc.overflow_count (Yosys's $add, pin A, bit 7 of 9)"
+hj_slice_1200_eco,4,pass,28,30,18,20,"all rtl/hj_desc.v:102: u_desc.late_word[30] stuck at 1 in 'desc_main ? main_word : late_word', in the logic of u_desc.update_word (Yosys's $mux, pin A, bit 7 of 30) ## all rtl/hj_regs.v:116: 'command_request | acknowledge_synced | busy_synced' stuck at 0 in 'command_request | acknowledge_synced | busy_synced | (copy_wait != COPY_IDLE)', in the logic of u_regs.command_busy ## control rtl/hj_probe.v:109: u_desc.read_probe stuck at 1 in 'read_valid & read_probe', in the logic of u_probe.probe_next ## control rtl/hj_regs.v:287: u_regs.status_acknowledge_synced inverted in '~status_acknowledge_synced', in the logic of u_regs.snapshot"
 hj_slice_1200_eco,5,pass,29,30,20,20,"all rtl/hj_desc.v:188: u_desc.sweep_row[5] inverted (Yosys's $dff, pin Q, bit 5 of 7)"
-hj_slice_1200_eco,6,pass,28,30,19,20,"all rtl/hj_regs.v:221: u_regs.status_release stuck at 1 | all rtl/hj_ctrl.v:130: u_ctrl.mode[0] stuck at 1 (Yosys's $dff, pin Q, bit 0 of 2) | control rtl/hj_egress.v:90: u_egress.skid_valid stuck at 0 in '~skid_valid', in the logic of u_ctrl.egress_idle"
+hj_slice_1200_eco,6,pass,28,30,19,20,"all rtl/hj_regs.v:221: u_regs.status_release stuck at 1 ## all rtl/hj_ctrl.v:130: u_ctrl.mode[0] stuck at 1 (Yosys's $dff, pin Q, bit 0 of 2) ## control rtl/hj_egress.v:90: u_egress.skid_valid stuck at 0 in '~skid_valid', in the logic of u_ctrl.egress_idle"
 hj_slice_1200_eco,7,pass,30,30,20,20,""
-hj_slice_1200_eco,8,pass,29,30,19,20,"all rtl/hj_regs.v:144: u_regs.apb_paddr[8] stuck at 0 in '10'd7: register_value = mirror[121:90];', in the logic of u_regs.register_listed (Yosys's $eq, pin A, bit 6 of 10) | control rtl/hj_regs.v:221: '~status_request_synced' stuck at 1 in 'status_acknowledge & ~status_request_synced', in the logic of u_regs.status_release"
+hj_slice_1200_eco,8,pass,29,30,19,20,"all rtl/hj_regs.v:144: u_regs.apb_paddr[8] stuck at 0 in '10'd7: register_value = mirror[121:90];', in the logic of u_regs.register_listed (Yosys's $eq, pin A, bit 6 of 10) ## control rtl/hj_regs.v:221: '~status_request_synced' stuck at 1 in 'status_acknowledge & ~status_request_synced', in the logic of u_regs.status_release"
 hj_slice_1200_eco,9,pass,30,30,19,20,"control rtl/hj_ctrl.v:131: u_core_reset_sync.stage2 stuck at 1 as the condition of 'if (core_reset) begin', in the logic of u_ctrl.mode"
-hj_slice_1200_eco,10,pass,28,30,19,20,"all rtl/hj_append.v:122: u_append.slot[2] stuck at 1 in 'slot == index', in the logic of u_append.staging (Yosys's $eq, pin A, bit 2 of 3) | all rtl/hj_pack.v:238: u_pack.empty stuck at 1 in '(pending_count == 2'd0) & ~opened & ~stage_valid & empty', in the logic of u_ctrl.pack_idle | control rtl/hj_ctrl.v:234: u_ctrl.probe_count[24] stuck at 0 in 'probe_count <= probe_count + 32'd1;', in the logic of u_ctrl.probe_count (Yosys's $mux, pin A, bit 24 of 32)"
+hj_slice_1200_eco,10,pass,28,30,19,20,"all rtl/hj_append.v:122: u_append.slot[2] stuck at 1 in 'slot == index', in the logic of u_append.staging (Yosys's $eq, pin A, bit 2 of 3) ## all rtl/hj_pack.v:238: u_pack.empty stuck at 1 in '(pending_count == 2'd0) & ~opened & ~stage_valid & empty', in the logic of u_ctrl.pack_idle ## control rtl/hj_ctrl.v:234: u_ctrl.probe_count[24] stuck at 0 in 'probe_count <= probe_count + 32'd1;', in the logic of u_ctrl.probe_count (Yosys's $mux, pin A, bit 24 of 32)"

@@ -62,7 +62,7 @@ def main():
         out.write('# written by scripts/mutant_draws.py from the reports of sign-off\'s mutant check\n')
         out.write('configuration,seed,verdict,all_caught,all_drawn,control_caught,control_drawn,survivors\n')
         for config, seed, status, sets, survivors in rows:
-            named = ' | '.join(f'{kind} {path}:{line}: {text}' for kind, path, line, text in survivors)
+            named = ' ## '.join(f'{kind} {path}:{line}: {text}' for kind, path, line, text in survivors)
             out.write(f'{config},{seed},{status},{sets["all"][0]},{sets["all"][1]},{sets["control"][0]},'
                       f'{sets["control"][1]},"{named.replace(chr(34), chr(39))}"\n')
 
