@@ -288,3 +288,87 @@ The plan's section Compact derivative (release 3.0) and its draft limits were re
      - Run record Floorplan study of the compact derivative.
 
 Congestion was estimated by track counts in the review; it was read at global route of each outline instead (run record Floorplan study of the compact derivative). The skew of the clock trees and how sign-off applies ``pin_order`` on a new outline were left open there: the release run's clock tree check gives the first, and sign-off's frozen check passed the pin order on each routed outline.
+
+Release 3.2: survivors of the further mutant draws
+--------------------------------------------------
+
+Sign-off's mutant check with seeds 1 to 10 left 17 survivors, the same in releases 1.1, 2.1 and 3.0 (plan, section Further mutant draws). Each was worked through the RTL as built and the interface document, to find an outcome at a port or register that it changes, and then a test that sees that outcome. M1 to M17 below give each survivor with its test or its reason. Seeds and sets are those of sign-off's draw, and the lines are those of the sources as built (build/hj_slice_compact/src/rtl).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - Row
+     - Survivor
+     - What it changes
+     - Test, proof or reason
+   * - M1
+     - seed 1, all: ``hj_regs.v:143``, ``apb_paddr[9]`` stuck at 0 in the compare of the word with 6
+     - A read of 0x218 completes without PSLVERR (and reads 0)
+     - Caught by check 1, the address decode (``test=registers,seed=4,checks``)
+   * - M2
+     - seed 3, all: ``hj_sync.v:13``, ``u_regs.u_busy_sync.stage1`` stuck at 0
+     - After ``presetn`` during a command, CMD_BUSY falls while the core still runs it
+     - Caught by check 3, ``presetn`` inside a pass (``test=apb_reset,seed=7,checks``)
+   * - M3
+     - seed 3, control: ``hj_desc.v:99``, bit 7 of the overflow count stuck at 0 in its increment
+     - The 129th late insert of a bucket resets its count, and probes lose the chain's older records
+     - Caught by check 4, the overflow chain past 128 (``test=overflow,seed=2,checks``)
+   * - M4
+     - seed 4, all: ``hj_desc.v:102``, ``late_word[30]`` stuck at 1
+     - A tuple right behind a late insert of its bucket reads bit 6 of the chain head index as 1, so a spill there links to the wrong entry
+     - Caught in ``test=chains,seed=1,checks`` by check 6, whose spill follows late inserts of its bucket, and by check 5, a spill behind a late insert, in the overflow run
+   * - M5
+     - seed 4, all: ``hj_regs.v:116``, the request, acknowledge and pending terms of CMD_BUSY stuck at 0
+     - As M2
+     - Caught by check 3
+   * - M6
+     - seed 4, control: ``hj_probe.v:109``, ``read_probe`` stuck at 1 in ``probe_next``
+     - A build into a bucket whose block holds more than eight entries holds the input like a probe's row sets
+     - Caught by check 6, builds back to back (``test=chains,seed=1,checks``)
+   * - M7
+     - seed 4, control: ``hj_regs.v:287``, the status acknowledge inverted in the snapshot enable
+     - The snapshot is taken one ``clk`` cycle earlier in the copy cycle, still after a command's end, so a counter read during traffic can be one lower
+     - No outcome of the interface document changes: copies stay well within 24 ``pclk`` cycles and first reads still show the command's outcome (check 2 passes on it). The equivalence checker finds ``apb_prdata`` different 670 frames after the reset, so no proof stands. Listed
+   * - M8
+     - seed 5, all: ``hj_desc.v:188``, ``sweep_row[5]`` inverted at its register's output
+     - The sweep writes the descriptor rows in another order, each once, in the same 128 cycles
+     - No port outcome changes, since nothing reads the descriptors during a sweep. Only the register files' write addresses differ. The equivalence checker finds them different with the macros as boxes, and gives no answer in 1,153 s with the register files as memories. Listed
+   * - M9
+     - seed 6, all: ``hj_regs.v:221``, ``status_release`` stuck at 1
+     - CMD_BUSY falls at the first copy after the command's acknowledge, which was taken after the command ended
+     - No outcome of the interface document changes: CMD_BUSY only falls sooner, and check 2 passes on it. The equivalence checker gave no answer in 1,281 s. Listed
+   * - M10
+     - seed 6, all: ``hj_ctrl.v:130``, ``mode[0]`` stuck at 1 at the register's output
+     - The sweep mode reads as run mode, so a CLEAR written during the sweep after ``rst_n`` starts its own sweep at once
+     - Caught by check 8, CLEAR right after ``rst_n`` (chains run)
+   * - M11
+     - seed 6, control: ``hj_egress.v:90``, ``skid_valid`` stuck at 0 in ``egress_idle``
+     - The drain before CLEAR leaves out the output's skid register
+     - A beat in the skid register always goes with ``m_match_tvalid`` high, which the drain counts, so no outcome changes. The equivalence checker gave no answer in 1,545 s, nor in 1,103 s with registers that no reset sets chosen after the reset. Listed
+   * - M12
+     - seed 8, all: ``hj_regs.v:144``, ``apb_paddr[8]`` stuck at 0 in the compare of the word with 7
+     - A read of 0x11C completes without PSLVERR (and reads 0)
+     - Caught by check 1
+   * - M13
+     - seed 8, control: ``hj_regs.v:221``, ``~status_request_synced`` stuck at 1
+     - The survivor of seed 0
+     - Changes no output (plan, section Verification). The equivalence checker gave no answer in 1,272 s, nor in 1,296 s with registers that no reset sets chosen after the reset. Listed as before
+   * - M14
+     - seed 9, control: ``hj_ctrl.v:131``, the core reset of the mode register lost
+     - The mode from before ``rst_n`` (run) stands through the sweep after it, as M10
+     - Caught by check 8
+   * - M15
+     - seed 10, all: ``hj_append.v:122``, ``slot[2]`` stuck at 1 in one slot's compare of the pointer staging row
+     - A pointer write also lands in the slot four places on, which its own write overwrites before the row is written whole
+     - Only pointer words of slots that hold no entry differ, which no walk reads. The equivalence checker finds the pointer macro's write data different 856 frames after the reset, with the macros as boxes. Listed
+   * - M16
+     - seed 10, all: ``hj_pack.v:238``, ``empty`` stuck at 1 in ``pack_idle``
+     - The drain before CLEAR leaves out the match queue
+     - Records in the queue always go with ``m_match_tvalid`` high, so no outcome changes. The equivalence checker gave no answer in 1,552 s, nor in 1,108 s with registers that no reset sets chosen after the reset. Listed
+   * - M17
+     - seed 10, control: ``hj_ctrl.v:234``, bit 24 of PROBE_COUNT stuck at 0 in its increment
+     - PROBE_COUNT goes wrong after 16,777,216 probes
+     - No run within the testbench's 40 s reaches it (a long counter). Listed
+
+Check 7 (CLEAR behind held beats) found one outcome that differs from the interface document on the design as it is: PROBE_COUNT read while a probe waits at the input. It is the open item ``probe_count_at_port``, and the interface document now says what the design does there (section Registers).

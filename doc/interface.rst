@@ -390,7 +390,7 @@ Each reset is synchronized in its own domain by two flip-flops and then acts syn
      - 4 ``pclk`` cycles
      - Resets STATUS bits [10:8] to their post-reset values and the copies to 0, and holds ``apb_pready`` low. The masks keep their values. ``apb_pready`` rises within three ``pclk`` cycles after ``presetn`` rises. A transfer whose access phase is waiting completes then. STATUS.CMD_BUSY and STATUS.CORE_RESET read 1 until the APB side knows the state of the core, at most eight ``pclk`` cycles after ``presetn`` rises.
 
-The lengths cover the two-flop synchronizer of the reset itself and the synchronizer on the far side of each crossing that must see it: the APB side sees the core reset through ``CORE_RESET`` only if it lasts four ``pclk`` cycles.
+The lengths cover the two-flop synchronizer of the reset itself and the synchronizer on the far side of each crossing that must see it: the APB side sees the core reset through ``CORE_RESET`` only if it lasts four ``pclk`` cycles. Neither the core's status snapshot nor the core half of the copy cycle has a reset, so after power-up the first copy that the APB side takes can carry the snapshot's power-up value in STATUS bits [4:0], OCCUPANCY and the counters, until the next copy arrives. The first reads after CMD_BUSY falls at the end of the first CLEAR show the core's state, as for every command.
 
 Test modes
 ----------

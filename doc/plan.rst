@@ -412,6 +412,87 @@ Every run also checks the read rule of section Memories. The testbench judges a 
 
 Sign-off's mutant check catches 29 of 30 mutants and 20 of 20 control mutants in release 1.1's configuration and in release 3.0's (run records Release 1.1: the status copy change and Release 3.0). The survivor is the term ``~status_request_synced`` of ``u_regs.status_release`` stuck at 1. The ``+copies`` sequence and the first-read check of every command were tried on it, and it changes no output: the mirror is loaded only after a status acknowledge has fallen, so waiting for that fall before the load adds nothing, and the term is redundant in the change as built. Mutant 19 (the descriptor read enable) is caught in release 1.1 by the idle-read check, and no longer by chance timing.
 
+Checks of release 3.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2 adds checks on top of the locked testbench and its two patches, as release 2.1's patch was added to release 1.1's. ``bench/hj_slice_tb.patch`` calls them at the end of four tests in runs that carry ``+checks``, and ``bench/hj_checks_apb.svh`` and ``bench/hj_checks_table.svh`` hold them. The patch applies unchanged to the locked file and to both patched copies, so each configuration builds its testbench from its own copy, release 1.0's in ``build/hj_slice_bench/src``. The runs ``test=chains,seed=1``, ``test=overflow,seed=2``, ``test=registers,seed=4`` and ``test=apb_reset,seed=7`` carry ``+checks`` in all five configurations. Release 1.0's registers run also carries ``+busy_at_acknowledge``, which leaves out the first-read sweep (check 2 below): release 1.0 lets CMD_BUSY fall at the core's acknowledge (interface document, section Registers), and the sweep reads STATE 2 after RELINK there, as that section says it would. Every other check passes on release 1.0, on the grade's base and on the three shipped releases. In the derivative's configuration the four runs grow from 48, 37, 23 and 75 us of simulated time to 82, 91, 64 and 86 us, and the twelve runs took 20.4 s of wall time together in the release run's bench check (run record Release 3.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 48 18
+
+   * - Check
+     - Run
+     - Expected outcome (interface document, section)
+     - Survivors caught
+   * - 1. Address decode
+     - registers
+     - Each of the 200 addresses one bit of ``apb_paddr[11:2]`` away from a listed register or mask word is read and written, with ``apb_paddr[1:0]`` and ``apb_pstrb`` varied. Unlisted words give PSLVERR, read 0 and change nothing; writes there carry a legal command code, so that one decoded as COMMAND would start a command. Listed neighbours act as that register (Registers).
+     - seed 1 ``hj_regs.v:143``, seed 8 ``hj_regs.v:144``
+   * - 2. First reads after 72 commands
+     - registers
+     - 36 RELINKs whose passes grow by one cycle each and 36 CLEARs after varying delays, so that the commands end at every phase of ``pclk`` and of the copy cycle. The first STATUS and counter reads after CMD_BUSY falls equal the model exactly (Registers).
+     - none
+   * - 3. ``presetn`` inside a pass
+     - apb_reset
+     - A table of 2,000 entries and RELINK, with ``presetn`` at its minimum length 20, 150 and 280 ``pclk`` cycles into the pass. CMD_BUSY reads 1, a command and a mask write give PSLVERR and change nothing, and CMD_BUSY falls only after the pass (Cases where requests meet).
+     - seed 3 ``hj_sync.v:13``, seed 4 ``hj_regs.v:116``
+   * - 4. Overflow chain past 128
+     - overflow
+     - One bucket's chain of 140 late inserts, then over the whole store of 256, a spill, a pass started by a probe, 135 more late inserts and RELINK, with probes of the head, of entries 126 to 131 and of the tail after each step, and OCCUPANCY read (Table contents and record order).
+     - seed 3 ``hj_desc.v:99``
+   * - 5. Spill behind a late insert
+     - overflow
+     - Six rounds with the spill in the next cycle or one cycle later, the bucket's newest main entry at build 5, 37, 80, 150, 180 or 230 after CLEAR, and every key of the bucket probed (Cases where requests meet).
+     - seed 4 ``hj_desc.v:102``
+   * - 6. Builds back to back
+     - chains
+     - 305 build tuples into blocks of 9 to 41 entries are accepted in consecutive cycles: late inserts, the spill and appends in BUILD (Throughput and latency).
+     - seed 4 ``hj_probe.v:109``
+   * - 7. CLEAR behind held beats
+     - chains
+     - With the output held, beats waiting and records queued behind them, a CLEAR does not complete and the counters do not clear until every record has left. Afterwards the counters count only what came after the CLEAR (Cases where requests meet).
+     - none
+   * - 8. CLEAR right after ``rst_n``
+     - chains
+     - ``rst_n`` with the core idle, in a pass started by a probe and in a CLEAR's sweep, then a CLEAR as soon as CORE_RESET reads 0: ``s_tuple_tready`` stays low for 256 cycles after ``rst_n`` rises, and the table is empty and usable (Throughput and latency).
+     - seed 6 ``hj_ctrl.v:130``, seed 9 ``hj_ctrl.v:131``
+
+Check 7 also reads PROBE_COUNT while the output is held, and that read fails on the design as it is: a probe accepted while the pipeline is held is counted only once it leaves the hash stage, so PROBE_COUNT reads 7 where 8 probes were accepted, 400 cycles after the last (interface document, section Registers). The read stays in as a listed miss under ``+counts_at_port``, outside sign-off's runs, which it would fail. ``make bench-misses``, in CI, runs it and passes while it fails with that message, and the pending row ``probe_count_at_port`` names it.
+
+Further mutant draws
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check was run with seeds 1 to 10 on releases 1.1, 2.1 and 3.0 (``make mutant-draws``, each draw in its own folder), before and after the checks above. The three configurations read the same RTL and the same testbench (release 2.1's runs at 0.833 ns), and every draw gave the same figures and survivors in all three (``runs/mutant_draws_before.csv`` and ``runs/mutant_draws_after.csv``, run record Release 3.2).
+
+===== ================= =================
+Seed  Before, all; ctrl After, all; ctrl
+===== ================= =================
+1     29, 20            30, 20
+2     30, 20            30, 20
+3     29, 19            30, 20
+4     28, 18            30, 19
+5     29, 20            29, 20
+6     28, 19            29, 19
+7     30, 20            30, 20
+8     29, 19            30, 19
+9     30, 19            30, 20
+10    28, 19            28, 19
+Total 290, 193          296, 196
+===== ================= =================
+
+Each figure counts the caught mutants of the 30 drawn over all modules and of the 20 drawn in control logic. The draws had 17 survivors, and the checks catch nine of them. The other eight are these:
+
+- ``hj_regs.v:221``, ``~status_request_synced`` stuck at 1 (seed 8, control): the survivor of seed 0, which changes no output, as given above.
+- ``hj_regs.v:287``, the core's snapshot taken with the status acknowledge inverted (seed 4, control): the snapshot is taken one ``clk`` cycle earlier in the copy cycle, still after the command's end, so every copy is one ``clk`` cycle older and every first read after a command still shows its outcome. No outcome of the interface document changes. The equivalence checker finds ``apb_prdata`` different 670 frames after the reset, so the mutant does change an output, within the document's bounds.
+- ``hj_regs.v:221``, ``status_release`` stuck at 1 (seed 6): CMD_BUSY falls at the first copy after the command's acknowledge, without waiting for the status acknowledge to fall. That copy was taken at most three ``pclk`` edges before it, after the command ended, so the first reads still show the outcome and CMD_BUSY only falls sooner, which the document allows. Check 2 passes on it.
+- ``hj_desc.v:188``, ``sweep_row[5]`` inverted (seed 5): the sweep writes the 128 descriptor rows in another order (32, 1, 34, 3 and so on), each once and ending in the same cycle, and nothing reads the descriptors during a sweep. Only the write addresses at the register files' pins differ.
+- ``hj_append.v:122``, ``slot[2]`` stuck at 1 in one slot's compare of the pointer staging row (seed 10): a write of slot j also lands in slot j + 4, which its own write overwrites before the row is written whole. Only pointer words of slots that hold no entry differ, and no walk reads them.
+- ``hj_egress.v:90`` (seed 6, control) and ``hj_pack.v:238`` (seed 10): the drain before CLEAR leaves out the output's skid register or the match queue. A beat in either always goes with ``m_match_tvalid`` high, which the drain does count, so the drain never differs.
+- ``hj_ctrl.v:234``, PROBE_COUNT's bit 24 stuck at 0 in its increment (seed 10, control): it acts only after 16,777,216 probes, which no run within the testbench's 40 s reaches.
+
+For the sweep, the staging row, the two drain terms and both terms of ``status_release``, the equivalence checker compared the sources as built with the same sources with the mutation, both from the reset of ``rst_n`` and ``presetn`` with ``scan_en`` held at 0 (``make -f Makefile -f tools/proofs.mk proofs``, jobs in ``tools/proofs/``, mutations in ``tests/cases/mutant_proofs/``). The set-up proves an unchanged copy equal and finds the difference of a known mutant (``hj_regs.v:143``, at ``apb_pslverr``). With the macros compared at their pins, the sweep and staging mutants differ at the register files' write address and at the pointer macro's write data, as worked out above. With the descriptor register files read as memories, and for both ``status_release`` mutants and the two drain terms, the checker gave no answer within its budget (1,153 to 1,552 s). None is therefore proved, and the eight stay listed with the reasons above.
+
 Speed grade of 1.2 GHz
 ----------------------
 

@@ -1,7 +1,16 @@
 Releases of hj_slice
 ====================
 
-hj_slice ships in three layouts with the same ports and pin order: release 1.1 at 1.066 GHz on the planned outline, release 2.1 at 1.2 GHz on the same outline, and release 3.0 at 1.066 GHz on a die 17.1% smaller. Each layout is rebuilt from a clean checkout by ``make signoff``, which also rebuilds release 1.0 and the grade's base that the later layouts start from. The RTL is frozen since commit 7f5dda1, and the later changes stand as patches in eco/ and eco/drop_count/ that make applies to copies. This document gives each release's commit, level, settings and build commands, the worst timing paths of the shipped layouts, and where each known weakness is described. The targets and the figures that the chip needs are in the README and in the integration notes.
+hj_slice ships in three layouts with the same ports and pin order: release 1.1 at 1.066 GHz on the planned outline, release 2.1 at 1.2 GHz on the same outline, and release 3.0 at 1.066 GHz on a die 17.1% smaller. Each layout is rebuilt from a clean checkout by ``make signoff``, which also rebuilds release 1.0 and the grade's base that the later layouts start from. The RTL is frozen since commit 7f5dda1, and the later changes stand as patches in eco/ and eco/drop_count/ that make applies to copies, with the testbench checks of release 3.2 in bench/. This document gives each release's commit, level, settings and build commands, the worst timing paths of the shipped layouts, and where each known weakness is described. The targets and the figures that the chip needs are in the README and in the integration notes.
+
+Release 3.2
+-----------
+
+Release 3.2 (commit 79e7feb) closes the testbench against sign-off's further mutant draws. It changes no RTL, constraint, flow setting, limit or layout: every final DEF of ``make signoff`` is byte for byte release 3.0's (table of section Release 3.1), and the shipped layouts are release 3.0's. Checks are added on top of the locked testbench and its two patches (``bench/``), and every configuration runs them in the runs that carry ``+checks`` (plan, section Checks of release 3.2). With them sign-off's mutant check with seeds 1 to 10 catches 296 of 300 mutants and 196 of 200 control mutants in each shipped configuration, against 290 and 193 before, and 29 of 30 and 20 of 20 at seed 0 as before. Of the 17 survivors of those draws, nine are caught, and the design review document (section Release 3.2) gives each of the other eight with its reason. None of them is proved, since the equivalence checker found an output that differs or gave no answer within its budget.
+
+One new check fails on the design as it is and stays in as a listed miss: PROBE_COUNT read while a probe accepted at the port waits behind held beats (open item ``probe_count_at_port``, interface document, section Registers). The interface document also gives the pass length measured by the new checks, one cycle per entry plus one per bucket, and the wait of a CLEAR written during the sweep after ``rst_n``.
+
+``make mutant-draws`` runs the draws, one after another, and ``make bench-misses`` the listed miss. The release run is recorded in run record Release 3.2.
 
 Release 3.1
 -----------
@@ -216,6 +225,7 @@ Clock slew at any tree pin, SS, TT, FF      59.4, 50.7, 47.5 ps             56.0
 ``clk`` insertion and skew, flops, SS       231.2, 21.8 ps                  245.0, 26.9 ps                   248.7, 18.6 ps
 Power at the workload, TT (macros)          139.26 mW (129.23 mW)           156.49 mW (144.95 mW)            139.57 mW (129.21 mW)
 Mutants caught, all and control             29 of 30, 20 of 20              29 of 30, 20 of 20               29 of 30, 20 of 20
+Mutants caught over seeds 1 to 10 (3.2)     296 of 300, 196 of 200          296 of 300, 196 of 200           296 of 300, 196 of 200
 Coverage, lines and branches                100%, 100%                      100%, 100%                       100%, 100%
 Spare groups, reach of nearest and second   none                            31 groups, 18.25, 32.97 um       30 groups, 18.20, 30.64 um
 Pin-compatible abstract                     equal to release 1.0's          equal to release 1.1's           release 1.1's edges and order
@@ -242,6 +252,12 @@ Each known weakness is described, with its figure and the run that gave it, in t
      - integration notes, Known misses; interface, Throughput and latency
    * - The surviving mutant (``~status_request_synced`` stuck at 1)
      - plan, Verification
+   * - Eight survivors of the mutant draws with seeds 1 to 10, none proved, each with its reason
+     - plan, Further mutant draws; design review, Release 3.2
+   * - BUILD_COUNT and PROBE_COUNT miss tuples held at the input (``probe_count_at_port``)
+     - interface, Registers; plan, Checks of release 3.2
+   * - The first copy after power-up can carry the snapshot's power-up value
+     - interface, Resets
    * - ``presetn`` during a command lets CMD_BUSY fall without a fresh copy
      - plan, Verification; interface, Cases where requests meet
    * - ``scan_en`` settles in more than one period at SS
@@ -328,6 +344,14 @@ The other commands are these.
      - Two abstracts compared by pin edge and order
    * - ``make report-port-paths``
      - One input port's worst setup and hold paths at SS and FF, and the endpoints that need the hold buffers on its net (``PATHS_PORT``, ``PATHS_LAYOUT``, ``PATHS_VIEWS``)
+   * - ``make bench-source``
+     - Release 1.0's testbench with the checks of release 3.2, in build/hj_slice_bench/src (the other copies get them from ``eco-source`` and ``compact-source``)
+   * - ``make mutant-draws``
+     - Sign-off's mutant check with seeds 1 to 10 on releases 1.1, 2.1 and 3.0, one draw after another (about two minutes each), and their table (``DRAW_SEEDS``, ``DRAW_CONFIGS``, ``DRAW_OUT``)
+   * - ``make bench-misses``
+     - The testbench's listed miss, PROBE_COUNT behind a held probe, which passes while the check fails as listed
+   * - ``make -f Makefile -f tools/proofs.mk proofs``
+     - The equivalence jobs of the mutants that may change no output, with the set-up's own cases (an unchanged copy, a known mutant)
    * - ``make router-drc-shipped``
      - The router's design rule check over the whole die of the four shipped layouts
 

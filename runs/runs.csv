@@ -29,3 +29,4 @@ compact_outline_b_34um,1afdb13,signoff,0.041,0.000,0.013,0,0,17367,18220
 release_3_0,a6d8457,signoff,0.041,0.000,0.013,0,0,17367,18220
 release_3_1_first,28e8a35,signoff,0.041,0.000,0.013,0,0,17367,18220
 release_3_1,435800f,signoff,0.041,0.000,0.013,0,0,17367,18220
+release_3_2,79e7feb,signoff,0.041,0.000,0.013,0,0,17367,18220

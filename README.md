@@ -8,7 +8,7 @@ Release 1.1 (1.066 GHz), release 2.1 (1.2 GHz) and release 3.0 (1.066 GHz, compa
 
 ## Status
 
-Three layouts ship, each signed off with SIGNOFF PASS: release 1.1 (commit 92bd252, 0.938 ns, `signoff/hj_slice_eco.toml`), release 2.1 (commit 6d110b3, the 1.2 GHz grade at 0.833 ns with a metal-only change, `signoff/hj_slice_1200_eco.toml`) and release 3.0 (commit a6d8457, 0.938 ns on a die 17.1% smaller, `signoff/hj_slice_compact.toml`). Release 3.1 is commit 435800f. Its layouts are release 3.0's, byte for byte, and it changes only the documents, the place of the make includes and the reports. The figures below come from `make signoff` of commit 435800f on a clean checkout, which gave SIGNOFF PASS in all five configurations, within their records, and passed every own check, and from the same run of commit 28e8a35, whose reports are identical (run record Release 3.1). Commits after 435800f change only documents.
+Three layouts ship, each signed off with SIGNOFF PASS: release 1.1 (commit 92bd252, 0.938 ns, `signoff/hj_slice_eco.toml`), release 2.1 (commit 6d110b3, the 1.2 GHz grade at 0.833 ns with a metal-only change, `signoff/hj_slice_1200_eco.toml`) and release 3.0 (commit a6d8457, 0.938 ns on a die 17.1% smaller, `signoff/hj_slice_compact.toml`). Release 3.2 is commit 79e7feb. Its layouts are release 3.0's, byte for byte: it adds testbench checks against the survivors of sign-off's further mutant draws (`bench/`, plan, section Checks of release 3.2) and changes no RTL, constraint, flow setting, limit or layout. The figures below come from `make signoff` of commit 79e7feb on a clean checkout, which gave SIGNOFF PASS in all five configurations, within their records, passed every own check and gave release 3.0's five final DEFs (run record Release 3.2). Every figure of sign-off's reports there equals release 3.1's run but the testbench's run time, and the timing reports of the shipped layouts are byte for byte those of release 3.1. Commits after 79e7feb add the equivalence jobs of the survivors (`tools/proofs.mk`), the tables of the draws and documents, and change nothing that `make signoff` builds or runs.
 
 ## Targets and results
 
@@ -38,10 +38,10 @@ Three layouts ship, each signed off with SIGNOFF PASS: release 1.1 (commit 92bd2
 | Static IR drop, VDD and VSS | 3% | 2.23%, 2.44% | 2.51%, 2.67% | 1.98%, 2.21% |
 | Power grid share of M7 tracks | 30% | 24.9% | 24.9% | 29.5% |
 | Shapes on M8, M9 and their vias | none | none | none | none |
-| Cells, synthesized and placed | 34,000 planned, checked at 1.5 times | 13,521, 17,487 | 13,543, 18,202 | 13,480, 18,220 |
+| Cells, synthesized and placed | ceiling `cells` = 34,000, sign-off's bar at 1.5 times it; the plan estimates about 17,000 | 13,521, 17,487 | 13,543, 18,202 | 13,480, 18,220 |
 | Spare groups within reach of every cell outside the macro channels, nearest and second | 20, 35 um (2.1, 3.0) | none | 18.25, 32.97 um | 18.20, 30.64 um |
 | Metal-only change: cells changed, nets routed again | 0; 30 (2.1) | none | 0; 30 | none |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29, 20 | 29, 20 | 29, 20 |
+| Mutants caught, all and control, at seed 0 and over seeds 1 to 10 (3.2) | 26 of 30, 14 of 20 each draw | 29, 20; 296 of 300, 196 of 200 | 29, 20; 296 of 300, 196 of 200 | 29, 20; 296 of 300, 196 of 200 |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 
 Port budgets of release 2.1 are those of its base, whose layout the change leaves as it is outside 30 nets, and the port figures come from the flow's extraction (`make report-port-margins`). The requirements estimated about 48,000 placed cells. The complete RTL gives about 17,000 with the clock tree and hold buffers, so the planned size was corrected and nothing is added to reach a size (plan, section Sizing). The further figures (clock trees, power, abstracts, masks) and the worst paths of each layout are in the release notes.
@@ -51,7 +51,8 @@ Port budgets of release 2.1 are those of its base, whose layout the change leave
 - `probe_latency_long_blocks`: latency beyond entry 24 of a block, eight single-port banks give eight entries a cycle (interface, section Throughput and latency).
 - `probe_cycles_long_blocks`: ceil(n/8) cycles for a block of n entries, for the same reason (same section).
 - `cmd_busy_tail_1200`: the grade's base runs release 1.1's locked testbench, which bounds the CMD_BUSY tail only at 1.066 GHz; release 2.1's configuration bounds it (plan, section The change of release 2.1).
-- Known weaknesses (20, among them `scan_en` settling in more than a period at SS and one surviving mutant): the release notes, section Known weaknesses, name the section that describes each.
+- `probe_count_at_port`: BUILD_COUNT and PROBE_COUNT count a tuple as it leaves the hash stage, so a read misses up to three tuples held at the input behind back-pressure, for as long as the hold lasts (interface, section Registers). The check stays in as a listed miss (`make bench-misses`, in CI), outside sign-off's runs, and the RTL is frozen in release 3.2.
+- Known weaknesses (23, among them `scan_en` settling in more than a period at SS, the survivor of seed 0 and eight survivors of seeds 1 to 10, none proved): the release notes, section Known weaknesses, name the section that describes each.
 
 The items stand in `signoff/pending` under the project's own keys, which the verdict does not judge.
 
@@ -62,7 +63,7 @@ The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs of
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The landing test (`make ci`): sign-off's lock, design, bench, coverage and mutant checks on all five configurations, the flow through placement with the floorplan, scan, supply and equivalence checks, and the early sign-off, in 15 minutes alone and 21 minutes beside a sign-off run (release 3.1) |
-| `make signoff` | Every level from a clean checkout to GDS, the whole `signoff run` of the five configurations, the own checks, views and read-back of releases 1.1, 2.1 and 3.0 and of the grade's base, and the abstract comparisons. Alone on this machine (15 cores, 47 GB) it took 109 and 122 minutes in two runs with nothing else heavy beside it and left 12 GB in build/. It needs 60 GB free, and nothing heavy should run beside it |
+| `make signoff` | Every level from a clean checkout to GDS, the whole `signoff run` of the five configurations, the own checks, views and read-back of releases 1.1, 2.1 and 3.0 and of the grade's base, and the abstract comparisons. Alone on this machine (15 cores, 47 GB) it took 109 and 122 minutes in two runs of release 3.1, and 134 minutes for release 3.2 with other heavy work beside it, and left 12 GB in build/. It needs 60 GB free, and nothing heavy should run beside it |
 | `make eco-views`, `make GRADE=1200 change-views`, `make GRADE=compact views` | The hand-off views of releases 1.1, 2.1 and 3.0 (GDS, LEF, Liberty by corner and mode, netlists, SPEF, SDC by mode, database, manifest) in the release's build folder under views/ |
 
 The other commands are in the release notes, section Commands, and the make includes in `mk/`.
