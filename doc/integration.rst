@@ -456,6 +456,19 @@ Sign-off's pending list holds two misses of the specification's probe limits, un
      - One cycle for each row set, ceil(n/8) cycles for n entries (2 or 3 up to 24 entries), even with at most two matches, against one cycle in the limit (``test=chains``).
      - ``s_tuple_tready`` falls for ceil(n/8) - 1 cycles on each such probe, so probes of such buckets arrive at less than one a cycle.
 
+Release 3.2's testbench found a third, in the registers (pending row ``probe_count_at_port``, interface document, section Registers). It holds in every release, and the RTL is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Miss
+     - Figure
+     - What the chip sees
+   * - BUILD_COUNT and PROBE_COUNT behind a held input
+     - A tuple is counted as it leaves the hash stage, so while the pipeline is held the two registers can read up to three fewer tuples than were accepted at the port. PROBE_COUNT read 7 where 8 probes were accepted, 400 cycles after the last, with the output held (``make bench-misses``).
+     - Software that compares these counters with the tuples it sent reads them once the output has drained, for example after CMD_BUSY falls at the end of a command.
+
 Sign-off left some things out in every release, and the figures above rest on these limits (run record Whole sign-off of release 1.0):
 
 - The macros are black boxes taken as their LEF pins in DRC and LVS. Their timing views are typical only, so paths through them carry a 10% derate and are estimates, and their power is the figure of the specification on top of Liberty's.
