@@ -8,7 +8,7 @@ Release 1.1 (1.066 GHz), release 2.1 (1.2 GHz) and release 3.0 (1.066 GHz, compa
 
 ## Status
 
-Three layouts ship, each signed off with SIGNOFF PASS: release 1.1 (commit 92bd252, 0.938 ns, `signoff/hj_slice_eco.toml`), release 2.1 (commit 6d110b3, the 1.2 GHz grade at 0.833 ns with a metal-only change, `signoff/hj_slice_1200_eco.toml`) and release 3.0 (commit a6d8457, 0.938 ns on a die 17.1% smaller, `signoff/hj_slice_compact.toml`). Release 3.2 is commit 79e7feb. Its layouts are release 3.0's, byte for byte: it adds testbench checks against the survivors of sign-off's further mutant draws (`bench/`, plan, section Checks of release 3.2) and changes no RTL, constraint, flow setting, limit or layout. The figures below come from `make signoff` of commit 79e7feb on a clean checkout, which gave SIGNOFF PASS in all five configurations, within their records, passed every own check and gave release 3.0's five final DEFs (run record Release 3.2). Every figure of sign-off's reports there equals release 3.1's run but the testbench's run time, and the timing reports of the shipped layouts are byte for byte those of release 3.1. Commits after 79e7feb add the equivalence jobs of the survivors (`tools/proofs.mk`), the tables of the draws and documents, and change nothing that `make signoff` builds or runs.
+Three layouts ship, each signed off with SIGNOFF PASS: release 1.1 (commit 92bd252, 0.938 ns, `signoff/hj_slice_eco.toml`), release 2.1 (commit 6d110b3, the 1.2 GHz grade at 0.833 ns with a metal-only change, `signoff/hj_slice_1200_eco.toml`) and release 3.0 (commit a6d8457, 0.938 ns on a die 17.1% smaller, `signoff/hj_slice_compact.toml`). Release 3.2 is commit 79e7feb. Its layouts are release 3.0's, byte for byte: it adds testbench checks against the survivors of sign-off's further mutant draws (`bench/`, plan, section Checks of release 3.2) and changes no RTL, constraint, flow setting, limit or layout. The figures below come from `make signoff` of commit 79e7feb on a clean checkout, which gave SIGNOFF PASS in all five configurations, within their records, passed every own check and gave release 3.0's five final DEFs (run record Release 3.2). Every figure of sign-off's reports there equals release 3.1's run but the testbench's run time, and the timing reports of the shipped layouts are byte for byte those of release 3.1. Commits after 79e7feb add the equivalence jobs of the survivors (`tools/proofs.mk`), the tables of the draws with a separator change in their script, and documents, and change nothing that `make signoff` builds or runs. CI passed on commit ceb3ba0, the last commit before the documents of the release (run record Release 3.2).
 
 ## Targets and results
 
@@ -62,7 +62,7 @@ The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs of
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing test (`make ci`): sign-off's lock, design, bench, coverage and mutant checks on all five configurations, the flow through placement with the floorplan, scan, supply and equivalence checks, and the early sign-off, in 15 minutes alone and 21 minutes beside a sign-off run (release 3.1) |
+| `bash .ci/run` | The landing test (`make ci`): sign-off's lock, design, bench, coverage and mutant checks on all five configurations, the flow through placement with the floorplan, scan, supply and equivalence checks, and the early sign-off, in 15 minutes alone (release 3.1) and 18 minutes beside a sign-off run (release 3.2). It also runs the testbench's listed miss (`make bench-misses`) |
 | `make signoff` | Every level from a clean checkout to GDS, the whole `signoff run` of the five configurations, the own checks, views and read-back of releases 1.1, 2.1 and 3.0 and of the grade's base, and the abstract comparisons. Alone on this machine (15 cores, 47 GB) it took 109 and 122 minutes in two runs of release 3.1, and 134 minutes for release 3.2 with other heavy work beside it, and left 12 GB in build/. It needs 60 GB free, and nothing heavy should run beside it |
 | `make eco-views`, `make GRADE=1200 change-views`, `make GRADE=compact views` | The hand-off views of releases 1.1, 2.1 and 3.0 (GDS, LEF, Liberty by corner and mode, netlists, SPEF, SDC by mode, database, manifest) in the release's build folder under views/ |
 
