@@ -10,7 +10,7 @@ Release 3.2 (commit 79e7feb) closes the testbench against sign-off's further mut
 
 One new check fails on the design as it is and stays in as a listed miss: PROBE_COUNT read while a probe accepted at the port waits behind held beats (open item ``probe_count_at_port``, interface document, section Registers). The interface document also gives the pass length measured by the new checks, one cycle per entry plus one per bucket, and the wait of a CLEAR written during the sweep after ``rst_n``.
 
-``make mutant-draws`` runs the draws, one after another, and ``make bench-misses`` the listed miss. The release run is recorded in run record Release 3.2.
+``make mutant-draws`` runs the draws, one after another, and ``make bench-misses`` the listed miss. ``make signoff`` of commit 79e7feb gave SIGNOFF PASS in all five configurations within their records, with release 3.0's five DEF sums and every own check passed, and ``signoff run signoff/hj_slice_compact.toml --release`` passed on its build (run record Release 3.2).
 
 Release 3.1
 -----------
