@@ -128,3 +128,4 @@ CI (``bash .ci/run`` with an empty HOME, on a clean clone) passed on commit df27
     bench-misses: probe_count_at_port fails as listed: ERROR 57972 ns cycle 61803: read PROBE_COUNT before the sweep (018): 00000007, expected 00000008 under care mask ffffffff
 
 CI passed again on commit ceb3ba0, the last commit before the documents of the release, in 18.1 minutes beside the ``--release`` run, with the same lines.
+It passed alone on commit 4a97402, which adds this record, in 13.8 minutes.

@@ -62,7 +62,7 @@ The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs of
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing test (`make ci`): sign-off's lock, design, bench, coverage and mutant checks on all five configurations, the flow through placement with the floorplan, scan, supply and equivalence checks, and the early sign-off, in 15 minutes alone (release 3.1) and 18 minutes beside a sign-off run (release 3.2). It also runs the testbench's listed miss (`make bench-misses`) |
+| `bash .ci/run` | The landing test (`make ci`): sign-off's lock, design, bench, coverage and mutant checks on all five configurations, the flow through placement with the floorplan, scan, supply and equivalence checks, and the early sign-off, in 14 minutes alone and 18 minutes beside a sign-off run (release 3.2). It also runs the testbench's listed miss (`make bench-misses`) |
 | `make signoff` | Every level from a clean checkout to GDS, the whole `signoff run` of the five configurations, the own checks, views and read-back of releases 1.1, 2.1 and 3.0 and of the grade's base, and the abstract comparisons. Alone on this machine (15 cores, 47 GB) it took 109 and 122 minutes in two runs of release 3.1, and 134 minutes for release 3.2 with other heavy work beside it, and left 12 GB in build/. It needs 60 GB free, and nothing heavy should run beside it |
 | `make eco-views`, `make GRADE=1200 change-views`, `make GRADE=compact views` | The hand-off views of releases 1.1, 2.1 and 3.0 (GDS, LEF, Liberty by corner and mode, netlists, SPEF, SDC by mode, database, manifest) in the release's build folder under views/ |
 
