@@ -1,23 +1,23 @@
 {
   "top": "hj_slice",
   "files": [
-    "build/hj_slice_eco/src/rtl/hj_sync.v",
-    "build/hj_slice_eco/src/rtl/hj_reset_sync.v",
-    "build/hj_slice_eco/src/rtl/hj_clock_gate.v",
-    "build/hj_slice_eco/src/rtl/hj_sram_256x64.v",
-    "build/hj_slice_eco/src/rtl/hj_sram_256x32.v",
-    "build/hj_slice_eco/src/rtl/hj_rf_128x64.v",
-    "build/hj_slice_eco/src/rtl/hj_ingress.v",
-    "build/hj_slice_eco/src/rtl/hj_hash.v",
-    "build/hj_slice_eco/src/rtl/hj_append.v",
-    "build/hj_slice_eco/src/rtl/hj_desc.v",
-    "build/hj_slice_eco/src/rtl/hj_relink.v",
-    "build/hj_slice_eco/src/rtl/hj_probe.v",
-    "build/hj_slice_eco/src/rtl/hj_pack.v",
-    "build/hj_slice_eco/src/rtl/hj_egress.v",
-    "build/hj_slice_eco/src/rtl/hj_ctrl.v",
-    "build/hj_slice_eco/src/rtl/hj_regs.v",
-    "build/hj_slice_eco/src/rtl/hj_slice.v"
+    "build/hj_slice_shipped/src/rtl/hj_sync.v",
+    "build/hj_slice_shipped/src/rtl/hj_reset_sync.v",
+    "build/hj_slice_shipped/src/rtl/hj_clock_gate.v",
+    "build/hj_slice_shipped/src/rtl/hj_sram_256x64.v",
+    "build/hj_slice_shipped/src/rtl/hj_sram_256x32.v",
+    "build/hj_slice_shipped/src/rtl/hj_rf_128x64.v",
+    "build/hj_slice_shipped/src/rtl/hj_ingress.v",
+    "build/hj_slice_shipped/src/rtl/hj_hash.v",
+    "build/hj_slice_shipped/src/rtl/hj_append.v",
+    "build/hj_slice_shipped/src/rtl/hj_desc.v",
+    "build/hj_slice_shipped/src/rtl/hj_relink.v",
+    "build/hj_slice_shipped/src/rtl/hj_probe.v",
+    "build/hj_slice_shipped/src/rtl/hj_pack.v",
+    "build/hj_slice_shipped/src/rtl/hj_egress.v",
+    "build/hj_slice_shipped/src/rtl/hj_ctrl.v",
+    "build/hj_slice_shipped/src/rtl/hj_regs.v",
+    "build/hj_slice_shipped/src/rtl/hj_slice.v"
   ],
   "inc": [],
   "clocks": [
@@ -47,8 +47,8 @@
   "bench": {
     "top": "hj_slice_tb",
     "files": [
-      "build/hj_slice_eco/src/tb/hj_model.sv",
-      "build/hj_slice_eco/src/tb/hj_slice_tb.sv"
+      "build/hj_slice_shipped/src/tb/hj_model.sv",
+      "build/hj_slice_shipped/src/tb/hj_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -57,7 +57,7 @@
       "+test=workload",
       "+test=chains +seed=1 +checks",
       "+test=overflow +seed=2 +checks",
-      "+test=capacity +seed=3",
+      "+test=capacity +seed=3 +saturate +copies",
       "+test=registers +seed=4 +checks",
       "+test=commands +seed=5 +copies",
       "+test=core_reset +seed=6",
@@ -69,7 +69,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/hj_slice_eco/src/tb/hj_model.sv",
+  "model": "build/hj_slice_shipped/src/tb/hj_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",

@@ -1,23 +1,23 @@
 {
   "top": "hj_slice",
   "files": [
-    "build/hj_slice_compact/src/rtl/hj_sync.v",
-    "build/hj_slice_compact/src/rtl/hj_reset_sync.v",
-    "build/hj_slice_compact/src/rtl/hj_clock_gate.v",
-    "build/hj_slice_compact/src/rtl/hj_sram_256x64.v",
-    "build/hj_slice_compact/src/rtl/hj_sram_256x32.v",
-    "build/hj_slice_compact/src/rtl/hj_rf_128x64.v",
-    "build/hj_slice_compact/src/rtl/hj_ingress.v",
-    "build/hj_slice_compact/src/rtl/hj_hash.v",
-    "build/hj_slice_compact/src/rtl/hj_append.v",
-    "build/hj_slice_compact/src/rtl/hj_desc.v",
-    "build/hj_slice_compact/src/rtl/hj_relink.v",
-    "build/hj_slice_compact/src/rtl/hj_probe.v",
-    "build/hj_slice_compact/src/rtl/hj_pack.v",
-    "build/hj_slice_compact/src/rtl/hj_egress.v",
-    "build/hj_slice_compact/src/rtl/hj_ctrl.v",
-    "build/hj_slice_compact/src/rtl/hj_regs.v",
-    "build/hj_slice_compact/src/rtl/hj_slice.v"
+    "build/hj_slice_shipped/src/rtl/hj_sync.v",
+    "build/hj_slice_shipped/src/rtl/hj_reset_sync.v",
+    "build/hj_slice_shipped/src/rtl/hj_clock_gate.v",
+    "build/hj_slice_shipped/src/rtl/hj_sram_256x64.v",
+    "build/hj_slice_shipped/src/rtl/hj_sram_256x32.v",
+    "build/hj_slice_shipped/src/rtl/hj_rf_128x64.v",
+    "build/hj_slice_shipped/src/rtl/hj_ingress.v",
+    "build/hj_slice_shipped/src/rtl/hj_hash.v",
+    "build/hj_slice_shipped/src/rtl/hj_append.v",
+    "build/hj_slice_shipped/src/rtl/hj_desc.v",
+    "build/hj_slice_shipped/src/rtl/hj_relink.v",
+    "build/hj_slice_shipped/src/rtl/hj_probe.v",
+    "build/hj_slice_shipped/src/rtl/hj_pack.v",
+    "build/hj_slice_shipped/src/rtl/hj_egress.v",
+    "build/hj_slice_shipped/src/rtl/hj_ctrl.v",
+    "build/hj_slice_shipped/src/rtl/hj_regs.v",
+    "build/hj_slice_shipped/src/rtl/hj_slice.v"
   ],
   "inc": [],
   "clocks": [
@@ -47,8 +47,8 @@
   "bench": {
     "top": "hj_slice_tb",
     "files": [
-      "build/hj_slice_compact/src/tb/hj_model.sv",
-      "build/hj_slice_compact/src/tb/hj_slice_tb.sv"
+      "build/hj_slice_shipped/src/tb/hj_model.sv",
+      "build/hj_slice_shipped/src/tb/hj_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -69,7 +69,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/hj_slice_compact/src/tb/hj_model.sv",
+  "model": "build/hj_slice_shipped/src/tb/hj_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",

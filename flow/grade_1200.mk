@@ -1,11 +1,12 @@
-# Settings of the 1.2 GHz speed grade (make GRADE=1200 ...): release 1.1's RTL implemented afresh,
-# from synthesis to GDS, at a core period of 833 ps, in the outline, pins and macro places of
-# release 1.1. Everything not set here is flow/config.mk's.
+# Settings of the 1.2 GHz speed grade (make GRADE=1200 ...): the shipped function implemented
+# afresh, from synthesis to GDS, at a core period of 833 ps, in the outline, pins and macro places
+# of release 1.1. Everything not set here is flow/config.mk's.
 GRADE_NAME := $(DESIGN)_1200
 BUILD      := build/$(GRADE_NAME)
 
-# release 1.1's RTL: the frozen sources with the status copy change, as make eco-source writes them
-RTL_FILES  := $(addprefix build/$(DESIGN)_eco/src/,$(FROZEN_RTL))
+# sources: the frozen RTL with the status copy, DROP_COUNT and register reset changes, as make
+# shipped-source writes them
+RTL_FILES  := $(addprefix build/$(DESIGN)_shipped/src/,$(FROZEN_RTL))
 
 # the figures that the constraints take per grade, in ps (signoff/hj_slice_1200.toml gives its
 # modes the same): core period, tuple and match budgets (65% and 45% of the period), the crossings'

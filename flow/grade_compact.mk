@@ -1,12 +1,12 @@
-# Settings of the compact derivative (make GRADE=compact ...): release 2.1's function, release 1.1's
-# RTL with the DROP_COUNT change, implemented afresh from synthesis to GDS at release 1.1's 938 ps
-# on a smaller outline (plan section Compact derivative). Everything not set here is
-# flow/config.mk's.
+# Settings of the compact derivative (make GRADE=compact ...): the shipped function implemented
+# afresh from synthesis to GDS at release 1.1's 938 ps on a smaller outline (plan section Compact
+# derivative). Everything not set here is flow/config.mk's.
 GRADE_NAME := $(DESIGN)_compact
 BUILD      := build/$(GRADE_NAME)
 
-# sources: the frozen RTL with both changes, as make compact-source writes them
-RTL_FILES  := $(addprefix build/$(GRADE_NAME)/src/,$(FROZEN_RTL))
+# sources: the frozen RTL with the status copy, DROP_COUNT and register reset changes, as make
+# shipped-source writes them
+RTL_FILES  := $(addprefix build/$(DESIGN)_shipped/src/,$(FROZEN_RTL))
 
 # release 1.1's figures in ps, which the constraints read: core period, tuple and match budgets,
 # and the crossings' bound of one core period

@@ -1,12 +1,12 @@
 # sign-off's mutant check with further seeds on the shipped configurations, one draw after
 # another (each takes most of the cores for about two minutes), and their table
 DRAW_SEEDS   ?= 1 2 3 4 5 6 7 8 9 10
-DRAW_CONFIGS ?= $(DESIGN)_eco $(DESIGN)_1200_eco $(DESIGN)_compact
+DRAW_CONFIGS ?= $(DESIGN)_1066 $(DESIGN)_1200 $(DESIGN)_compact
 DRAW_OUT     ?= build/mutant_draws
 
 .PHONY: mutant-draws mutant-draws-fails
 
-mutant-draws: eco-source change-source compact-source
+mutant-draws: shipped-source
 	@mkdir -p $(DRAW_OUT)
 	@status=0; draws=""; \
 	for config in $(DRAW_CONFIGS); do for seed in $(DRAW_SEEDS); do \

@@ -1,11 +1,11 @@
-# release 2.1: hand-made mutants of DROP_COUNT's saturation term, which the bench's saturation run
-# must catch while the unmutated copy passes it
+# hand-made mutants of DROP_COUNT's saturation term (release 2.1), which the bench's saturation run
+# must catch while the unmutated copy passes it, on the shipped sources at the 1.2 GHz grade's period
 MUTANTS_CASES     := tests/cases/drop_count_mutants
 MUTANTS_NAMES     := $(basename $(notdir $(wildcard $(MUTANTS_CASES)/*.patch)))
 MUTANTS_COPIES    := unmutated $(MUTANTS_NAMES)
-MUTANTS_SOURCE    := $(CHANGE_SOURCE)
+MUTANTS_SOURCE    := build/$(DESIGN)_shipped/src
 MUTANTS_OUT       := build/change_mutants
-MUTANTS_DESIGN    := designs/$(DESIGN)_1200_eco.json
+MUTANTS_DESIGN    := designs/$(DESIGN)_1200.json
 MUTANTS_PLUSARGS  := +test=capacity +seed=3 +saturate +copies
 MUTANTS_JOBS      ?= 4
 MUTANTS_TIMEOUT_S ?= 120
@@ -18,7 +18,7 @@ MUTANTS_LISTED := $(shell python3 -c 'import json; d = json.load(open("$(MUTANTS
                       print(" ".join(d["bench"]["files"] + d["files"]))' 2>/dev/null)
 MUTANTS_FILES  := models/hj_macro_trace.sv models/fakeram_256x64.v models/fakeram7_256x32.v \
                   models/fakeregfile_128x64.v $(abspath tests/cases/drop_count_mutants/icg_cell.v) \
-                  $(patsubst $(CHANGE_SOURCE)/%,%,$(MUTANTS_LISTED))
+                  $(patsubst $(MUTANTS_SOURCE)/%,%,$(MUTANTS_LISTED))
 MUTANTS_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(MUTANTS_DESIGN)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
 # build and run, one thread each

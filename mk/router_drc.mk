@@ -70,8 +70,8 @@ router-drc-windows-fails:
 	@grep -q 'not understood' $(CHECKS)/router_drc_windows_corrupt.log || { cat $(CHECKS)/router_drc_windows_corrupt.log; exit 1; }
 	@echo "compare_router_drc refuses $(ROUTER_DRC_CASES)/marker.rpt in every run and corrupt.rpt"
 
-# the four shipped layouts: release 1.1, the grade's base and change, and the compact derivative
-ROUTER_DRC_SHIPPED := $(DESIGN)_eco/layout $(DESIGN)_1200/final $(DESIGN)_1200_eco/layout $(DESIGN)_compact/final
+# the three shipped layouts: 1.066 GHz, the 1.2 GHz grade and the compact derivative
+ROUTER_DRC_SHIPPED := $(DESIGN)_1066/final $(DESIGN)_1200/final $(DESIGN)_compact/final
 
 # Each must give no marker in the router's own session, which checks the die as one window, and
 # none that OpenROAD's reports at every cell size.

@@ -1,4 +1,4 @@
-# the 1.2 GHz speed grade: release 1.1's RTL implemented afresh at 833 ps (make GRADE=1200)
+# the 1.2 GHz speed grade: the shipped function implemented afresh at 833 ps (make GRADE=1200)
 include = ["signoff/hj_slice_1200.limits.toml", "signoff/hj_slice.power.toml"]
 design = "designs/hj_slice_1200.json"
 
@@ -125,8 +125,8 @@ scheme = "qualified"
 from = ["u_regs.snapshot", "u_regs.command_clear", "u_regs.mask"]
 reason = "held still from request to acknowledge of the status and command handshakes, and captured under the synchronized request"
 
-# The grade is a new layout of release 1.1's function in its place in the chip: sign-off compares
-# its pins and outline with release 1.1's final layout.
+# The grade is a new layout of the shipped function in release 1.1's place in the chip: sign-off
+# compares its pins and outline with release 1.1's final layout.
 [frozen]
 start = "build/hj_slice_eco/layout/hj_slice.def"
 keep = ["ports", "pins", "pin_order", "outline"]

@@ -1,5 +1,5 @@
-# release 3.0, the compact derivative: release 2.1's function implemented afresh at 938 ps on a
-# smaller outline (make GRADE=compact)
+# the compact derivative: the shipped function implemented afresh at 938 ps on a smaller outline
+# (make GRADE=compact)
 include = ["signoff/hj_slice_compact.limits.toml", "signoff/hj_slice_compact.power.toml"]
 design = "designs/hj_slice_compact.json"
 
