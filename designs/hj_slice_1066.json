@@ -61,7 +61,7 @@
       "+test=registers +seed=4 +checks",
       "+test=commands +seed=5 +copies",
       "+test=core_reset +seed=6",
-      "+test=apb_reset +seed=7 +checks",
+      "+test=apb_reset +seed=7 +checks +reset_checks",
       "+test=stall +seed=8",
       "+test=random +seed=11",
       "+test=random +seed=12 +pclk_ns=25 +copies",
