@@ -28,8 +28,11 @@ export PIN_SOURCE_DEF     = $(RELEASE)/floorplan/$(DESIGN).def
 $(PIN_SOURCE_DEF):
 	@echo "grade: no $@, which 'make floorplan' writes for the released design"; exit 1
 
-# placement: spare groups for metal-only changes, as on the other levels built from synthesis
+# placement: spare groups for metal-only changes, as on the other levels built from synthesis;
+# legalization pushed two groups into macro channels on this netlist, so they are fixed at their
+# places first, as on the compact derivative
 export SPARE_GROUPS       = 30
+export SPARE_FIX_PLACES   = 1
 
 # views: parasitics extracted through the seven-metal technology LEF, as sign-off reads the level
 VIEWS_TECH_LEF := $(STACK)/asap7_tech_m7.lef

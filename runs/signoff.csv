@@ -17,24 +17,44 @@ hj_slice,setup_slack_ns,0.049421
 hj_slice,synth_cells,13673
 hj_slice,timed_endpoints,21556
 hj_slice,wire_length_um,248296
+hj_slice_1066,bench_block_latency_beyond_24_cycles,45
+hj_slice_1066,bench_block_latency_cycles,10
+hj_slice_1066,bench_build_tuples_per_kcycle,1000
+hj_slice_1066,bench_cmd_busy_tail_pclk,12
+hj_slice_1066,bench_probe_latency_cycles,8
+hj_slice_1066,bench_probe_tuples_per_kcycle,1000
+hj_slice_1066,cell_area_um2,2897.57
+hj_slice_1066,core_area_um2,32580.1
+hj_slice_1066,die_area_um2,34180.4
+hj_slice_1066,excepted_endpoints,1900
+hj_slice_1066,exceptions,20
+hj_slice_1066,hold_slack_ns,0.012039
+hj_slice_1066,max_delays_ns,15.938
+hj_slice_1066,period_ns,0.938
+hj_slice_1066,power_mw,139.243
+hj_slice_1066,setup_slack_ns,0.059969
+hj_slice_1066,synth_cells,13484
+hj_slice_1066,timed_endpoints,21572
+hj_slice_1066,wire_length_um,238291
 hj_slice_1200,bench_block_latency_beyond_24_cycles,45
 hj_slice_1200,bench_block_latency_cycles,10
 hj_slice_1200,bench_build_tuples_per_kcycle,1000
+hj_slice_1200,bench_cmd_busy_tail_pclk,12
 hj_slice_1200,bench_probe_latency_cycles,8
 hj_slice_1200,bench_probe_tuples_per_kcycle,1000
-hj_slice_1200,cell_area_um2,2917.22
+hj_slice_1200,cell_area_um2,2920.96
 hj_slice_1200,core_area_um2,32580.1
 hj_slice_1200,die_area_um2,34180.4
 hj_slice_1200,excepted_endpoints,1900
 hj_slice_1200,exceptions,20
-hj_slice_1200,hold_slack_ns,0.011601
+hj_slice_1200,hold_slack_ns,0.009502
 hj_slice_1200,max_delays_ns,15.833
 hj_slice_1200,period_ns,0.833
-hj_slice_1200,power_mw,156.491
-hj_slice_1200,setup_slack_ns,0.025249
-hj_slice_1200,synth_cells,13567
-hj_slice_1200,timed_endpoints,21564
-hj_slice_1200,wire_length_um,243240
+hj_slice_1200,power_mw,156.538
+hj_slice_1200,setup_slack_ns,0.023323
+hj_slice_1200,synth_cells,13705
+hj_slice_1200,timed_endpoints,21572
+hj_slice_1200,wire_length_um,250362
 hj_slice_1200_eco,bench_block_latency_beyond_24_cycles,45
 hj_slice_1200_eco,bench_block_latency_cycles,10
 hj_slice_1200_eco,bench_build_tuples_per_kcycle,1000
@@ -60,19 +80,19 @@ hj_slice_compact,bench_build_tuples_per_kcycle,1000
 hj_slice_compact,bench_cmd_busy_tail_pclk,12
 hj_slice_compact,bench_probe_latency_cycles,8
 hj_slice_compact,bench_probe_tuples_per_kcycle,1000
-hj_slice_compact,cell_area_um2,2901.3
+hj_slice_compact,cell_area_um2,2891.48
 hj_slice_compact,core_area_um2,26888.4
 hj_slice_compact,die_area_um2,28345
 hj_slice_compact,excepted_endpoints,1900
 hj_slice_compact,exceptions,20
-hj_slice_compact,hold_slack_ns,0.013092
+hj_slice_compact,hold_slack_ns,0.012569
 hj_slice_compact,max_delays_ns,15.938
 hj_slice_compact,period_ns,0.938
-hj_slice_compact,power_mw,139.567
-hj_slice_compact,setup_slack_ns,0.041084
-hj_slice_compact,synth_cells,13480
-hj_slice_compact,timed_endpoints,21564
-hj_slice_compact,wire_length_um,254875
+hj_slice_compact,power_mw,139.428
+hj_slice_compact,setup_slack_ns,0.03845
+hj_slice_compact,synth_cells,13484
+hj_slice_compact,timed_endpoints,21572
+hj_slice_compact,wire_length_um,250546
 hj_slice_eco,bench_block_latency_beyond_24_cycles,45
 hj_slice_eco,bench_block_latency_cycles,10
 hj_slice_eco,bench_build_tuples_per_kcycle,1000
