@@ -292,7 +292,7 @@ Congestion was estimated by track counts in the review; it was read at global ro
 Release 3.2: survivors of the further mutant draws
 --------------------------------------------------
 
-Sign-off's mutant check with seeds 1 to 10 left 17 survivors, the same in releases 1.1, 2.1 and 3.0 (plan, section Further mutant draws). Each was worked through the RTL as built and the interface document, to find an outcome at a port or register that it changes, and then a test that sees that outcome. M1 to M17 below give each survivor with its test or its reason. Seeds and sets are those of sign-off's draw, and the lines are those of the sources as built (build/hj_slice_compact/src/rtl).
+Sign-off's mutant check with seeds 1 to 10 left 17 survivors, the same in releases 1.1, 2.1 and 3.0 (plan, section Further mutant draws). Each was worked through the RTL as built and the interface document, to find an outcome at a port or register that it changes, and then a test that sees that outcome. M1 to M17 below give each survivor with its test or its reason. Seeds and sets are those of sign-off's draw, and the lines are those of release 3.2's sources as built (build/hj_slice_compact/src/rtl then).
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +372,49 @@ Sign-off's mutant check with seeds 1 to 10 left 17 survivors, the same in releas
      - No run within the testbench's 40 s reaches it (a long counter). Listed
 
 Check 7 (CLEAR behind held beats) found one outcome that differs from the interface document on the design as it is: PROBE_COUNT read while a probe waits at the input. It is the open item ``probe_count_at_port``, and the interface document now says what the design does there (section Registers).
+
+Release 4.0: the register file across resets
+--------------------------------------------
+
+The register file was worked through cycle by cycle around ``presetn`` and ``rst_n``, at the resets' minimum lengths and in each ``pclk`` cycle of a write and of a command's handshake, and the probe pipeline behind an overflow chain. A1 to A6 below are the findings. The change of A1 and A2 stands in ``eco/register_reset/``, and the three layouts of release 4.0 are built from sources that carry it (plan, section Register file across resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A1
+     - A MASK write whose setup phase is sampled on the ``pclk`` edge where the synchronized ``presetn`` first acts writes its bytes, while its access phase waits for ``apb_pready`` and then completes with ``apb_pslverr``. The busy synchronizers take their reset value only on that edge, so the write is not yet refused there. Software keeps the old mask, and the next CLEAR takes the new one. A COMMAND write on that edge loads its code in the same way.
+     - serious
+     - A write acts on no edge at which the APB side is in reset.
+     - ``test=apb_reset,seed=7,checks,reset_checks``: MASK writes set up on each of the edges 1 to 8 after ``presetn`` falls, at four phases of ``presetn``, and COMMAND writes on edges 1 to 4. It fails on the sources without the change (MASK5 reads the written byte after ``apb_pslverr``, at each phase) and passes with it.
+   * - A2
+     - ``presetn`` at its minimum length during a RELINK, then ``rst_n`` while the pass still runs: CMD_ABORTED reads 0 once CMD_BUSY and CORE_RESET clear, because it rested only on the request, which ``presetn`` clears.
+     - serious
+     - The APB side also records the core's busy level once the core is seen up after ``presetn``, and sets CMD_ABORTED when the core goes down while that record stands. The record clears after two idle samples, so that a core reset whose idle level crosses one edge ahead of ``core_up`` still counts.
+     - The same run: STATUS 00000000 after the abandoned pass on the sources without the change, CMD_ABORTED with it; ``rst_n`` 100 ``pclk`` cycles after a command's end, with and without ``presetn`` in the command, leaves CMD_ABORTED 0.
+   * - A3
+     - ``rst_n`` within five ``pclk`` cycles after ``presetn`` rises, while the core still runs a command: the core clears its busy level in its own reset before the APB side's synchronizers have left theirs, so no record of the command reaches the APB side and CMD_ABORTED can read 0.
+     - minor
+     - None in the RTL: the APB side cannot tell this case from a core that was idle. The interface document lets CMD_ABORTED read either value there.
+     - Seen in a simulation outside the project's runs (``rst_n`` one ``pclk`` cycle after ``presetn`` rises); no run of the testbench covers it.
+   * - A4
+     - A probe of a bucket whose overflow chain holds k entries occupies k - 1 more cycles than one behind a chain of one entry, also with at most two matches, until the next pass.
+     - moderate
+     - None: the chain's entries lie in one single-port macro and are read one a cycle. Listed as the miss ``probe_cycles_overflow_chain``.
+     - ``make bench-misses``, run ``test=overflow,seed=2,checks,overflow_probe_cycles``: 108 cycles for 40 probes behind a chain of three entries, 40 behind a chain of one.
+   * - A5
+     - With ``clk`` far slower than ``pclk``, four ``pclk`` cycles of ``presetn`` end before the core takes a command that its synchronizer already caught, so the APB side reads CMD_BUSY 0 and the core then runs the command.
+     - moderate
+     - ``presetn`` lasts at least four ``pclk`` cycles and four ``clk`` cycles (interface document, section Resets).
+     - No run of the testbench uses a ``clk`` slower than 4.73 ns, so the case is not run here.
+   * - A6
+     - The locked testbench's first read after a command does not allow for ``presetn`` during the command, where the interface document lets the first copy show the pass for one more copy cycle.
+     - minor
+     - The checks of A1 and A2 read STATUS after ``presetn`` without that helper. The locked testbench is not changed.
+     - Listed in the release notes' weaknesses.
+
