@@ -376,7 +376,7 @@ Check 7 (CLEAR behind held beats) found one outcome that differs from the interf
 Release 4.0: the register file across resets
 --------------------------------------------
 
-The register file was worked through cycle by cycle around ``presetn`` and ``rst_n``, at the resets' minimum lengths and in each ``pclk`` cycle of a write and of a command's handshake, and the probe pipeline behind an overflow chain. A1 to A6 below are the findings. The change of A1 and A2 stands in ``eco/register_reset/``, and the three layouts of release 4.0 are built from sources that carry it (plan, section Register file across resets).
+The register file was worked through cycle by cycle around ``presetn`` and ``rst_n``, at the resets' minimum lengths and in each ``pclk`` cycle of a write and of a command's handshake, and the probe pipeline behind an overflow chain. A1 to A6 below are the findings. The change of A1 and A2 stands in ``eco/register_reset/``, and the three layouts of release 4.0 are built from sources that carry it (plan, section Register file across resets (release 4.0)).
 
 .. list-table::
    :header-rows: 1

@@ -219,7 +219,7 @@ Sign-off reads a clock skew at SS of 19.8 ps on ``clk`` and 5.6 ps on ``pclk``, 
 Resets
 ------
 
-``rst_n`` resets the core and ``presetn`` the APB side. Both are active low and asynchronous to their clocks, and each passes a two-flop synchronizer in its own domain before it acts synchronously. The chip may assert and release either one at any time and in either order, and a reset of one domain leaves the other running. The lengths below are those of the interface document, section Resets, which also gives what each reset does. They count cycles of running clocks, so both clocks must run while ``rst_n`` is low, and ``pclk`` must run while ``presetn`` is low.
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low and asynchronous to their clocks, and each passes a two-flop synchronizer in its own domain before it acts synchronously. The chip may assert and release either one at any time and in either order, and a reset of one domain leaves the other running. The lengths below are those of the interface document, section Resets, which also gives what each reset does. They count cycles of running clocks, so both clocks must run while either reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ Resets
      - one ``clk`` period (938 ps) to the first synchronizer stage, 880 ps of it spare at SS
    * - ``presetn``
      - ``pclk``
-     - 4 ``pclk`` cycles
+     - 4 ``pclk`` cycles and 4 ``clk`` cycles
      - one ``pclk`` period (5.0 ns), 4,956 ps of it spare at SS
 
 No hold check applies to either reset. After ``rst_n`` rises the core sweeps its descriptors for 128 cycles and keeps ``s_tuple_tready`` low until software has cleared the table. After ``presetn`` rises ``apb_pready`` goes high within three ``pclk`` cycles.

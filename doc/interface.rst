@@ -116,14 +116,14 @@ Every output comes straight from a flip-flop. All ports except ``pclk``, ``prese
 Speed grades
 ~~~~~~~~~~~~
 
-The slice is delivered in two speed grades, release 1.1 and the 1.2 GHz grade. The grade was first released as release 2.0, with the RTL of release 1.1, and is delivered from release 2.1 with one change of function made on its masks: DROP_COUNT saturates instead of wrapping (section Registers). Both grades have the ports above on the same pins, and the same registers, resets and test modes. The rules and cycle counts of this document hold for both. The two grades differ in the function-mode rate of ``clk``, in the port budgets that follow from it, and from release 2.1 in DROP_COUNT. Release 3.0 is release 2.1's function at release 1.1's rates on a smaller outline, so it saturates DROP_COUNT and otherwise behaves as release 1.1; its ports, registers, resets and test modes are those above, with the pins in release 1.1's order along each edge. A budget is the delay that the block leaves outside it on each port, counted from the mean clock arrival at the block's registers, as the integration notes give in section Port timing.
+The slice is delivered in release 4.0 in three layouts of one function: at 1.066 GHz in the planned outline, at 1.2 GHz (the 1.2 GHz grade) in the same outline, and at 1.066 GHz on a smaller outline (the compact derivative). All three have the ports above, with the pins in the same order along each edge, and the same registers, resets and test modes, and the rules and cycle counts of this document hold for all three. They differ in the function-mode rate of ``clk`` and in the port budgets that follow from it. A budget is the delay that the block leaves outside it on each port, counted from the mean clock arrival at the block's registers, as the integration notes give in section Port timing.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 28 28
 
    * - Item
-     - Release 1.1
+     - 1.066 GHz and compact
      - 1.2 GHz grade
    * - ``clk`` in function mode
      - 1.066 GHz (0.938 ns)
@@ -146,9 +146,6 @@ The slice is delivered in two speed grades, release 1.1 and the 1.2 GHz grade. T
    * - Latency limit of 10 cycles, in time
      - 9.38 ns
      - 8.33 ns
-   * - DROP_COUNT after 65,535 drops
-     - Wraps to 0 in release 1.1, holds 0xFFFF in release 3.0
-     - Wraps to 0 in release 2.0, holds 0xFFFF from release 2.1
 
 The bounds in ``pclk`` cycles of section Registers hold at the grade's function-mode rates as well, because only the core clock is faster.
 
@@ -158,7 +155,7 @@ Tuples
 A tuple is transferred on a rising edge of ``clk`` where ``s_tuple_tvalid`` and ``s_tuple_tready`` are both high. The slice accepts one tuple a cycle. It never drops a transfer once ``s_tuple_tready`` is high, and ``s_tuple_tready`` is low in these cases:
 
 - while the core is in reset, during the descriptor sweep that follows it, and until the first CLEAR command after it has completed;
-- from at most three cycles after the core has seen a CLEAR or RELINK command until that command has completed;
+- from at most three cycles after the core has seen a CLEAR or RELINK command, which it does within four ``clk`` cycles after the ``pclk`` edge that samples the setup phase of the write or, while a pass runs, when the pass ends, until that command has completed;
 - while a relink pass runs;
 - while the internal skid buffer is full because the pipeline is held (back-pressure from the output, multi-cycle probes).
 
@@ -238,23 +235,25 @@ Cases where requests meet
    * - A command written while another is in flight
      - Completes with ``apb_pslverr`` and has no effect.
    * - A mask written while a command is in flight
-     - Completes with ``apb_pslverr`` and has no effect. This holds while CMD_BUSY reads 1, the wait for fresh copies after a command included.
+     - Completes with ``apb_pslverr`` and has no effect, also for a write with no strobes set. This holds while CMD_BUSY reads 1, the wait for fresh copies after a command included.
    * - A command written in the first ``pclk`` cycle after CMD_BUSY falls
      - Accepted as any other command.
    * - A command written while the core is in reset (STATUS.CORE_RESET = 1)
      - Completes with ``apb_pslverr`` and has no effect.
+   * - RELINK written after ``rst_n`` before the first CLEAR
+     - Runs a pass over the empty table (STATE 3, PASS_COUNT 1) and leaves INITIALIZED 0 and ``s_tuple_tready`` low.
    * - ``rst_n`` asserted while a command is in flight
      - The command is abandoned: CMD_BUSY clears and CMD_ABORTED is set. The core starts from reset and needs a new CLEAR.
    * - ``presetn`` asserted while a command is in flight
-     - The core still completes a command whose request it had seen. CMD_BUSY reads 1 after ``presetn`` until the core is known to be idle, so a new command or mask write in that time completes with ``apb_pslverr``. The masks keep their values through ``presetn``.
+     - The core still completes a command whose request it had seen. A command written less than two ``clk`` cycles before ``presetn`` falls can be lost, and then it has no effect and CMD_BUSY falls as for an idle core. CMD_BUSY reads 1 after ``presetn`` until the core is known to be idle, so a new command or mask write in that time completes with ``apb_pslverr``. When ``rst_n`` falls during a command that the core still runs, after the APB side knows the state of the core again, CMD_ABORTED is set. When it falls before then (up to eight ``pclk`` cycles after ``presetn`` rises), CMD_ABORTED may read either value. The masks keep their values through ``presetn``.
    * - ``rst_n`` asserted after a command has completed, while CMD_BUSY waits for fresh copies
-     - CMD_ABORTED stays 0, since the command completed. CMD_BUSY clears as the APB side sees the core reset, and CORE_RESET reads 1. The copies show the core's state after the reset once the next copy arrives.
+     - CMD_ABORTED stays 0 when ``rst_n`` falls four ``pclk`` cycles or more after ``s_tuple_tready`` rises at the command's end, and may read either value when it falls within those four cycles. CMD_BUSY clears as the APB side sees the core reset, and CORE_RESET reads 1. The copies show the core's state after the reset once the next copy arrives.
    * - ``presetn`` asserted while CMD_BUSY waits for fresh copies, or late in a command
      - As for ``presetn`` during a command: CMD_BUSY falls once the APB side knows that the core is idle, without waiting for a copy taken after the command. The copies read 0 until the first copy after ``presetn`` and can then show, for up to one copy cycle, a snapshot taken before the command ended (for example STATE 2 and the old PASS_COUNT after RELINK). Software that resets the APB side during a command must read STATUS again after 24 ``pclk`` cycles.
    * - Main and overflow entries reach 2,048
      - Further build tuples are dropped as described above; probes are unaffected.
    * - A drop while DROP_COUNT holds 0xFFFF
-     - In releases 2.1 and 3.0 DROP_COUNT stays at 0xFFFF and DROP_ERROR stays 1 until ``rst_n`` or a CLEAR clears both; BUILD_COUNT still counts the tuple. Release 1.1 and release 2.0 wrap DROP_COUNT to 0.
+     - DROP_COUNT stays at 0xFFFF and DROP_ERROR stays 1 until ``rst_n`` or a CLEAR clears both; BUILD_COUNT still counts the tuple.
    * - Overflow store full in COMPACTED
      - The late insert spills to the main chain; the next probe or RELINK starts a pass, which folds all 256 overflow entries into the chain store and frees the overflow store.
 
@@ -277,7 +276,7 @@ A pass takes about one cycle per table entry plus one per bucket (at most about 
 Registers
 ---------
 
-The register file is in the APB clock domain. Every access completes without wait states once ``apb_pready`` is high. ``apb_prdata`` and ``apb_pslverr`` are 0 outside the access phase of a transfer, and ``apb_prdata`` is 0 in the access phase of a write. Addresses not listed, and writes to read-only registers, complete with ``apb_pslverr`` and have no effect; such reads return 0. A write updates only the bytes whose ``apb_pstrb`` bit is set.
+The register file is in the APB clock domain. Every access completes without wait states once ``apb_pready`` is high. A write acts on the ``pclk`` edge that samples its setup phase. ``apb_prdata`` and ``apb_pslverr`` are 0 outside the access phase of a transfer, and ``apb_prdata`` is 0 in the access phase of a write. Addresses not listed, and writes to read-only registers, complete with ``apb_pslverr`` and have no effect; such reads return 0. A write updates only the bytes whose ``apb_pstrb`` bit is set.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +297,7 @@ The register file is in the APB clock domain. Every access completes without wai
    * - 0x008
      - COMMAND
      - WO
-     - Write [1:0] = 01 for CLEAR, 10 for RELINK, with ``apb_pstrb[0]`` set. 00, or ``apb_pstrb[0]`` clear, has no effect. 11 completes with ``apb_pslverr``. Reads return 0.
+     - Write [1:0] = 01 for CLEAR, 10 for RELINK, with ``apb_pstrb[0]`` set. 00, or ``apb_pstrb[0]`` clear, has no effect and completes without ``apb_pslverr``, also while CMD_BUSY reads 1. 11 completes with ``apb_pslverr``. Bits [31:2] are ignored. Reads return 0.
    * - 0x00C
      - STATUS
      - RO
@@ -306,7 +305,7 @@ The register file is in the APB clock domain. Every access completes without wai
    * - 0x010
      - OCCUPANCY
      - RO
-     - [11:0] chain store entries in use, [24:16] overflow entries in use
+     - [11:0] chain store entries in use, [24:16] overflow entries in use. During a pass [11:0] also counts the overflow entries copied so far, and [24:16] returns to 0 when the pass ends.
    * - 0x014
      - BUILD_COUNT
      - RO
@@ -322,7 +321,7 @@ The register file is in the APB clock domain. Every access completes without wai
    * - 0x020
      - DROP_COUNT
      - RO
-     - Build tuples dropped, 16 bits. Releases 2.1 and 3.0 saturate it at 0xFFFF.
+     - Build tuples dropped, 16 bits, held at 0xFFFF once it gets there
    * - 0x024
      - SPILL_COUNT
      - RO
@@ -336,7 +335,7 @@ The register file is in the APB clock domain. Every access completes without wai
      - RW
      - Hash mask i at 0x040 + 4i. Not reset; software writes all nine before the first CLEAR.
 
-The counters wrap, except DROP_COUNT in releases 2.1 and 3.0, which holds 0xFFFF once it gets there, so that software reading it now and then can tell that more than 65,535 build tuples were dropped. The counters, OCCUPANCY and the drop error are cleared by ``rst_n`` and when a CLEAR starts its sweep. BUILD_COUNT and PROBE_COUNT count a tuple when it leaves the hash stage, a few cycles after its transfer while the pipeline moves. A tuple accepted while the pipeline is held (back-pressure from the output, a multi-cycle probe, a pass) is counted only once the pipeline moves on, so for as long as the hold lasts these two registers can read up to three fewer tuples than were accepted (the skid buffer, the input register and the hash stage), however fresh the copy. This departs from the rule that a value read is at most 24 ``pclk`` cycles old, and is an open item of the block (``probe_count_at_port``).
+The counters wrap, except DROP_COUNT, which holds 0xFFFF once it gets there (releases 1.1 and 2.0 wrapped it), so that software reading it now and then can tell that more than 65,535 build tuples were dropped. The counters, OCCUPANCY and the drop error are cleared by ``rst_n`` and when a CLEAR starts its sweep. BUILD_COUNT and PROBE_COUNT count a tuple when it leaves the hash stage, a few cycles after its transfer while the pipeline moves. A tuple accepted while the pipeline is held (back-pressure from the output, a multi-cycle probe, a pass) is counted only once the pipeline moves on, so for as long as the hold lasts these two registers can read up to three fewer tuples than were accepted (the skid buffer, the input register and the hash stage), however fresh the copy. This departs from the rule that a value read is at most 24 ``pclk`` cycles old, and is an open item of the block (``probe_count_at_port``). OCCUPANCY, STATUS bits [4:0], DROP_COUNT and SPILL_COUNT take a build tuple into account at the same stage, so the same lag of up to three tuples applies to them.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -365,7 +364,7 @@ The counters wrap, except DROP_COUNT in releases 2.1 and 3.0, which holds 0xFFFF
      - The core is in reset
    * - [10]
      - CMD_ABORTED
-     - The last command was abandoned by ``rst_n``; cleared by the next accepted command and by ``presetn``
+     - The last command was abandoned by ``rst_n``; cleared by the next accepted command and by ``presetn``. Near a command's end and just after ``presetn`` it may read either value (section Cases where requests meet)
 
 Bits [4:0], OCCUPANCY and the counters are copies of core state that are refreshed continuously. A value read is at most 24 ``pclk`` cycles old while both clocks run at their function-mode rates. Bits [10:8] are APB-side state.
 
@@ -385,12 +384,12 @@ Each reset is synchronized in its own domain by two flip-flops and then acts syn
      - Effect
    * - ``rst_n``
      - 32 ``clk`` cycles and 4 ``pclk`` cycles
-     - Discards every tuple and record in the core, clears the counters, lowers ``s_tuple_tready`` and ``m_match_tvalid`` within three ``clk`` cycles, and abandons a command in flight. After ``rst_n`` rises the core sweeps the descriptors for 128 cycles and then stays not ready until a CLEAR completes. The masks in the register file are kept.
+     - Discards every tuple and record in the core, clears the counters, lowers ``s_tuple_tready`` and ``m_match_tvalid`` within three ``clk`` cycles, and abandons a command in flight. After ``rst_n`` rises the core sweeps the descriptors for 128 cycles and then stays not ready until a CLEAR completes. STATE reads 0 (CLEARING) from ``rst_n`` until the first CLEAR completes or a RELINK starts its pass. The masks in the register file are kept.
    * - ``presetn``
-     - 4 ``pclk`` cycles
-     - Resets STATUS bits [10:8] to their post-reset values and the copies to 0, and holds ``apb_pready`` low. The masks keep their values. ``apb_pready`` rises within three ``pclk`` cycles after ``presetn`` rises. A transfer whose access phase is waiting completes then. STATUS.CMD_BUSY and STATUS.CORE_RESET read 1 until the APB side knows the state of the core, at most eight ``pclk`` cycles after ``presetn`` rises.
+     - 4 ``pclk`` cycles and 4 ``clk`` cycles
+     - Resets STATUS bits [10:8] to their post-reset values and the copies to 0, and holds ``apb_pready`` low. The masks keep their values. ``apb_pready`` rises within three ``pclk`` cycles after ``presetn`` rises. A transfer whose access phase is waiting completes then, and a CLEAR, RELINK or mask write that waited completes with ``apb_pslverr`` and has no effect. The first copy after ``presetn`` can hold a snapshot taken before ``presetn`` fell, for one copy cycle. STATUS.CMD_BUSY and STATUS.CORE_RESET read 1 until the APB side knows the state of the core, at most eight ``pclk`` cycles after ``presetn`` rises.
 
-The lengths cover the two-flop synchronizer of the reset itself and the synchronizer on the far side of each crossing that must see it: the APB side sees the core reset through ``CORE_RESET`` only if it lasts four ``pclk`` cycles. Neither the core's status snapshot nor the core half of the copy cycle has a reset, so after power-up the first copy that the APB side takes can carry the snapshot's power-up value in STATUS bits [4:0], OCCUPANCY and the counters, until the next copy arrives. The first reads after CMD_BUSY falls at the end of the first CLEAR show the core's state, as for every command.
+The lengths cover the two-flop synchronizer of the reset itself and the synchronizer on the far side of each crossing that must see it: the APB side sees the core reset through ``CORE_RESET`` only if it lasts four ``pclk`` cycles. The length of ``presetn`` also covers the core's command synchronizer, so that a request that the core caught before ``presetn`` is pending when the APB side leaves reset. Neither the core's status snapshot nor the core half of the copy cycle has a reset, so after power-up the first copy that the APB side takes can carry the snapshot's power-up value in STATUS bits [4:0], OCCUPANCY and the counters, until the next copy arrives. The first reads after CMD_BUSY falls at the end of the first CLEAR show the core's state, as for every command.
 
 Test modes
 ----------

@@ -231,6 +231,8 @@ The core takes a command when it sees the synchronized request rise and no pass 
 
 From release 1.1 the APB side keeps CMD_BUSY high after the acknowledge until the mirror holds such a snapshot. A two-bit state (``copy_wait``) follows the command: it waits for the synchronized acknowledge, then for the next fall of the status acknowledge, after which the core loads a fresh snapshot, and then for the load of that snapshot into the mirror. ``rst_n`` (seen as the core going down) and ``presetn`` return it to idle. It reads only signals that are already synchronized in the APB domain, so the change adds no crossing. Release 1.0, whose database the change is applied to, let CMD_BUSY fall with the acknowledge.
 
+From release 4.0 a write acts on no ``pclk`` edge at which the APB side is in reset: the write term of the decode is gated by the synchronized reset, since on the first such edge the busy synchronizers still hold their values from before it and would let a MASK or COMMAND write through while its response, evaluated again after the reset, is PSLVERR. CMD_ABORTED rests on two records of a command in flight: the request, which ``presetn`` clears, and the core's busy level as the APB side last saw it (``command_running``). The second is taken once the APB side sees the core up after ``presetn``, and it clears after two idle samples of the busy level (``busy_previous``), so that a core reset whose idle level crosses one ``pclk`` edge ahead of core-up still counts as an abort. Both read only signals that are already synchronized in the APB domain, so the change adds no crossing. The core drops its busy level in its own reset, so a ``rst_n`` that falls before the APB side has seen the core again after ``presetn`` leaves no record, and the interface document lets CMD_ABORTED read either value then.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -275,7 +277,7 @@ The clocks are asynchronous. Each reset passes a two-flop synchronizer in its ow
      - core to APB
      - Free-running four-phase handshake; the core loads its snapshot only when request and synchronized acknowledge are both low, the APB side captures it under the synchronized request; the snapshot has no reset, so a reset of either side never changes it under a capture
 
-The four-phase command handshake recovers from a reset of either side. The core's edge detector resets to 1, so a request still high when the core leaves reset is not taken, and the APB side drops its request when it sees the core in reset. The minimum reset lengths in the interface document follow from these synchronizers: ``rst_n`` must stay low until the APB side has seen core-up fall (two ``pclk`` edges through the synchronizer and one to act, so four ``pclk`` cycles), and for the core's own synchronizer and pipeline (32 ``clk`` cycles). ``presetn`` must cover its synchronizer and let the core's busy level settle before the APB synchronizers leave their reset value (four ``pclk`` cycles).
+The four-phase command handshake recovers from a reset of either side. The core's edge detector resets to 1, so a request still high when the core leaves reset is not taken, and the APB side drops its request when it sees the core in reset. The minimum reset lengths in the interface document follow from these synchronizers: ``rst_n`` must stay low until the APB side has seen core-up fall (two ``pclk`` edges through the synchronizer and one to act, so four ``pclk`` cycles), and for the core's own synchronizer and pipeline (32 ``clk`` cycles). ``presetn`` must cover its synchronizer and the edge on which the APB side drops its request (two ``pclk`` edges and one to act, so four ``pclk`` cycles). A request that the core's synchronizer caught before that edge must then be taken before the APB busy synchronizers leave their reset value, so that the core's busy level keeps CMD_BUSY high, and the command code and masks still, until the command ends (two ``clk`` edges through the synchronizer and one for the take, so four ``clk`` cycles).
 
 In ``shift`` both clocks run at 100 MHz from the tester, ``scan_en`` is held at 1 by case analysis and every clock gate passes its clock through its test enable. Every flop is a scan flop. Sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``) are stitched by location after global placement. A chain holds one clock domain only, so no lockup latches are needed, and no chain ends on a synchronizer's first stage. The scan ports stand in the RTL, with outputs tied low until stitching.
 
@@ -839,3 +841,37 @@ Building and signing off the derivative
 ``make GRADE=compact <stage>`` builds a stage in build/hj_slice_compact/, for example ``make GRADE=compact final``. The floorplan reads release 1.1's final layout for the pin order, so ``make signoff`` starts the derivative's flow once release 1.1's layout exists, and its sign-off once the change's sign-off has ended, so that no more than three sign-off runs overlap.
 
 The configuration is ``signoff/hj_slice_compact.toml``, recorded as ``hj_slice_compact``. It includes the derivative's locked limits (release 1.1's, with the die at most 29,000 um2) and its own feed points (``signoff/hj_slice_compact.power.toml``, written by ``make GRADE=compact power-sources``), gives each mode release 1.1's figures for the constraints, and reads the layout through the seven-metal LEF. It runs the twelve bench runs of release 2.1's configuration at 0.938 ns.
+
+Register file across resets (release 4.0)
+-----------------------------------------
+
+Release 4.0 changes the register file as section Commands gives, and ships three layouts built from synthesis with the change. The change stands as ``eco/register_reset/hj_regs.patch`` on release 1.1's register file, and ``make shipped-source`` writes the frozen sources with the status copy, DROP_COUNT and register reset changes and the testbench with every check into build/hj_slice_shipped/src/, which the three layouts read.
+
+Checks of release 4.0
+~~~~~~~~~~~~~~~~~~~~~
+
+``eco/register_reset/hj_checks_reset.svh`` holds the checks, and ``eco/register_reset/hj_slice_tb.patch`` calls them at the end of ``test=apb_reset`` in runs that carry ``+reset_checks``, which the three configurations of release 4.0 run. Both checks fail on the sources without the change and pass with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Check
+     - Expected outcome (interface document, section)
+     - Without the change
+   * - Writes around ``presetn``
+     - ``presetn`` at its minimum length falls at four phases of the ``pclk`` cycle, and a MASK write with one strobe has its setup phase sampled on each of the edges 1 to 8 after it falls, behind an OCCUPANCY read where one fits; COMMAND writes likewise on edges 1 to 4. A write that completes with PSLVERR leaves the mask unchanged and starts no command, and one that completes without it has written its byte (Registers; Resets).
+     - The write set up on edge 3 writes its byte and completes with PSLVERR, at every phase
+   * - ``rst_n`` after ``presetn`` in a pass
+     - 1,500 entries and RELINK, ``presetn`` at its minimum length 50 ns later, STATUS read 160 ns after it rises (CMD_BUSY 1, STATE 2), then ``rst_n``. CMD_ABORTED reads 1 once CMD_BUSY and CORE_RESET clear. ``rst_n`` 100 ``pclk`` cycles after a RELINK's end, with and without ``presetn`` during it, leaves CMD_ABORTED 0 (Cases where requests meet).
+     - STATUS reads 00000000 after the abandoned pass
+
+The run ``test=overflow,seed=2,checks,overflow_probe_cycles`` measures probes behind an overflow chain: with MASKi = 1 << i, two build tuples of bucket 77, RELINK and then late inserts of that bucket, 40 probes of a key in the block, each with one match, are accepted over 40 cycles behind a chain of one entry and over 108 behind a chain of three. The interface document's limit is one cycle for a probe with at most two matches, so the run fails and stays in as the listed miss ``probe_cycles_overflow_chain`` beside ``probe_count_at_port`` (``make bench-misses``, in CI).
+
+Layouts of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change reaches every shipped layout, so each is built again from synthesis rather than changed on its routed database. The 1.066 GHz layout in the planned outline (``make GRADE=1066``, ``flow/grade_1066.mk``) takes release 1.1's period, budgets, outline, pins and macro places with the 1.2 GHz grade's flow settings: double spacing on the clock trunks, the M5 keepout at the register files' pins, and 30 spare groups, fixed at their places before legalization as on the compact derivative, since legalization pushed two groups into macro channels on this netlist. The 1.2 GHz grade and the compact derivative keep their settings and read the shipped sources. The DROP_COUNT change is now in the sources of all three, so release 2.1's metal-only change is not made again.
+
+Release 1.0 and release 1.1 are still built and signed off: release 1.0's floorplan gives the pins of the two layouts in the planned outline, and release 1.1's final layout is the reference of every layout's frozen pins and of the abstracts.
+

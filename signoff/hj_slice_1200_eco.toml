@@ -124,7 +124,7 @@ reason = "levels of the four-phase command and status handshakes and the core-up
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.snapshot", "u_regs.command_clear", "u_regs.mask"]
-reason = "held still from request to acknowledge of the status and command handshakes, and captured under the synchronized request"
+reason = "held still from request to acknowledge of the status and command handshakes, the command code and masks through presetn only when it lasts its minimum of 4 pclk and 4 clk cycles, and captured under the synchronized request"
 
 # The change is made on the base's masks below M5: no cell is added, removed, moved or resized,
 # and M5 to M7 with their vias keep every shape.

@@ -114,7 +114,7 @@ reason = "levels of the four-phase command and status handshakes and the core-up
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.snapshot", "u_regs.command_clear", "u_regs.mask"]
-reason = "held still from request to acknowledge of the status and command handshakes, and captured under the synchronized request"
+reason = "held still from request to acknowledge of the status and command handshakes, the command code and masks through presetn only when it lasts its minimum of 4 pclk and 4 clk cycles, and captured under the synchronized request"
 
 # release 1.1 is a change of release 1.0's routed database
 [frozen]
