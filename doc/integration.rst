@@ -440,7 +440,7 @@ The Liberty models treat the macros by their typical views at all corners, so ti
 Known misses
 ------------
 
-Sign-off's pending list holds two misses of the specification's probe limits, under the project's own keys. Both come from the bucket store, whose eight single-port banks give eight entries of a block a cycle. They hold in every release, and sign-off's record of every configuration gives the same 45 cycles. Three designs were tried against the latency miss (design review, rows C2 and L1 to L6).
+Sign-off's pending list holds three misses of the specification's probe limits, under the project's own keys. The first two come from the bucket store, whose eight single-port banks give eight entries of a block a cycle, and the third from the overflow store, which gives one overflow entry a cycle. They hold in every release, and sign-off's record of every configuration gives the same 45 cycles. Three designs were tried against the latency miss (design review, rows C2 and L1 to L6).
 
 .. list-table::
    :header-rows: 1
@@ -455,8 +455,11 @@ Sign-off's pending list holds two misses of the specification's probe limits, un
    * - Cycles of a probe of a block of more than eight entries
      - One cycle for each row set, ceil(n/8) cycles for n entries (2 or 3 up to 24 entries), even with at most two matches, against one cycle in the limit (``test=chains``).
      - ``s_tuple_tready`` falls for ceil(n/8) - 1 cycles on each such probe, so probes of such buckets arrive at less than one a cycle.
+   * - Cycles of a probe behind an overflow chain of more than one entry
+     - k - 1 cycles more than one for an overflow chain of k entries, even with at most two matches and all of them in the block, until the next pass (pending row ``probe_cycles_overflow_chain``): 40 probes of a block of two entries are accepted over 108 cycles behind a chain of three entries, against 40 (``make bench-misses``). The chain's entries lie in one single-port macro.
+     - ``s_tuple_tready`` falls for k - 1 cycles on each probe of such a bucket. A RELINK folds the chain in, after which the bucket's probes take one cycle again.
 
-Release 3.2's testbench found a third, in the registers (pending row ``probe_count_at_port``, interface document, section Registers). It holds in every release, and the RTL is frozen.
+Release 3.2's testbench found a further miss, in the registers (pending row ``probe_count_at_port``, interface document, section Registers). It holds in every release.
 
 .. list-table::
    :header-rows: 1

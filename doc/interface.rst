@@ -263,13 +263,13 @@ Throughput and latency
 With ``s_tuple_tvalid`` and ``m_match_tready`` held high, the slice accepts one tuple a cycle when:
 
 - every build tuple is accepted, and
-- a probe whose block holds at most eight entries, whose overflow chain holds at most one entry, and which has at most two matches, occupies one cycle. A probe with m matches in a block of up to eight entries occupies ceil(m/2) cycles. A block of n entries gives ceil(n/8) results and an overflow chain of k entries k - 1 more, since its first entry is read with the last row of the block, and each result occupies the cycles given below.
+- a probe with at most two matches occupies one cycle where its block holds at most eight entries and its overflow chain at most one entry. Longer blocks and longer chains are misses of that limit, given below. A probe with m matches in a block of up to eight entries occupies ceil(m/2) cycles. A block of n entries gives ceil(n/8) results and an overflow chain of k entries k - 1 more, since its first entry is read with the last row of the block, and each result occupies the cycles given below.
 
 The latency of a probe is counted from the cycle of its acceptance to the cycle of its first record's transfer, with the output ready and no older records waiting. A probe whose first record lies in its result k (1 for the first row set) has a latency of 7 + k cycles. So every probe whose first match lies among the first 24 entries of its block has a latency of 8 to 10 cycles, whatever the block's length, and a first match on the overflow chain of a block of up to eight entries comes 7 + j cycles after acceptance for overflow entry j. A pass started by the probe adds the pass.
 
 A result occupies one cycle, or one cycle for each beat that it sends when it sends more than one. With n records in L, the last result sends ceil(n/2) beats (one, the null beat, when L is empty after an earlier beat), and any other result floor((n - 1)/2) beats once L holds three or more records, so a probe with m records over R results occupies at least max(R, ceil(m/2)) cycles.
 
-Two cases lie beyond what eight single-port bank macros can give, since they deliver eight entries a cycle, and both are misses of the latency and throughput limits. A probe whose first match lies beyond entry 24 of its block has a latency of 7 + k cycles, over the limit of 10 cycles (11 for entries 25 to 32, and one cycle more for each further eight entries). A probe of a block of more than eight entries occupies one cycle for each row set, ceil(n/8) cycles for n entries (two or three up to 24 entries), even with at most two matches, against one cycle in the limit.
+Two cases lie beyond what eight single-port bank macros can give, since they deliver eight entries a cycle, and both are misses of the latency and throughput limits. A probe whose first match lies beyond entry 24 of its block has a latency of 7 + k cycles, over the limit of 10 cycles (11 for entries 25 to 32, and one cycle more for each further eight entries). A probe of a block of more than eight entries occupies one cycle for each row set, ceil(n/8) cycles for n entries (two or three up to 24 entries), even with at most two matches, against one cycle in the limit. A probe of a bucket whose overflow chain holds k entries occupies k - 1 cycles more than the limit of one cycle, even with at most two matches and all of them in the block, until the next pass folds the chain in (up to 255 more with a full overflow store), since the chain's entries lie in one single-port macro and are read one a cycle. This is a third miss of the throughput limit, not a condition of it: 40 probes behind a chain of three entries are accepted over 108 cycles against 40.
 
 A pass takes about one cycle per table entry plus one per bucket (at most about 2,600 cycles, and 2,516 cycles for 2,000 entries in the testbench). CLEAR takes 128 cycles after the drain. A CLEAR written while the core sweeps the descriptors after ``rst_n`` waits for that sweep to end, so ``s_tuple_tready`` rises no sooner than 256 cycles after the core leaves reset.
 
