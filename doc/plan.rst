@@ -412,7 +412,7 @@ Release 1.1's testbench is the same file with a patch (eco/hj_slice_tb.patch). I
 
 Every run also checks the read rule of section Memories. The testbench judges a cycle idle only 16 cycles after the last tuple, beat, command, pass or reset step, and it counts reads exactly over spans that start idle. Short gaps between tuples are therefore judged only inside those spans, and back-to-back traffic under back-pressure and passes started by probes are not counted exactly.
 
-Sign-off's mutant check catches 29 of 30 mutants and 20 of 20 control mutants in release 1.1's configuration and in release 3.0's (run records Release 1.1: the status copy change and Release 3.0). The survivor is the term ``~status_request_synced`` of ``u_regs.status_release`` stuck at 1. The ``+copies`` sequence and the first-read check of every command were tried on it, and it changes no output: the mirror is loaded only after a status acknowledge has fallen, so waiting for that fall before the load adds nothing, and the term is redundant in the change as built. Mutant 19 (the descriptor read enable) is caught in release 1.1 by the idle-read check, and no longer by chance timing.
+Sign-off's mutant check catches 29 of 30 mutants and 20 of 20 control mutants in release 1.1's configuration, in release 3.0's and in the three of release 4.0 (run records Release 1.1: the status copy change, Release 3.0 and Release 4.0). The survivor is the term ``~status_request_synced`` of ``u_regs.status_release`` stuck at 1. The ``+copies`` sequence and the first-read check of every command were tried on it, and it changes no output: the mirror is loaded only after a status acknowledge has fallen, so waiting for that fall before the load adds nothing, and the term is redundant in the change as built. Mutant 19 (the descriptor read enable) is caught in release 1.1 by the idle-read check, and no longer by chance timing.
 
 Checks of release 3.2
 ~~~~~~~~~~~~~~~~~~~~~
