@@ -89,9 +89,10 @@ ci: $(CI_STEPS)
 # layouts their pins), and the three shipped layouts built from synthesis to GDS from the shipped
 # sources, each run in its own once its flow has ended: the 1.066 GHz layout and the 1.2 GHz grade,
 # which start from release 1.0's floorplan, and the compact derivative, which starts once release
-# 1.1's layout exists. Runs go in three chains (release 1.0 then 1.1, the 1.066 GHz layout, the
-# grade then the derivative), so that no more than three overlap. A chain that runs in a subshell
-# waits for nothing but its own flow, since a subshell cannot wait for its siblings. Then the
+# 1.1's layout exists. Runs go in two chains (release 1.0, 1.1 and the 1.066 GHz layout; the grade
+# and the derivative), so that no more than two overlap: with three and other work beside them the
+# machine's 47 GB ran out. The first chain runs in a subshell, which cannot wait for the 1.066 GHz
+# flow, its sibling, so it waits for the flow's status file, which the recipe removes first. Then the
 # project's own checks and the hand-off views on release 1.1 and the shipped layouts, the abstracts
 # compared with release 1.1's, the router's check over the whole die of each shipped layout, their
 # reports, and the worst tuple port paths with the hold buffers on their nets.
@@ -131,14 +132,16 @@ signoff-disk:
 signoff: signoff-disk
 	@$(MAKE) --no-print-directory final
 	@mkdir -p build/signoff
+	@rm -f build/signoff/*.status
 	$(MAKE) --no-print-directory eco-source shipped-source bench-source
 	@($(GRADE_MAKE) final > build/signoff/grade_flow.log 2>&1; echo $$? > build/signoff/grade_flow.status) & grade=$$!; \
-	    ($(G1066_MAKE) final > build/signoff/g1066_flow.log 2>&1; echo $$? > build/signoff/g1066_flow.status; \
-	     $(call signoff_after_flow,g1066,$(G1066_CONFIG))) & \
+	    ($(G1066_MAKE) final > build/signoff/g1066_flow.log 2>&1; echo $$? > build/signoff/g1066_flow.status) & \
 	    $(MAKE) --no-print-directory eco-synth eco-gds || { wait; exit 1; }; \
 	    ($(COMPACT_MAKE) final > build/signoff/compact_flow.log 2>&1; echo $$? > build/signoff/compact_flow.status) & compact=$$!; \
 	    (signoff run $(SIGNOFF_CONFIG) > build/signoff/full.log 2>&1; echo $$? > build/signoff/full.status; \
-	     signoff run $(ECO_CONFIG) > build/signoff/eco.log 2>&1; echo $$? > build/signoff/eco.status) & \
+	     signoff run $(ECO_CONFIG) > build/signoff/eco.log 2>&1; echo $$? > build/signoff/eco.status; \
+	     while [ ! -f build/signoff/g1066_flow.status ]; do sleep 10; done; \
+	     $(call signoff_after_flow,g1066,$(G1066_CONFIG))) & \
 	    wait $$grade; $(call signoff_after_flow,grade,$(GRADE_CONFIG)); \
 	    wait $$compact; $(call signoff_after_flow,compact,$(COMPACT_CONFIG)); \
 	    ($(MAKE) --no-print-directory eco-checks > build/signoff/eco_checks.log 2>&1; echo $$? > build/signoff/eco_checks.status) & \
