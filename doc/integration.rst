@@ -3,7 +3,7 @@ Integration notes
 
 ``hj_slice`` is delivered to the chip as a hard block, routed on the seven-metal ASAP7 stack (M1 to M7, with no shape on V7, M8, V8, M9 or V9). It holds 24 SRAM macros and 4,277 scan flops, and every release is closed at SS, 0.63 V, 100 C. The accelerator places 32 copies, one per partition. What the block does at its ports and registers is specified in the interface document, and these notes give what the chip needs to place, connect, time, power and test it.
 
-Three layouts of the block are shipped. Release 1.1 (commit 92bd252) runs ``clk`` at 0.938 ns (1.066 GHz). It is release 1.0's routed database (commit adc0ff8) with one functional change applied as an ECO, under which CMD_BUSY reads 1 until the status copies hold the state after the command. Release 2.1 is the 1.2 GHz grade (0.833 ns) in release 1.1's outline and pins, built again with spare cells and carrying a metal-only change under which DROP_COUNT saturates. Release 3.0 is the compact derivative, release 2.1's function at release 1.1's rate on a die 17.1% smaller. The table below and the sections after it, up to the 1.2 GHz grade, give release 1.1's figures from sign-off of its configuration in the release run of release 3.1 (run record Release 3.1), which rebuilt release 1.1's layout byte for byte, and they name any other run that they cite. The later sections give what differs for the 1.2 GHz grade, first as release 2.0 built it and then for release 2.1's layout, and for release 3.0. Two limits of the specification are still missed in every release, and they are listed under Known misses.
+Three layouts of the block are shipped, those of release 4.0, and section Release 4.0 gives their figures: the 1.066 GHz layout (0.938 ns) in the planned outline, the 1.2 GHz grade (0.833 ns) in the same outline and pins, and the compact derivative at 0.938 ns on a die 17.1% smaller. All three are built from synthesis with one function, which carries the status copy change of release 1.1, the saturating DROP_COUNT of release 2.1 and the register file's rules across resets of release 4.0. The table below and the sections after it, up to the 1.2 GHz grade, describe release 1.1, which the 1.066 GHz layout replaces with the same outline, pins, budgets, clocks and resets. They give release 1.1's figures from sign-off of its configuration in the release run of release 3.1 (run record Release 3.1), and they name any other run that they cite. The later sections give what differs for the 1.2 GHz grade, first as release 2.0 built it and then for release 2.1's layout, for release 3.0, and for release 4.0. Three limits of the specification are missed in every release, and they are listed under Known misses.
 
 .. list-table::
    :header-rows: 1
@@ -875,3 +875,194 @@ Views of release 3.0
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make GRADE=compact views`` writes the views of section Views from the derivative's final database into ``build/hj_slice_compact/views/``, and ``make GRADE=compact views-readback`` reads them back. The sign-off configuration is ``signoff/hj_slice_compact.toml``.
+
+Release 4.0: three layouts of the mended function
+-------------------------------------------------
+
+Release 4.0 ships three layouts of one function, each built from synthesis to GDS from the frozen RTL with the status copy, DROP_COUNT and register reset changes. The 1.066 GHz layout (``signoff/hj_slice_1066.toml``) takes the place of release 1.1's layout at 0.938 ns, the 1.2 GHz grade (``signoff/hj_slice_1200.toml``) that of release 2.1's at 0.833 ns, and the compact derivative (``signoff/hj_slice_compact.toml``) that of release 3.0's at 0.938 ns. Each keeps the port budgets, clock periods and uncertainties, reset lengths, bring-up, scan modes and known misses of the layout that it replaces.
+
+For the chip the function changes across resets. A MASK or COMMAND write that completes with ``apb_pslverr`` around ``presetn`` has no effect, since no write acts on a ``pclk`` edge at which the APB side is in reset, and ``rst_n`` during a command that the core still runs after ``presetn`` sets CMD_ABORTED (interface document, sections Resets and Cases where requests meet). DROP_COUNT saturates at 0xFFFF in all three layouts (section DROP_COUNT), so software must not assume that it wraps on the 1.066 GHz layout either.
+
+The 1.066 GHz layout and the grade copy release 1.1's pins shape for shape and have its outline, grid and 35 feed points, so sections Outline and pins and Power hold for both. Sign-off's frozen check finds their ports, pins, pin order and outline unchanged against release 1.1's final layout, and ``make check-lef-compare`` finds each abstract equal to release 1.1's ("485 pins compared (483 signal, 2 supply), outline 217.89 BY 156.87, same outline and pins"). The derivative keeps release 3.0's outline, pin positions, grid and 44 feed points (section Release 3.0: the compact derivative), with release 1.1's pin order along each edge, which sign-off's frozen check and ``make check-lef-compare-order`` hold.
+
+The figures below are from the development runs of release 4.0: sign-off of each configuration, and the project's reports and checks on the same layouts. For the 1.066 GHz layout they replace release 1.1's figures of the same kind in the table at the head of these notes and in sections Port timing, Clocks, Scan, Drop budget and Power used for the drop. For the grade they replace the figures of sections The 1.2 GHz grade (release 2.0) and Release 2.1, and for the derivative those of section Release 3.0. The grade carries no metal-only change, so sections Masks, Spare cells and Views of release 2.1 do not apply to it.
+
+Timing of release 4.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The slacks are sign-off's, with the block's extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.066 GHz
+     - 1.2 GHz grade
+     - Compact
+   * - Worst setup slack, function mode, SS, TT, FF
+     - +60.0, +135.2, +173.5 ps
+     - +23.3, +95.2, +134.0 ps
+     - +38.4, +117.8, +159.9 ps
+   * - Worst hold slack, both modes, SS, TT, FF
+     - +30.9, +18.9, +12.0 ps
+     - +26.4, +14.3, +9.5 ps
+     - +34.3, +20.8, +12.6 ps
+   * - Worst port hold slack at FF, inputs
+     - +12.0 ps (``apb_pwdata[17]``)
+     - +9.5 ps (``scan_in[14]``, shift mode)
+     - +13.6 ps (``apb_pwdata[6]``)
+   * - Worst port hold slack at FF, tuple inputs
+     - +20.0 ps (``s_tuple_tvalid``)
+     - +19.6 ps (``s_tuple_tuser``)
+     - +15.8 ps (``s_tuple_tdata[50]``)
+   * - Worst port hold slack at FF, outputs
+     - +41.3 ps (``scan_out[14]``)
+     - +39.4 ps (``scan_out[14]``)
+     - +41.2 ps (``m_match_tdata[120]``)
+
+The margins below are the largest delay outside the block at which each port group still closes, at SS, TT and FF (``make GRADE=1066|1200|compact report-port-margins``). The report reads the flow's extraction, which differs from sign-off's by a few picoseconds either way: it finds 56.9, 19.8 and 41.7 ps of slack on the tuple inputs at SS where sign-off finds 60.0, 23.3 and 38.4 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 22 22 22
+
+   * - Group
+     - Budget
+     - 1.066 GHz
+     - 1.2 GHz grade
+     - Compact
+   * - Tuple inputs
+     - 610 ps (542 ps)
+     - 666.9, 744.2, 785.9 ps
+     - 561.8, 634.5, 678.1 ps
+     - 651.7, 728.8, 769.0 ps
+   * - ``s_tuple_tready``
+     - 610 ps (542 ps)
+     - 758.9, 804.7, 828.5 ps
+     - 651.7, 701.8, 725.2 ps
+     - 772.5, 818.6, 843.6 ps
+   * - ``m_match_tready``
+     - 420 ps (373 ps)
+     - 594.1, 691.2, 744.7 ps
+     - 494.6, 587.0, 640.6 ps
+     - 625.5, 710.4, 754.6 ps
+   * - Match outputs
+     - 420 ps (373 ps)
+     - 668.6, 742.1, 783.7 ps
+     - 546.7, 630.5, 673.2 ps
+     - 720.5, 779.3, 813.2 ps
+   * - APB inputs
+     - 2,000 ps
+     - 4,223.2, 4,409.6, 4,515.9 ps
+     - 4,060.0, 4,291.2, 4,419.1 ps
+     - 4,204.8, 4,398.5, 4,508.7 ps
+   * - APB outputs
+     - 2,000 ps
+     - 4,651.6, 4,715.8, 4,752.0 ps
+     - 4,624.2, 4,695.7, 4,738.2 ps
+     - 4,641.4, 4,708.7, 4,747.0 ps
+
+The budgets in parentheses are the grade's.
+
+Clocks of release 4.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The mean arrivals and the ``clk`` skew at SS are sign-off's. Insertion (the mean arrival at the sinks) and skew at SS and FF are also given by the project's clock tree check, on the flow's extraction, at the ``clk`` flops and at the ``pclk`` flops. Only the grade's SDC limits the clock slew (60 ps at every tree pin).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.066 GHz
+     - 1.2 GHz grade
+     - Compact
+   * - ``clk`` mean arrival after the pin by sign-off, SS, TT, FF
+     - 210.9, 155.4, 124.3 ps
+     - 247.7, 185.2, 149.9 ps
+     - 217.3, 160.7, 128.7 ps
+   * - ``pclk`` mean arrival after the pin by sign-off, SS, TT, FF
+     - 109.5, 80.3, 64.1 ps
+     - 105.0, 77.2, 61.8 ps
+     - 104.7, 77.9, 62.8 ps
+   * - ``clk`` skew by sign-off, SS
+     - 18.6 ps
+     - 19.5 ps
+     - 16.6 ps
+   * - ``clk`` insertion and skew by the check, SS
+     - 227.9, 20.5 ps
+     - 267.9, 21.8 ps
+     - 237.3, 18.3 ps
+   * - ``clk`` insertion and skew by the check, FF
+     - 133.3, 12.0 ps
+     - 160.8, 11.1 ps
+     - 139.2, 11.5 ps
+   * - ``pclk`` insertion and skew by the check, SS
+     - 119.3, 8.2 ps
+     - 114.8, 6.7 ps
+     - 114.3, 5.7 ps
+   * - ``pclk`` insertion and skew by the check, FF
+     - 69.2, 5.5 ps
+     - 66.9, 3.8 ps
+     - 68.0, 5.2 ps
+   * - Worst slew at a tree pin by the check, SS
+     - 58.8 ps
+     - 44.2 ps
+     - 62.0 ps
+
+Power and drop of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power at the workload and the static drop are sign-off's at TT, with the macro figures of section Power used for the drop, which the grade scales by 1.2/1.066 (section Power and drop of the grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.066 GHz
+     - 1.2 GHz grade
+     - Compact
+   * - Power at the workload, of which macros
+     - 139.24 mW, 129.19 mW
+     - 156.54 mW, 144.98 mW
+     - 139.43 mW, 129.22 mW
+   * - Static drop, VDD
+     - 2.23% (15.6 mV)
+     - 2.51% (17.6 mV)
+     - 1.98% (13.8 mV)
+   * - Static drop, VSS
+     - 2.37% (16.6 mV)
+     - 2.67% (18.7 mV)
+     - 2.20% (15.4 mV)
+
+The 1.066 GHz layout and the derivative keep within the block's 2.5% share of section Drop budget. The grade's VSS drop leaves the chip 0.33% of the supply, as section Power and drop of the grade gives.
+
+Scan and views of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each layout stitches its 4,279 flops into the 16 chains of section Scan, each of one clock domain: 270 flops on chains 0 to 12, 259 on chain 13 and 255 on chains 14 and 15, so chains 13 to 15 return their data inverted. The spare flops (31 in the 1.066 GHz layout and the grade, 30 in the derivative) are in no chain. The project's shift simulation compared 5,360 bits on each layout with none differing. The settling times of ``scan_en`` below are those of ``make GRADE=1066|1200|compact scan-enable-report``, measured as in section Scan. At SS each time before ``clk`` exceeds the layout's ``clk`` period, so a capture at the function-mode rate cannot follow the fall of ``scan_en`` in the next ``clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.066 GHz
+     - 1.2 GHz grade
+     - Compact
+   * - ``scan_en`` settled before ``clk`` and ``pclk``, SS
+     - 1,134.9 ps, 560.9 ps
+     - 929.6 ps, 857.6 ps
+     - 970.9 ps, 745.6 ps
+   * - ``scan_en`` settled before ``clk`` and ``pclk``, FF
+     - 607.0 ps, 318.0 ps
+     - 497.4 ps, 473.9 ps
+     - 517.2 ps, 410.9 ps
+   * - Views
+     - ``build/hj_slice_1066/views/``
+     - ``build/hj_slice_1200/views/``
+     - ``build/hj_slice_compact/views/``
+
+``make GRADE=1066|1200|compact views`` writes the views of section Views from each layout's final database, and ``views-readback`` reads them back. The views of release 1.1 in ``build/hj_slice_eco/views/`` stay the reference of the abstracts.

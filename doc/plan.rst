@@ -871,7 +871,7 @@ The run ``test=overflow,seed=2,checks,overflow_probe_cycles`` measures probes be
 Layouts of release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The change reaches every shipped layout, so each is built again from synthesis rather than changed on its routed database. The 1.066 GHz layout in the planned outline (``make GRADE=1066``, ``flow/grade_1066.mk``) takes release 1.1's period, budgets, outline, pins and macro places with the 1.2 GHz grade's flow settings: double spacing on the clock trunks, the M5 keepout at the register files' pins, and 30 spare groups, fixed at their places before legalization as on the compact derivative, since legalization pushed two groups into macro channels on this netlist. The 1.2 GHz grade and the compact derivative keep their settings and read the shipped sources. The DROP_COUNT change is now in the sources of all three, so release 2.1's metal-only change is not made again.
+The change reaches every shipped layout, so each is built again from synthesis rather than changed on its routed database. The 1.066 GHz layout in the planned outline (``make GRADE=1066``, ``flow/grade_1066.mk``) takes release 1.1's period, budgets, outline, pins and macro places with the 1.2 GHz grade's flow settings: double spacing on the clock trunks, the M5 keepout at the register files' pins, and spare groups (30 as the count to reach after the cover, which took 31), fixed at their places before legalization as on the compact derivative, since legalization pushed two groups into macro channels on this netlist. The 1.2 GHz grade and the compact derivative keep their settings and read the shipped sources. The DROP_COUNT change is now in the sources of all three, so release 2.1's metal-only change is not made again.
 
 Release 1.0 and release 1.1 are still built and signed off: release 1.0's floorplan gives the pins of the two layouts in the planned outline, and release 1.1's final layout is the reference of every layout's frozen pins and of the abstracts.
 

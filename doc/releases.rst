@@ -1,7 +1,26 @@
 Releases of hj_slice
 ====================
 
-hj_slice ships in three layouts with the same ports and pin order: release 1.1 at 1.066 GHz on the planned outline, release 2.1 at 1.2 GHz on the same outline, and release 3.0 at 1.066 GHz on a die 17.1% smaller. Each layout is rebuilt from a clean checkout by ``make signoff``, which also rebuilds release 1.0 and the grade's base that the later layouts start from. The RTL is frozen since commit 7f5dda1, and the later changes stand as patches in eco/ and eco/drop_count/ that make applies to copies, with the testbench checks of release 3.2 in bench/. This document gives each release's commit, level, settings and build commands, the worst timing paths of the shipped layouts, and where each known weakness is described. The targets and the figures that the chip needs are in the README and in the integration notes.
+hj_slice ships in release 4.0 in three layouts of one function, with the same ports and pin order: at 1.066 GHz on the planned outline, at 1.2 GHz on the same outline, and at 1.066 GHz on a die 17.1% smaller. Each is built from synthesis to GDS by ``make signoff`` on a clean checkout, which also rebuilds release 1.0 and release 1.1, whose floorplan and final layout give the shipped layouts their pins. The RTL is frozen since commit 7f5dda1, and the later changes stand as patches in eco/, eco/drop_count/ and eco/register_reset/ that make applies to copies, with the testbench checks of release 3.2 in bench/. This document gives each release's commit, level, settings and build commands, the worst timing paths of the shipped layouts, and where each known weakness is described. The targets and the figures that the chip needs are in the README and in the integration notes.
+
+Release 4.0
+-----------
+
+Release 4.0 (commit 5e07cf8) mends the register file across resets and ships three layouts built afresh with the change. A write acts on no ``pclk`` edge at which the APB side is in reset, so a MASK or COMMAND write set up on the edge where the synchronized ``presetn`` first acts no longer lands while it completes with ``apb_pslverr``. CMD_ABORTED also rests on the core's busy level as the APB side last saw it, so ``rst_n`` during a command that the core still runs after ``presetn`` sets it (design review, section Release 4.0, A1 and A2; plan, section Commands). The change is ``eco/register_reset/hj_regs.patch``, and its checks (``eco/register_reset/``) run in ``test=apb_reset`` under ``+reset_checks`` in the three configurations. Both fail on the sources without the change (plan, section Register file across resets (release 4.0)).
+
+The change reaches every shipped layout, so each is built again from synthesis with the released flow scripts, from the copy that ``make shipped-source`` writes into build/hj_slice_shipped/src/:
+
+========================= ================================== ========================== ============================
+Layout                    Configuration                      Build                      Settings
+========================= ================================== ========================== ============================
+1.066 GHz                 ``signoff/hj_slice_1066.toml``     ``make GRADE=1066``        ``flow/grade_1066.mk``
+1.2 GHz grade             ``signoff/hj_slice_1200.toml``     ``make GRADE=1200``        ``flow/grade_1200.mk``
+Compact derivative        ``signoff/hj_slice_compact.toml``  ``make GRADE=compact``     ``flow/grade_compact.mk``
+========================= ================================== ========================== ============================
+
+The 1.066 GHz layout takes release 1.1's period, budgets, outline, pins and macro places with the grade's flow settings and 31 spare groups (the cover's count for a setting of 30), fixed at their places before legalization. It replaces release 1.1's layout, which was release 1.0's database with the status copy change. The grade and the derivative keep their settings. Since the DROP_COUNT change is in the sources, DROP_COUNT saturates in all three, and release 2.1's metal-only change is not made again. Its scripts and configuration (``flow/eco_drop_count.tcl``, ``flow/eco_splice.py``, ``flow/eco_drop_count_final.tcl``, ``flow/eco_drc.tcl``, the change targets of ``mk/drop_count.mk``, ``signoff/hj_slice_1200_eco.toml`` and ``designs/hj_slice_1200_eco.json``) stay in the tree outside ``make signoff`` and CI, and run at commit 79e7feb (release 3.2), whose grade base they change.
+
+The open items change. The grade's configuration now runs the testbench that bounds the CMD_BUSY tail at 0.833 ns (12 ``pclk`` edges), so ``cmd_busy_tail_1200`` is closed. Probes behind an overflow chain of more than one entry are a new listed miss, ``probe_cycles_overflow_chain`` (interface document, section Throughput and latency), which ``make bench-misses`` runs beside ``probe_count_at_port``. The release run is recorded in run record Release 4.0.
 
 Release 3.2
 -----------
@@ -96,144 +115,144 @@ Release 1.1 (commit 92bd252) is release 1.0's routed database with one functiona
 Release 1.0
 -----------
 
-Release 1.0 (commit adc0ff8) is the first layout of the frozen RTL at 1.066 GHz (run record Whole sign-off of release 1.0). Its configuration ``signoff/hj_slice.toml`` still gives SIGNOFF PASS with its recorded figures in every release run, since release 1.1 and the grade start from its database and floorplan.
+Release 1.0 (commit adc0ff8) is the first layout of the frozen RTL at 1.066 GHz (run record Whole sign-off of release 1.0). Its configuration ``signoff/hj_slice.toml`` still gives SIGNOFF PASS with its recorded figures in every release run, since release 1.1 starts from its database and the layouts on the planned outline take their pins from its floorplan.
 
 Worst paths of the shipped layouts
 ----------------------------------
 
-The paths below are from sign-off's timing reports of the release run of release 3.1 (build/signoff/CONFIGURATION/timing/MODE/CORNER/), cut to the start and end points, the clocks, the slack and the stages that take most of the delay. Times are in ns. Endpoint slacks and nominal clock arrivals quoted beside them are sign-off's of the same run. The hold buffers on the tuple ports' nets, the endpoints that need them and the buffers' delay at FF are from ``make report-port-paths``, which reads the views' parasitics of the same layouts and finds these endpoints' hold about 5 ps better than sign-off does (run record Release 3.1).
+The paths below are from sign-off's timing reports of the development runs of release 4.0 (timing/MODE/CORNER/ in each configuration's sign-off folder), cut to the start and end points, the clocks, the slack and the stages that take most of the delay. Times are in ns. Endpoint slacks and nominal clock arrivals quoted beside them are sign-off's of the same runs. The hold buffers on the net of ``s_tuple_tvalid``, the endpoints that need them and the buffers' delay at FF are from ``make report-port-paths`` on the same layouts, which reads the views' parasitics and finds these endpoints' hold 1 to 2 ps lower than sign-off does.
 
-In all three layouts the worst setup path runs from a tuple input port into the ingress at SS, and the worst hold path at FF is the same in both modes. A scan stitch (one flop's QN to the next one's SI) is timed for hold in function mode as well, since the hold check of SI does not depend on the case analysis of ``scan_en``.
+In all three layouts the worst setup path runs from a tuple input port into the ingress at SS. The worst hold path at FF runs from an APB write data input into the mask register in the 1.066 GHz layout, in both modes, and in the grade's function mode. In the grade's shift mode it runs from a scan input, and in the derivative it is a scan stitch (one flop's QN to the next one's SI) in both modes. A scan stitch is timed for hold in function mode as well, since the hold check of SI does not depend on the case analysis of ``scan_en``.
 
-The port budgets count from the clock pin of one register at each corner, the one nearest the mean arrival, which sign-off names as the reference. For setup, sign-off takes that pin's arrival late and the capturing register's early, each with the derate of the constraints (5% on cells and wires, about 8% of the latency once the derated slews are counted) and with no credit for their common clock path, and for hold the other way round. With about 225 ps of clock latency at SS this takes about 35 ps from the setup of every tuple input, even where the capturing register is clocked with the reference (release 3.0: 226.7 against 226.9 ps nominal, 208.7 against 244.3 ps in the path). At FF, with about 138 ps of latency, it takes about 17 ps from their hold. Clock latency limits every tuple input in this way.
+The port budgets count from the clock pin of one register at each corner, the one nearest the mean arrival, which sign-off names as the reference. For setup, sign-off takes that pin's arrival late and the capturing register's early, each with the derate of the constraints (5% on cells and wires, about 8% of the latency once the derated slews are counted) and with no credit for their common clock path, and for hold the other way round. With 210 to 250 ps of clock latency at SS this takes 33 to 37 ps from the setup of every tuple input, even where the capturing register is clocked with the reference (grade: 246.7 against 247.7 ps nominal, 228.7 against 266.5 ps in the path). At FF, with 125 to 150 ps of latency, it takes 17 to 21 ps from their hold. Clock latency limits every tuple input in this way.
 
-Release 1.1, setup at SS, function mode (``signoff/hj_slice_eco.toml``)::
+1.066 GHz layout, setup at SS, function mode (``signoff/hj_slice_1066.toml``)::
 
-    Startpoint: s_tuple_tvalid (input port clocked by clk)
-    Endpoint: u_ingress.u_skid_gate.u_icg (rising clock gating-check end-point clocked by clk)
-                    0.0318    0.0014    0.2326 ^ u_pack.stage_beat[93]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                              0.6100    0.8426 ^ input external delay
-         1    0.8748    0.0106    0.0207    0.8656 ^ hold3682/Y (BUFx2_ASAP7_75t_L)
-         1    1.6849    0.0140    0.0273    0.8929 ^ hold3683/Y (BUFx4_ASAP7_75t_L)
-         2    3.8586    0.0132    0.0208    0.9136 ^ input1967/Y (BUFx6f_ASAP7_75t_L)
-         1    1.2229    0.0165    0.0267    0.9403 ^ _16573_/Y (AND3x2_ASAP7_75t_SL)
-                    0.0165    0.0003    0.9407 ^ u_ingress.u_skid_gate.u_icg/ENA (ICGx2_ASAP7_75t_L)
-                    0.0140    0.0001    1.0669 ^ u_ingress.u_skid_gate.u_icg/CLK (ICGx2_ASAP7_75t_L)
-                             -0.0478    0.9890   library setup time
-                                        0.0484   slack (MET)
+    Startpoint: s_tuple_tdata[12] (input port clocked by clk)
+    Endpoint: u_ingress.tuple_data[12]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+                        0.0301    0.0012    0.2279 ^ u_pack.g_slot[0].entry[98]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.6100    0.8379 v input external delay
+         1    0.9334    0.0133    0.0310    0.8705 v hold3792/Y (BUFx4_ASAP7_75t_L)
+         1    0.7002    0.0129    0.0308    0.9013 v hold3793/Y (BUFx4_ASAP7_75t_L)
+         1    0.7905    0.0131    0.0307    0.9320 v hold3794/Y (BUFx4_ASAP7_75t_L)
+         3    2.0233    0.0148    0.0262    0.9582 v input2271/Y (BUFx2_ASAP7_75t_L)
+         1    0.6230    0.0167    0.0360    0.9942 v _23259_/Y (AO32x1_ASAP7_75t_L)
+         1    0.6261    0.0119    0.0263    1.0204 v _23260_/Y (AO21x1_ASAP7_75t_L)
+                        0.0195    0.0005    1.1281 ^ u_ingress.tuple_data[12]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                            0.0600   slack (MET)
 
-Clock latency limits the enable of the skid buffer's clock gate. The gate stands at the head of its gated branch, and its clock arrives 128.9 ps after the edge (taken early), where the reference register's arrives 232.6 ps after it (215.2 ps nominal, taken late), so the path has 103.7 ps less than its budget suggests. The gate's setup time of 47.8 ps is twice a flop's, and the logic is one AND3. Two hold buffers (48.0 ps) sit on the port's net for ``tuple_valid``, which holds by 21.9 ps at FF and would miss by about 3 ps without their 24.7 ps.
+Hold buffers limit it. Three of them (92.5 ps) stand between the port and its input buffer, for the skid register of the same bit, which holds by 25.2 ps at FF with them. The capturing register, behind the stage's clock gate, is clocked 4.8 ps before the reference (206.1 against 210.9 ps nominal), and with the derate its clock arrives 37.8 ps before the reference's in the path. The logic is two gates (62.3 ps).
 
-Release 1.1, hold at FF, both modes::
+On ``s_tuple_tvalid`` one hold buffer (``hold4115``, 14.8 ps at FF) follows the input buffer and serves the three registers that the port reaches through it: ``skid_full`` holds by 18.0 ps at FF, ``tuple_valid`` by 23.6 ps and ``s_tuple_tready`` by 28.7 ps. Without it these would be about 3, 9 and 14 ps, under the 15 ps margin to which the flow's hold repair works (``HOLD_MARGIN``). The ingress registers see the input change 16.6 ps before their own clock edge in that hold check (113.1 against 129.6 ps).
 
-    Startpoint: u_ingress.skid_data[58]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
-    Endpoint: u_ingress.tuple_data[21]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
-         1    2.5123    0.0095    0.0106    0.0887 ^ u_ingress.u_skid_gate.u_icg/GCLK (ICGx2_ASAP7_75t_L)
-                    0.0095    0.0011    0.1157 ^ u_ingress.skid_data[58]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-         2    2.6860    0.0213    0.0329    0.1486 v u_ingress.skid_data[58]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-                    0.0214    0.0007    0.1492 v u_ingress.tuple_data[21]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
-         1    3.0591    0.0110    0.0126    0.1021 ^ u_ingress.u_stage_gate.u_icg/GCLK (ICGx2_ASAP7_75t_L)
-                    0.0144    0.0016    0.1346 ^ u_ingress.tuple_data[21]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                              0.0080    0.1426   clock uncertainty
-                             -0.0114    0.1312   clock reconvergence pessimism
-                              0.0055    0.1368   library hold time
-                                        0.0125   slack (MET)
+1.066 GHz layout, hold at FF, both modes::
 
-A scan stitch between the skid buffer's and the stage's registers, which hang on two clock gates. The capture clock arrives 18.9 ps after the launch clock, and the stitch has no hold buffer, so clock skew between the gated branches limits it.
+    Startpoint: apb_pwdata[17] (input port clocked by pclk)
+    Endpoint: u_regs.mask[145]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by pclk)
+                        0.0167    0.0008    0.0592 ^ u_regs.mask[200]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0000    0.0592 v input external delay
+         9    8.4324    0.0252    0.0142    0.0740 v input2240/Y (BUFx2_ASAP7_75t_L)
+         1    0.6235    0.0062    0.0228    0.0968 v _17096_/Y (AO32x1_ASAP7_75t_L)
+                        0.0216    0.0026    0.0701 ^ u_regs.mask[145]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0080    0.0781   clock uncertainty
+                                  0.0068    0.0848   library hold time
+                                            0.0120   slack (MET)
 
-Release 2.1 (the change), setup at SS, function mode (``signoff/hj_slice_1200_eco.toml``)::
+An APB write data input, whose minimum delay of 0 ps counts from the reference ``pclk`` pin. The mask register's clock arrives 10.9 ps after the reference's in the path, 1.0 ps of it nominal (65.1 against 64.1 ps) and the rest the derate. The path has an input buffer and one AO32 with no hold buffer, so clock latency limits it.
 
-    Startpoint: s_tuple_tdata[20] (input port clocked by clk)
-    Endpoint: u_ingress.tuple_data[20]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
-                    0.0397    0.0027    0.2415 ^ u_desc.last_row[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                              0.5420    0.7835 v input external delay
-         1    0.5954    0.0090    0.0222    0.8069 v hold4299/Y (BUFx2_ASAP7_75t_L)
-         1    0.5854    0.0089    0.0210    0.8279 v hold4300/Y (BUFx2_ASAP7_75t_L)
-         1    0.6163    0.0128    0.0292    0.8571 v hold4301/Y (BUFx4_ASAP7_75t_L)
-         1    1.2690    0.0139    0.0314    0.8885 v hold4302/Y (BUFx4_ASAP7_75t_L)
-         3    2.0660    0.0091    0.0208    0.9093 v input2312/Y (BUFx6f_ASAP7_75t_L)
-         1    0.5953    0.0146    0.0279    0.9372 v _23458_/Y (AO32x1_ASAP7_75t_SL)
-         1    0.6076    0.0111    0.0207    0.9579 v _23459_/Y (AO21x1_ASAP7_75t_SL)
-                    0.0160    0.0005    1.0320 ^ u_ingress.tuple_data[20]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                        0.0257   slack (MET)
-
-Hold buffers limit it. Four of them (103.8 ps) stand between the port and its input buffer, for the skid register of the same bit, which holds by 26.8 ps at FF with them and would miss by about 20 ps without their 47.0 ps. The capturing register, behind the stage's clock gate, is clocked 7.8 ps before the reference (216.5 against 224.3 ps nominal), and with the derate its clock arrives 42.5 ps before the reference's in the path. The logic is two gates.
-
-Release 2.1 (the change), hold at FF, both modes::
-
-    Startpoint: apb_pwdata[12] (input port clocked by pclk)
-    Endpoint: u_regs.mask[108]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by pclk)
-                    0.0156    0.0008    0.0587 ^ u_regs.mirror[87]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
-                              0.0000    0.0587 v input external delay
-         9   10.8263    0.0219    0.0143    0.0736 v input2267/Y (BUFx3_ASAP7_75t_L)
-         1    0.6493    0.0062    0.0204    0.0941 v _17364_/Y (AO32x1_ASAP7_75t_L)
-                    0.0166    0.0006    0.0685 ^ u_regs.mask[108]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
-                              0.0080    0.0765   clock uncertainty
-                              0.0060    0.0825   library hold time
-                                        0.0116   slack (MET)
-
-An APB write data input, whose minimum delay of 0 ps counts from the reference ``pclk`` pin. The mask register's clock arrives 9.8 ps after the reference's in the path, most of it the derate, and the path has an input buffer and one AO32 with no hold buffer, so clock latency limits it.
-
-Release 3.0, setup at SS, function mode (``signoff/hj_slice_compact.toml``)::
+1.2 GHz grade, setup at SS, function mode (``signoff/hj_slice_1200.toml``)::
 
     Startpoint: s_tuple_tvalid (input port clocked by clk)
     Endpoint: u_ingress.s_tuple_tready$_SDFF_PP0_ (rising edge-triggered flip-flop clocked by clk)
-                    0.0284    0.0009    0.2443 ^ u_probe.result_ids[47]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                              0.6100    0.8543 v input external delay
-         2    6.3016    0.0146    0.0200    0.8769 v input2149/Y (BUFx6f_ASAP7_75t_SL)
-         1    0.6851    0.0093    0.0257    0.9026 v hold3871/Y (BUFx2_ASAP7_75t_L)
-         1    0.5271    0.0126    0.0292    0.9318 v hold3872/Y (BUFx4_ASAP7_75t_L)
-         2    1.0745    0.0200    0.0366    0.9684 v _23791_/Y (AO32x1_ASAP7_75t_L)
-         2    1.1615    0.0149    0.0279    0.9963 v _23792_/Y (AND2x2_ASAP7_75t_L)
-         1    0.6439    0.0223    0.0447    1.0410 v _23860_/Y (OR5x1_ASAP7_75t_L)
-         1    0.6233    0.0147    0.0124    1.0533 ^ _23861_/Y (INVx1_ASAP7_75t_L)
-                    0.0396    0.0010    1.1467 ^ u_ingress.s_tuple_tready$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
-                                        0.0411   slack (MET)
+                        0.0183    0.0004    0.2665 ^ u_egress.skid_beat[42]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.5420    0.8085 v input external delay
+         3    2.8181    0.0129    0.0205    0.8304 v input2407/Y (BUFx3_ASAP7_75t_SL)
+         1    0.6253    0.0091    0.0227    0.8531 v hold4246/Y (BUFx2_ASAP7_75t_L)
+         1    0.4697    0.0125    0.0291    0.8822 v hold4247/Y (BUFx4_ASAP7_75t_L)
+         2    1.6451    0.0259    0.0398    0.9220 v _24232_/Y (AO32x1_ASAP7_75t_L)
+         1    0.6682    0.0223    0.0505    0.9725 v _24299_/Y (OR5x1_ASAP7_75t_L)
+         1    0.6796    0.0153    0.0128    0.9853 ^ _24300_/Y (INVx1_ASAP7_75t_L)
+                        0.0261    0.0013    1.0617 ^ u_ingress.s_tuple_tready$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                                            0.0233   slack (MET)
 
-The next state of ``s_tuple_tready`` takes four gates (121.6 ps) after the input buffer, and two hold buffers (54.9 ps) sit on the input after the 610 ps budget. The capturing register is clocked with the reference (226.7 against 226.9 ps nominal), and the derate puts its clock 35.6 ps before the reference's in the path. Clock latency, hold buffers and logic depth each take a third of what the path loses.
+The next state of ``s_tuple_tready`` takes three gates (103.1 ps) after the input buffer, and two hold buffers (51.8 ps) sit on its branch of the input net. The capturing register is clocked 1.0 ps before the reference, and the derate puts its clock 37.8 ps before the reference's in the path. Logic depth takes most of what the path loses, and the hold buffers and clock latency the rest.
 
-The hold buffers are there because of FF. The budget's minimum input delay is 0 ps from the reference, which sign-off takes early while it takes the capturing registers' clocks late, so the ingress registers see the input change about 20 ps before their own clock edge in the hold check (19.6 ps in ``make report-port-paths``, 2.6 ps of it nominal in sign-off's arrivals, 140.5 against 137.9 ps). The buffers serve the three registers that ``s_tuple_tvalid`` reaches through the same AO32: ``skid_full`` holds by 34.4 ps at FF, ``s_tuple_tready`` by 35.5 ps and ``tuple_valid`` by 41.6 ps. Without the two buffers (26.2 ps at FF) these would be about 8, 9 and 15 ps, positive but under the 15 ps margin to which the flow's hold repair works (``HOLD_MARGIN``), so repair put them on the shared input net ahead of the fork. ``skid_full`` has a third hold buffer of its own on its branch.
+The hold buffers are there because of FF, where the ingress registers see the input change 20.7 ps before their own clock edge in the hold check (137.5 against 158.2 ps). The two buffers (23.7 ps at FF) serve ``skid_full`` and ``s_tuple_tready`` through the AO32, which hold by 28.0 and 29.6 ps at FF with them and would hold by about 4 and 6 ps without, under the 15 ps margin. ``tuple_valid`` has a buffer of its own on the input net (``hold4015``) and holds by 29.5 ps, and ``skid_full`` has a third buffer behind the AO32.
 
-The first thing to try for setup margin on the derivative's tuple port is to take the two buffers off the shared input net and let hold repair work at the branches' load pins, with a margin on these endpoints that covers the difference between the flow's extraction and sign-off's (about 5 ps here) rather than the general 15 ps. That returns up to 54.9 ps at SS to the ``s_tuple_tready`` path while hold at FF stays about 8 ps. A shorter clock path to the ingress registers would take less derate at both corners, for setup at SS and hold at FF alike. Fewer gates in the next state of ``s_tuple_tready`` would need an RTL change. None of these was tried, and release 3.0's layout stays as it is.
+1.2 GHz grade, hold at FF, shift mode::
 
-Release 3.0, hold at FF, both modes::
+    Startpoint: scan_in[14] (input port clocked by pclk)
+    Endpoint: u_regs.mask[210]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by pclk)
+                        0.0136    0.0009    0.0571 ^ u_regs.mask[48]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0000    0.0571 v input external delay
+         1    3.9303    0.0130    0.0133    0.0710 v input2413/Y (BUFx2_ASAP7_75t_L)
+         1    0.6108    0.0064    0.0181    0.0891 v hold3270/Y (BUFx4_ASAP7_75t_L)
+                        0.0154    0.0023    0.0657 ^ u_regs.mask[210]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0080    0.0737   clock uncertainty
+                                  0.0059    0.0796   library hold time
+                                            0.0095   slack (MET)
 
-    Startpoint: u_hash.mask[286]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
-    Endpoint: u_hash.mask[203]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
-                    0.0166    0.0016    0.1259 ^ u_hash.mask[286]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-         2    2.0256    0.0183    0.0321    0.1581 v u_hash.mask[286]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-                    0.0183    0.0004    0.1584 v u_hash.mask[203]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
-                    0.0198    0.0027    0.1485 ^ u_hash.mask[203]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                              0.0080    0.1565   clock uncertainty
-                             -0.0178    0.1387   clock reconvergence pessimism
-                              0.0067    0.1453   library hold time
-                                        0.0131   slack (MET)
+The scan input of chain 14, whose minimum delay of 0 ps in shift mode counts from the reference ``pclk`` pin. The chain's first flop is clocked 0.7 ps before the reference (61.1 against 61.8 ps nominal), and the derate puts its clock 8.6 ps after the reference's in the path. The path has an input buffer and one hold buffer (18.1 ps), and clock latency limits it. In function mode the worst hold path at FF is again an APB write data input into the mask register (``apb_pwdata[18]`` to ``u_regs.mask[18]``, +12.3 ps).
 
-A scan stitch inside the hash unit's mask register, whose two flops hang on two leaves of the same clock gate. The capture clock arrives 22.6 ps after the launch clock, and the stitch has no hold buffer, so clock skew between the leaves limits it.
+Compact derivative, setup at SS, function mode (``signoff/hj_slice_compact.toml``)::
+
+    Startpoint: s_tuple_tvalid (input port clocked by clk)
+    Endpoint: u_ingress.s_tuple_tready$_SDFF_PP0_ (rising edge-triggered flip-flop clocked by clk)
+                        0.0288    0.0018    0.2350 ^ u_pack.g_slot[4].entry[116]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.6100    0.8450 v input external delay
+         2    1.4221    0.0122    0.0246    0.8711 v input2156/Y (BUFx2_ASAP7_75t_L)
+         1    0.5398    0.0126    0.0301    0.9012 v hold3842/Y (BUFx4_ASAP7_75t_L)
+         2    1.6497    0.0250    0.0399    0.9411 v _15510_/Y (AO32x1_ASAP7_75t_L)
+         1    0.9161    0.0106    0.0270    0.9681 v hold4948/Y (BUFx2_ASAP7_75t_L)
+         2    1.2290    0.0157    0.0251    0.9932 v _15514_/Y (AND2x2_ASAP7_75t_L)
+         1    0.8315    0.0234    0.0394    1.0326 v _15536_/Y (OR5x1_ASAP7_75t_SL)
+         1    0.8928    0.0166    0.0119    1.0445 ^ _23865_/Y (INVx1_ASAP7_75t_SL)
+                        0.0430    0.0018    1.1352 ^ u_ingress.s_tuple_tready$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                                            0.0384   slack (MET)
+
+The next state of ``s_tuple_tready`` takes four gates (116.3 ps) after the input buffer, and two hold buffers (57.1 ps) sit in the path, one on the input net and one behind the AO32 on the branch to ``skid_full`` and ``s_tuple_tready``. The capturing register is clocked 2.7 ps before the reference (214.6 against 217.3 ps nominal), and the derate puts its clock 37.8 ps before the reference's in the path. Logic depth takes most of what the path loses, and the hold buffers and clock latency the rest.
+
+The buffer on the input net (``hold3842``, 13.8 ps at FF) serves the three registers that ``s_tuple_tvalid`` reaches through it, which see the input change 16.7 ps before their own clock edge at FF (117.4 against 134.1 ps): ``tuple_valid`` holds by 22.2 ps, ``skid_full`` by 32.3 ps and ``s_tuple_tready`` by 44.2 ps. Only ``tuple_valid`` would fall under the 15 ps margin without it (about 8 ps), and it has a second buffer of its own on its branch.
+
+Setup margin on the tuple port is therefore easiest to find on the derivative. Moving that buffer from the shared input net onto ``tuple_valid``'s branch would return up to 30.1 ps at SS to the ``s_tuple_tready`` path, while ``skid_full`` and ``s_tuple_tready`` would still hold by about 18 and 30 ps at FF. In the grade the two buffers serve ``s_tuple_tready`` itself. A shorter clock path to the ingress registers would take less derate at both corners, for setup at SS and hold at FF alike, and fewer gates in the next state of ``s_tuple_tready`` would need an RTL change.
+
+Compact derivative, hold at FF, both modes::
+
+    Startpoint: u_append.staging[59]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_append.staging[39]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk)
+                        0.0177    0.0005    0.1179 ^ u_append.staging[59]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+         2    1.9289    0.0178    0.0320    0.1500 v u_append.staging[59]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+                        0.0178    0.0003    0.1503 v u_append.staging[39]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+                        0.0302    0.0034    0.1361 ^ u_append.staging[39]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0080    0.1441   clock uncertainty
+                                 -0.0133    0.1308   clock reconvergence pessimism
+                                  0.0070    0.1377   library hold time
+                                            0.0126   slack (MET)
+
+A scan stitch inside the append unit's staging register, whose two flops hang on two leaves of one branch of the tree. The capture clock arrives 18.2 ps after the launch clock in the path, 0.5 ps of it nominal (127.1 against 126.6 ps) and the rest the derate, of which reconvergence pessimism returns the 13.3 ps of the common path. The stitch has no hold buffer, so only the launching flop's 32.0 ps from clock to QN covers the 8 ps uncertainty, the 7.0 ps hold time and the 4.9 ps of skew left after reconvergence pessimism.
 
 Further figures of the shipped layouts
 --------------------------------------
 
-These figures have no limit of the specification, or are checks that the README's table does not repeat. They are from the release runs of release 3.0 and release 3.1, whose reports agree, unless a run is named.
+These figures have no limit of the specification, or are checks that the README's table does not repeat. They are from the development runs of release 4.0, sign-off of each configuration and the project's checks on the same layouts, unless a run is named.
 
-=========================================== =============================== ================================ ===============================
-Figure                                      Release 1.1                     Release 2.1                      Release 3.0
-=========================================== =============================== ================================ ===============================
-Setup at TT and FF, function mode           +122.4, +160.3 ps               +97.8, +134.8 ps                 +120.9, +161.6 ps
-Clock slew at registers' clock pins, TT     33.0 ps                         38.1 ps                          38.5 ps
-Clock slew at any tree pin, SS, TT, FF      59.4, 50.7, 47.5 ps             56.0, 39.8, 33.1 ps (limit 60)   59.0, 45.0, 41.4 ps
-``clk`` insertion and skew, flops, SS       231.2, 21.8 ps                  245.0, 26.9 ps                   248.7, 18.6 ps
-Power at the workload, TT (macros)          139.26 mW (129.23 mW)           156.49 mW (144.95 mW)            139.57 mW (129.21 mW)
-Mutants caught, all and control             29 of 30, 20 of 20              29 of 30, 20 of 20               29 of 30, 20 of 20
-Mutants caught over seeds 1 to 10 (3.2)     296 of 300, 196 of 200          296 of 300, 196 of 200           296 of 300, 196 of 200
-Coverage, lines and branches                100%, 100%                      100%, 100%                       100%, 100%
-Spare groups, reach of nearest and second   none                            31 groups, 18.25, 32.97 um       30 groups, 18.20, 30.64 um
-Pin-compatible abstract                     equal to release 1.0's          equal to release 1.1's           release 1.1's edges and order
-Masks that the change re-makes              none                            M1 to M4, V1 to V3               none
-Cells changed by the metal-only change      none                            0 added, removed, moved, resized none
-=========================================== =============================== ================================ ===============================
+========================================= ========================== ============================== =============================
+Figure                                    1.066 GHz                  1.2 GHz grade                  Compact
+========================================= ========================== ============================== =============================
+Setup at TT and FF, function mode         +135.2, +173.5 ps          +95.2, +134.0 ps               +117.8, +159.9 ps
+Clock slew at registers' clock pins, TT   38.4 ps                    29.3 ps                        40.1 ps
+Clock slew at any tree pin, SS, TT, FF    58.8, 47.1, 41.9 ps        44.2, 30.9, 28.8 ps (limit 60) 62.0, 43.3, 39.7 ps
+``clk`` insertion and skew, flops, SS     227.9, 20.5 ps             267.9, 21.8 ps                 237.3, 18.3 ps
+Power at the workload, TT (macros)        139.24 mW (129.19 mW)      156.54 mW (144.98 mW)          139.43 mW (129.22 mW)
+Mutants caught at seed 0, all and control 29 of 30, 20 of 20         29 of 30, 20 of 20             29 of 30, 20 of 20
+Coverage, lines and branches              100%, 100%                 100%, 100%                     100%, 100%
+Spare groups, reach of nearest and second 31 groups, 18.38, 32.76 um 31 groups, 18.16, 32.88 um     30 groups, 17.35, 31.78 um
+Pin-compatible abstract                   equal to release 1.1's     equal to release 1.1's         release 1.1's edges and order
+Masks re-made by a metal-only change      none, the layout is new    none, the layout is new        none, the layout is new
+Cells changed by a metal-only change      none                       none                           none
+========================================= ========================== ============================== =============================
 
-The clock slew at any tree pin is judged only in the grade, whose SDC sets a 60 ps limit on every clock path. The own clock tree check reads it in the other layouts too. The grade's column gives its base where the change leaves the figure as it was. Release 1.0's configuration gives SIGNOFF PASS in every release run with its recorded figures.
+The slew at the registers' clock pins, the power, the mutants and the coverage are sign-off's. The slew at any tree pin, the insertion and skew and the spare groups come from the project's clock tree and floorplan checks, and the abstracts are compared with release 1.1's by ``make check-lef-compare`` (``check-lef-compare-order`` for the derivative). The clock slew at any tree pin is judged only in the grade, whose SDC sets a 60 ps limit on every clock path. The clock tree check reads it in the other layouts too, and the derivative's 62.0 ps at SS would not meet that limit.
 
 Known weaknesses
 ----------------
@@ -250,9 +269,11 @@ Each known weakness is described, with its figure and the run that gave it, in t
      - integration notes, Known misses; interface, Throughput and latency
    * - A probe of more than eight entries takes ceil(n/8) cycles
      - integration notes, Known misses; interface, Throughput and latency
+   * - A probe behind an overflow chain of k entries takes k - 1 more cycles (``probe_cycles_overflow_chain``)
+     - integration notes, Known misses; interface, Throughput and latency
    * - The surviving mutant (``~status_request_synced`` stuck at 1)
      - plan, Verification
-   * - Eight survivors of the mutant draws with seeds 1 to 10, none proved, each with its reason
+   * - Eight survivors of release 3.2's mutant draws with seeds 1 to 10, none proved, each with its reason; the draws were not run on release 4.0's configurations
      - plan, Further mutant draws; design review, Release 3.2
    * - BUILD_COUNT and PROBE_COUNT miss tuples held at the input (``probe_count_at_port``)
      - interface, Registers; plan, Checks of release 3.2
@@ -260,12 +281,16 @@ Each known weakness is described, with its figure and the run that gave it, in t
      - interface, Resets
    * - ``presetn`` during a command lets CMD_BUSY fall without a fresh copy
      - plan, Verification; interface, Cases where requests meet
+   * - CMD_ABORTED may read either value when ``rst_n`` falls before the APB side knows the core again after ``presetn``, or within four ``pclk`` cycles of a command's end
+     - interface, Cases where requests meet; design review, Release 4.0 (A3)
+   * - ``presetn``'s length in ``clk`` cycles is not run in the testbench, whose slowest ``clk`` is 4.73 ns
+     - interface, Resets; design review, Release 4.0 (A5)
+   * - The locked testbench's first read after a command does not allow for ``presetn`` during the command
+     - design review, Release 4.0 (A6)
    * - ``scan_en`` settles in more than one period at SS
-     - integration notes, Scan, Scan of the grade and Scan of release 3.0
+     - integration notes, Scan, Scan of the grade, Scan of release 3.0 and Scan and views of release 4.0
    * - The clock slew of any tree pin is judged only in the grade
      - plan, Implementation of the grade
-   * - The CMD_BUSY tail is not measured in the grade's base (``cmd_busy_tail_1200``)
-     - plan, The change of release 2.1
    * - Sign-off holds the clock trunks to the default spacing only
      - plan, Implementation of the grade
    * - The grade's VSS drop of 2.67% leaves the chip 0.33%
@@ -276,8 +301,6 @@ Each known weakness is described, with its figure and the run that gave it, in t
      - plan, Verification
    * - Sign-off's mutant draws never hit the saturation term
      - plan, The change of release 2.1
-   * - The change's gate set differs from the first sketch, and the cover took 31 groups
-     - plan, The change of release 2.1 and Spare groups
    * - False markers of OpenROAD's rule check along its windows
      - integration notes, Known misses
    * - The derivative's grid: 29.5% of M7, two band straps, 44 feed points
@@ -296,9 +319,9 @@ Each known weakness is described, with its figure and the run that gave it, in t
 Commands
 --------
 
-The README names the commands that an integrator runs. ``bash .ci/run`` is the landing test and runs ``make ci``: sign-off's lock, design, bench, coverage and mutant checks on all five configurations, the hand-made mutants of the change, the flow through placement of release 1.0 and of the grade with its spares, the floorplan, spare and scan check, the macro and supply check, equivalence of each placed netlist with its RTL, the early sign-off of both placed layouts, the failing cases of the own checks, the derivative's floorplan rules, the router's check and the grid's drop report. It ends by naming the steps that ran. The derivative's layout is not built in CI, since its floorplan needs release 1.1's routed layout.
+The README names the commands that an integrator runs. ``bash .ci/run`` is the landing test and runs ``make ci``: sign-off's lock, design, bench, coverage and mutant checks on the configurations of release 1.0, release 1.1 and the three shipped layouts, the hand-made mutants of the saturation term, the testbench's listed misses, the flow through placement of release 1.0, of the 1.2 GHz grade and of the 1.066 GHz layout with their spares, the floorplan, spare and scan check, the macro and supply check, equivalence of each placed netlist with its RTL, the early sign-off of the three placed layouts, the failing cases of the own checks, the derivative's floorplan rules, the router's check and the grid's drop report. It ends by naming the steps that ran. The derivative's layout is not built in CI, since its floorplan needs release 1.1's routed layout.
 
-``make signoff`` checks the free disk first (60 GB). It then rebuilds release 1.0's routed database and runs its configuration, applies release 1.1's change and runs its configuration, builds the grade's base with its spares from synthesis to GDS and runs its configuration, makes the metal-only change on the base's final DEF and runs the change's configuration once the base's run has ended, and builds the derivative from synthesis to GDS once release 1.1's layout exists, running its configuration once the change's run has ended. Each must give SIGNOFF PASS, and no more than three runs overlap. It then runs the own checks on the layouts of release 1.1, the base, the change and the derivative, sees the floorplan check refuse the derivative's layout at 52%, counts the masks that the change re-makes, builds the views of all four into build/hj_slice_eco/views/, build/hj_slice_1200/views/, build/hj_slice_1200_eco/views/ and build/hj_slice_compact/views/ and reads them back, and compares the abstracts of the base and the change with release 1.1's in every pin and the derivative's by pin edge and order. Last come the port margins, SLVT list and ``scan_en`` settling of the base and the derivative, the derivative's placed-layout drop, release 1.1's port margins, the port paths of the three shipped layouts and the router's check over the whole die of the four layouts. Nothing built is committed. The layouts for the chip are release 1.1's (build/hj_slice_eco/layout/), release 2.1's change (build/hj_slice_1200_eco/layout/) and the derivative (build/hj_slice_compact/final/).
+``make signoff`` checks the free disk first (60 GB). It then rebuilds release 1.0's routed database, applies release 1.1's change to it, and builds the 1.066 GHz layout, the 1.2 GHz grade and, once release 1.1's layout exists, the compact derivative from synthesis to GDS. Each configuration runs once its layout exists, in three chains so that no more than three runs overlap, and each must give SIGNOFF PASS. It then runs the own checks on release 1.1's layout and the three shipped layouts, sees the floorplan check refuse the derivative's layout at 52%, builds the views of the four into build/hj_slice_eco/views/, build/hj_slice_1066/views/, build/hj_slice_1200/views/ and build/hj_slice_compact/views/ and reads them back, and compares the abstracts of the 1.066 GHz layout and the grade with release 1.1's in every pin and the derivative's by pin edge and order. Last come the port margins, SLVT list, ``scan_en`` settling and tuple port paths of the three shipped layouts, the derivative's placed-layout drop and the router's check over the whole die of each. Nothing built is committed. The layouts for the chip are in build/hj_slice_1066/final/, build/hj_slice_1200/final/ and build/hj_slice_compact/final/.
 
 The other commands are these.
 
@@ -318,20 +341,20 @@ The other commands are these.
      - Release 1.1: the patched copy, its synthesis, the ECO script on release 1.0's final database, and its GDS
    * - ``make eco-checks``, ``eco-views``, ``eco-views-readback``
      - The own checks, the hand-off views and their read-back on release 1.1's layout
+   * - ``make shipped-source``
+     - The copy of the sources that the three shipped layouts read, with the status copy, DROP_COUNT and register reset changes and every testbench check, in build/hj_slice_shipped/src/
+   * - ``make GRADE=1066 final``, ``checks``, ``views``, ``views-readback``
+     - Any stage or check of the 1.066 GHz layout, in build/hj_slice_1066/, with the settings of ``flow/grade_1066.mk`` (its floorplan needs the released floorplan, ``make floorplan``)
    * - ``make GRADE=1200 final``, ``checks``, ``views``, ``views-readback``
      - Any stage or check of the 1.2 GHz grade, in build/hj_slice_1200/, with the settings of ``flow/grade_1200.mk`` (its floorplan needs the released floorplan, ``make floorplan``)
    * - ``make GRADE=1200 report-port-margins``, ``report-slvt``
      - The largest port delays at which the grade still closes, at SS, TT and FF, and where its SLVT cells went
-   * - ``make GRADE=1200 eco-drop-count``, ``change-gds``, ``change-checks``
-     - Release 2.1: the metal-only change on the base's final DEF, its GDS and the own checks on it
-   * - ``make GRADE=1200 change-masks``, ``change-views``, ``change-image``
-     - The masks that the change re-makes, its views and their read-back (``change-views-readback``) with the abstract compared to release 1.1's, and a picture of its region
-   * - ``make change-source``, ``make GRADE=1200 change-synth``
-     - The change's patched copy and its synthesis at the grade's settings
+   * - ``make GRADE=1200 eco-drop-count``, ``change-gds``, ``change-checks``, ``change-masks``, ``change-views``, ``change-image``
+     - Release 2.1's metal-only change on the grade base's final DEF, with its checks, masks, views and picture; outside ``make signoff`` and CI, run at commit 79e7feb
    * - ``make change-mutants``
-     - The hand-made mutants of the saturation term, run against the saturation run
-   * - ``make compact-source``, ``make GRADE=compact final``
-     - Release 3.0: the derivative's patched copy and any stage of it, in build/hj_slice_compact/, with the settings of ``flow/grade_compact.mk`` (its floorplan needs release 1.1's final layout, ``make eco-layout``)
+     - The hand-made mutants of the saturation term on the shipped sources, run against the saturation run
+   * - ``make GRADE=compact final``
+     - Any stage of the derivative, in build/hj_slice_compact/, with the settings of ``flow/grade_compact.mk`` (its floorplan needs release 1.1's final layout, ``make eco-layout``)
    * - ``make GRADE=compact checks``, ``views``, ``views-readback``
      - The own checks, views and read-back of the derivative
    * - ``make GRADE=compact report-port-margins``, ``report-slvt``
@@ -345,14 +368,14 @@ The other commands are these.
    * - ``make report-port-paths``
      - One input port's worst setup and hold paths at SS and FF, and the endpoints that need the hold buffers on its net (``PATHS_PORT``, ``PATHS_LAYOUT``, ``PATHS_VIEWS``)
    * - ``make bench-source``
-     - Release 1.0's testbench with the checks of release 3.2, in build/hj_slice_bench/src (the other copies get them from ``eco-source`` and ``compact-source``)
+     - Release 1.0's testbench with the checks of release 3.2, in build/hj_slice_bench/src (the other copies get them from ``eco-source`` and ``shipped-source``)
    * - ``make mutant-draws``
-     - Sign-off's mutant check with seeds 1 to 10 on releases 1.1, 2.1 and 3.0, one draw after another (about two minutes each), and their table (``DRAW_SEEDS``, ``DRAW_CONFIGS``, ``DRAW_OUT``)
+     - Sign-off's mutant check with seeds 1 to 10 on the three configurations of release 4.0, one draw after another (about two minutes each), and their table (``DRAW_SEEDS``, ``DRAW_CONFIGS``)
    * - ``make bench-misses``
-     - The testbench's listed miss, PROBE_COUNT behind a held probe, which passes while the check fails as listed
+     - The testbench's listed misses, PROBE_COUNT behind a held probe and probes behind an overflow chain, on the shipped sources; it passes while each fails as listed
    * - ``make -f Makefile -f tools/proofs.mk proofs``
      - The equivalence jobs of the mutants that may change no output, with the set-up's own cases (an unchanged copy, a known mutant)
    * - ``make router-drc-shipped``
-     - The router's design rule check over the whole die of the four shipped layouts
+     - The router's design rule check over the whole die of the three shipped layouts
 
 The make includes that hold these targets are in ``mk/``, the tools' command lines in ``tools/tools.mk`` and the flow's settings in ``flow/``.
