@@ -885,7 +885,7 @@ For the chip the function changes across resets. A MASK or COMMAND write that co
 
 The 1.066 GHz layout and the grade copy release 1.1's pins shape for shape and have its outline, grid and 35 feed points, so sections Outline and pins and Power hold for both. Sign-off's frozen check finds their ports, pins, pin order and outline unchanged against release 1.1's final layout, and ``make check-lef-compare`` finds each abstract equal to release 1.1's ("485 pins compared (483 signal, 2 supply), outline 217.89 BY 156.87, same outline and pins"). The derivative keeps release 3.0's outline, pin positions, grid and 44 feed points (section Release 3.0: the compact derivative), with release 1.1's pin order along each edge, which sign-off's frozen check and ``make check-lef-compare-order`` hold.
 
-The figures below are from the development runs of release 4.0: sign-off of each configuration, and the project's reports and checks on the same layouts. For the 1.066 GHz layout they replace release 1.1's figures of the same kind in the table at the head of these notes and in sections Port timing, Clocks, Scan, Drop budget and Power used for the drop. For the grade they replace the figures of sections The 1.2 GHz grade (release 2.0) and Release 2.1, and for the derivative those of section Release 3.0. The grade carries no metal-only change, so sections Masks, Spare cells and Views of release 2.1 do not apply to it.
+The figures below are from the release run of release 4.0 (run record Release 4.0): sign-off of each configuration, and the project's reports and checks on the same layouts. For the 1.066 GHz layout they replace release 1.1's figures of the same kind in the table at the head of these notes and in sections Port timing, Clocks, Scan, Drop budget and Power used for the drop. For the grade they replace the figures of sections The 1.2 GHz grade (release 2.0) and Release 2.1, and for the derivative those of section Release 3.0. The grade carries no metal-only change, so sections Masks, Spare cells and Views of release 2.1 do not apply to it.
 
 Timing of release 4.0
 ~~~~~~~~~~~~~~~~~~~~~

@@ -20,6 +20,18 @@ Compact derivative        ``signoff/hj_slice_compact.toml``  ``make GRADE=compac
 
 The 1.066 GHz layout takes release 1.1's period, budgets, outline, pins and macro places with the grade's flow settings and 31 spare groups (the cover's count for a setting of 30), fixed at their places before legalization. It replaces release 1.1's layout, which was release 1.0's database with the status copy change. The grade and the derivative keep their settings. Since the DROP_COUNT change is in the sources, DROP_COUNT saturates in all three, and release 2.1's metal-only change is not made again. Its scripts and configuration (``flow/eco_drop_count.tcl``, ``flow/eco_splice.py``, ``flow/eco_drop_count_final.tcl``, ``flow/eco_drc.tcl``, the change targets of ``mk/drop_count.mk``, ``signoff/hj_slice_1200_eco.toml`` and ``designs/hj_slice_1200_eco.json``) stay in the tree outside ``make signoff`` and CI, and run at commit 79e7feb (release 3.2), whose grade base they change.
 
+``make signoff`` of commit 5e07cf8 gave SIGNOFF PASS in all five configurations within their records and passed every own check (run record Release 4.0). Its final DEFs (SHA-256 prefixes):
+
+========================= =========== ==========================================
+Layout                    DEF         Configuration
+========================= =========== ==========================================
+Release 1.0               bbf22dc1    ``signoff/hj_slice.toml``
+Release 1.1               d3d782f1    ``signoff/hj_slice_eco.toml``
+1.066 GHz                 eeb29df6    ``signoff/hj_slice_1066.toml``
+1.2 GHz grade             6e10a4e1    ``signoff/hj_slice_1200.toml``
+Compact derivative        b8553407    ``signoff/hj_slice_compact.toml``
+========================= =========== ==========================================
+
 The open items change. The grade's configuration now runs the testbench that bounds the CMD_BUSY tail at 0.833 ns (12 ``pclk`` edges), so ``cmd_busy_tail_1200`` is closed. Probes behind an overflow chain of more than one entry are a new listed miss, ``probe_cycles_overflow_chain`` (interface document, section Throughput and latency), which ``make bench-misses`` runs beside ``probe_count_at_port``. The release run is recorded in run record Release 4.0.
 
 Release 3.2
@@ -120,7 +132,7 @@ Release 1.0 (commit adc0ff8) is the first layout of the frozen RTL at 1.066 GHz 
 Worst paths of the shipped layouts
 ----------------------------------
 
-The paths below are from sign-off's timing reports of the development runs of release 4.0 (timing/MODE/CORNER/ in each configuration's sign-off folder), cut to the start and end points, the clocks, the slack and the stages that take most of the delay. Times are in ns. Endpoint slacks and nominal clock arrivals quoted beside them are sign-off's of the same runs. The hold buffers on the net of ``s_tuple_tvalid``, the endpoints that need them and the buffers' delay at FF are from ``make report-port-paths`` on the same layouts, which reads the views' parasitics and finds these endpoints' hold 1 to 2 ps lower than sign-off does.
+The paths below are from sign-off's timing reports of the release run of release 4.0 (build/signoff/CONFIGURATION/timing/MODE/CORNER/), cut to the start and end points, the clocks, the slack and the stages that take most of the delay. Times are in ns. Endpoint slacks and nominal clock arrivals quoted beside them are sign-off's of the same runs. The hold buffers on the net of ``s_tuple_tvalid``, the endpoints that need them and the buffers' delay at FF are from ``make report-port-paths`` on the same layouts, which reads the views' parasitics and finds these endpoints' hold 1 to 2 ps lower than sign-off does.
 
 In all three layouts the worst setup path runs from a tuple input port into the ingress at SS. The worst hold path at FF runs from an APB write data input into the mask register in the 1.066 GHz layout, in both modes, and in the grade's function mode. In the grade's shift mode it runs from a scan input, and in the derivative it is a scan stitch (one flop's QN to the next one's SI) in both modes. A scan stitch is timed for hold in function mode as well, since the hold check of SI does not depend on the case analysis of ``scan_en``.
 
@@ -234,7 +246,7 @@ A scan stitch inside the append unit's staging register, whose two flops hang on
 Further figures of the shipped layouts
 --------------------------------------
 
-These figures have no limit of the specification, or are checks that the README's table does not repeat. They are from the development runs of release 4.0, sign-off of each configuration and the project's checks on the same layouts, unless a run is named.
+These figures have no limit of the specification, or are checks that the README's table does not repeat. They are from the release run of release 4.0, sign-off of each configuration and the project's checks on the same layouts, unless a run is named.
 
 ========================================= ========================== ============================== =============================
 Figure                                    1.066 GHz                  1.2 GHz grade                  Compact

@@ -30,3 +30,7 @@ release_3_0,a6d8457,signoff,0.041,0.000,0.013,0,0,17367,18220
 release_3_1_first,28e8a35,signoff,0.041,0.000,0.013,0,0,17367,18220
 release_3_1,435800f,signoff,0.041,0.000,0.013,0,0,17367,18220
 release_3_2,79e7feb,signoff,0.041,0.000,0.013,0,0,17367,18220
+release_4_0_1066_first,30703ac,signoff,0.057,0.000,0.012,0,0,17554,18186
+release_4_0_1066,5e07cf8,signoff,0.060,0.000,0.012,0,0,17549,18129
+release_4_0_1200,5e07cf8,signoff,0.023,0.000,0.0095,0,0,17573,18278
+release_4_0_compact,5e07cf8,signoff,0.038,0.000,0.013,0,0,17501,18047
