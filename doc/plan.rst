@@ -581,7 +581,7 @@ The bound on the wires between the clocks and the bound on ``rst_n`` follow the 
 Implementation of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade is built by the released flow scripts, from the patched copy of the sources that ``make eco-source`` writes. Its settings are in ``flow/grade_1200.mk``, and the other settings are those of ``flow/config.mk``.
+The grade is built by the released flow scripts, in releases 2.0 and 2.1 from the patched copy of the sources that ``make eco-source`` writes, and from release 4.0 from the shipped sources (``make shipped-source``). Its settings are in ``flow/grade_1200.mk``, and the other settings are those of ``flow/config.mk``.
 
 The die (217.89 x 156.87 um), the core (213.57 x 152.55 um), the macro places and orientations and the placement blockages are those of release 1.1, made by the same floorplan scripts with the grade's settings. The pins are copied shape for shape from the released floorplan (``PIN_SOURCE_DEF``), whose pins the status copy change kept, because the pin placer would place them differently for a new netlist.
 
@@ -710,7 +710,7 @@ Compact derivative (release 3.0)
 
 Release 1.1's outline was derived at a starting utilization of 52%, so about half of its die holds neither macros nor cells: 14,466 um2 of macros and about 2,800 um2 of placed cells in 34,180 um2. Release 3.0 is a second implementation of release 2.1's function at release 1.1's 1.066 GHz targets on a smaller outline, so that the chip's 32 slices take less die. It keeps every macro, unit, port and target, and only its starting utilization follows from the outline. Releases 1.0, 1.1, 2.0 and 2.1 keep their outline and their 52% start, and their layouts rebuild unchanged.
 
-The derivative is built by the same flow scripts with its own settings (``flow/grade_compact.mk``, ``make GRADE=compact``) in build/hj_slice_compact/. Its sources are the frozen RTL with release 1.1's status copy patch and release 2.1's DROP_COUNT patch, which ``make compact-source`` applies to a copy in that folder, synthesized afresh at 0.938 ns. The testbench is the frozen one with both bench patches, and it prints and bounds the CMD_BUSY tail at 0.938 ns.
+The derivative is built by the same flow scripts with its own settings (``flow/grade_compact.mk``, ``make GRADE=compact``) in build/hj_slice_compact/. Its sources are the frozen RTL with release 1.1's status copy patch and release 2.1's DROP_COUNT patch, and from release 4.0 also the register reset patch, which ``make shipped-source`` applies to a copy in build/hj_slice_shipped/src/, synthesized afresh at 0.938 ns. The testbench is the frozen one with both bench patches, and it prints and bounds the CMD_BUSY tail at 0.938 ns.
 
 Outline
 ~~~~~~~

@@ -65,7 +65,7 @@ Release 3.0: the compact derivative
 
 Release 3.0 (commit a6d8457) implements release 2.1's function (release 1.1's RTL with the status copy and DROP_COUNT changes) afresh from synthesis at release 1.1's targets, 0.938 ns with the 610 and 420 ps port budgets, on a die of 199.206 x 142.29 um. It keeps release 1.1's macro rows, ports, pin edges and pin order, and carries 30 spare groups and 44 feed points. The plan's section Compact derivative (release 3.0) gives the floorplan, and the integration notes' section Release 3.0: the compact derivative the changes for the chip.
 
-The derivative is built by the released flow scripts with ``make GRADE=compact`` into build/hj_slice_compact/, from a copy of the sources with both changes that ``make compact-source`` writes there. Its floorplan reads release 1.1's final layout, so ``make eco-layout`` must have run. The settings are in ``flow/grade_compact.mk``:
+The derivative is built by the released flow scripts with ``make GRADE=compact`` into build/hj_slice_compact/, from a copy of the sources with both changes that ``make compact-source`` wrote there at that commit (from release 4.0 it reads the shipped sources). Its floorplan reads release 1.1's final layout, so ``make eco-layout`` must have run. The settings are in ``flow/grade_compact.mk``:
 
 - release 1.1's period and budgets, and a core of 3,609 sites by 511 rows (194.886 x 137.97 um)
 - its own starting utilization for the floorplan check (63%)
@@ -99,7 +99,7 @@ Release 2.1: the 1.2 GHz grade with spares and a saturating DROP_COUNT
 
 Release 2.1 (commit 6d110b3) ships the 1.2 GHz grade (0.833 ns at SS) with 31 spare groups and a metal-only change that makes DROP_COUNT hold 0xFFFF. The grade is release 1.1's RTL with the status copy change, implemented from synthesis to GDS in release 1.1's outline, pins and macro places.
 
-The grade is built by the released flow scripts with ``make GRADE=1200`` into build/hj_slice_1200/, from the patched sources that ``make eco-source`` writes. Its settings are in ``flow/grade_1200.mk``:
+The grade is built by the released flow scripts with ``make GRADE=1200`` into build/hj_slice_1200/, at that commit from the patched sources that ``make eco-source`` writes (from release 4.0 from the shipped sources). Its settings are in ``flow/grade_1200.mk``:
 
 - core period 833 ps, tuple and match budgets of 542 and 373 ps, and the crossings bounded by one core period
 - a 60 ps limit on the slew of every clock path
