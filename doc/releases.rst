@@ -20,7 +20,7 @@ Compact derivative        ``signoff/hj_slice_compact.toml``  ``make GRADE=compac
 
 The 1.066 GHz layout takes release 1.1's period, budgets, outline, pins and macro places with the grade's flow settings and 31 spare groups (the cover's count for a setting of 30), fixed at their places before legalization. It replaces release 1.1's layout, which was release 1.0's database with the status copy change. The grade and the derivative keep their settings. Since the DROP_COUNT change is in the sources, DROP_COUNT saturates in all three, and release 2.1's metal-only change is not made again. Its scripts and configuration (``flow/eco_drop_count.tcl``, ``flow/eco_splice.py``, ``flow/eco_drop_count_final.tcl``, ``flow/eco_drc.tcl``, the change targets of ``mk/drop_count.mk``, ``signoff/hj_slice_1200_eco.toml`` and ``designs/hj_slice_1200_eco.json``) stay in the tree outside ``make signoff`` and CI, and run at commit 79e7feb (release 3.2), whose grade base they change.
 
-``make signoff`` of commit 5e07cf8 gave SIGNOFF PASS in all five configurations within their records and passed every own check (run record Release 4.0). Its final DEFs (SHA-256 prefixes):
+``make signoff`` of commit 5e07cf8 gave SIGNOFF PASS in all five configurations within their records and passed every own check, and ``signoff run CONFIG --release`` passed on its build for each of the three layouts (run record Release 4.0). Its final DEFs (SHA-256 prefixes):
 
 ========================= =========== ==========================================
 Layout                    DEF         Configuration

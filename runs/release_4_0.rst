@@ -88,6 +88,10 @@ The router's check over the whole die found no marker in the router's session on
 
 The views of release 1.1 and of the three layouts were built and read back.
 
+``signoff run CONFIG --release`` on that build gave SIGNOFF PASS (30) for ``hj_slice_1066``, ``hj_slice_1200`` and ``hj_slice_compact``. CI (``bash .ci/run`` with an empty HOME on a clean clone) passed on commit f094bb8 in 14.6 minutes and on commit 8c96e28, the release record, in 15.7 minutes beside the first of those runs::
+
+    ci: every step ran and passed: ci-function ci-eco-function ci-flow ci-early ci-grade-function ci-grade-flow ci-grade-early ci-1066-function ci-1066-flow ci-1066-early ci-compact-function place check check-fails
+
 Not run or not checked
 ----------------------
 

@@ -8,7 +8,7 @@ Release 4.0 at 1.066 GHz, at 1.2 GHz and on the compact outline at 1.066 GHz, wi
 
 ## Status
 
-Release 4.0 is commit 5e07cf8. It mends the register file across resets: a write acts on no `pclk` edge at which the APB side is in reset, and CMD_ABORTED also follows the core's busy level after `presetn` (`eco/register_reset/`, design review, section Release 4.0). Three layouts of the mended function ship, each built from synthesis to GDS and each signed off with SIGNOFF PASS: 1.066 GHz in the planned outline (`signoff/hj_slice_1066.toml`), the 1.2 GHz grade at 0.833 ns (`signoff/hj_slice_1200.toml`) and the compact derivative at 0.938 ns on a die 17.1% smaller (`signoff/hj_slice_compact.toml`). They replace the layouts of releases 1.1, 2.1 and 3.0, and DROP_COUNT saturates in all three. The figures below come from `make signoff` of commit 5e07cf8 on a clean checkout, which gave SIGNOFF PASS in all five configurations (releases 1.0 and 1.1 and the three layouts) within their records and passed every own check (run record Release 4.0). CI passed on commit f094bb8, and the commits after it change only `make signoff`'s run order and documents.
+Release 4.0 is commit 5e07cf8. It mends the register file across resets: a write acts on no `pclk` edge at which the APB side is in reset, and CMD_ABORTED also follows the core's busy level after `presetn` (`eco/register_reset/`, design review, section Release 4.0). Three layouts of the mended function ship, each built from synthesis to GDS and each signed off with SIGNOFF PASS: 1.066 GHz in the planned outline (`signoff/hj_slice_1066.toml`), the 1.2 GHz grade at 0.833 ns (`signoff/hj_slice_1200.toml`) and the compact derivative at 0.938 ns on a die 17.1% smaller (`signoff/hj_slice_compact.toml`). They replace the layouts of releases 1.1, 2.1 and 3.0, and DROP_COUNT saturates in all three. The figures below come from `make signoff` of commit 5e07cf8 on a clean checkout, which gave SIGNOFF PASS in all five configurations (releases 1.0 and 1.1 and the three layouts) within their records and passed every own check (run record Release 4.0). `signoff run CONFIG --release` passed on the release run's build for each of the three layouts. CI passed on commit 8c96e28, the release record, in 15.7 minutes beside a sign-off run.
 
 ## Targets and results
 
@@ -61,7 +61,7 @@ The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs of
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing test (`make ci`): sign-off's lock, design, bench, coverage and mutant checks on the five configurations, the flow through placement of release 1.0, the 1.066 GHz layout and the grade with the floorplan, scan, supply and equivalence checks, and the early sign-off, in 15 minutes (release 4.0, beside layout work). It also runs the testbench's listed misses (`make bench-misses`) |
+| `bash .ci/run` | The landing test (`make ci`): sign-off's lock, design, bench, coverage and mutant checks on the five configurations, the flow through placement of release 1.0, the 1.066 GHz layout and the grade with the floorplan, scan, supply and equivalence checks, and the early sign-off, in 16 minutes beside a sign-off run (release 4.0). It also runs the testbench's listed misses (`make bench-misses`) |
 | `make signoff` | Releases 1.0 and 1.1 and the three layouts of release 4.0 from a clean checkout to GDS, the whole `signoff run` of the five configurations, the own checks, views and read-back of release 1.1 and the three layouts, and the abstract comparisons. Alone on this machine (15 cores, 47 GB) it took 66 minutes for release 4.0, with no more than two sign-off runs at once (29.6 GB at most in use), and left 12 GB in build/. It needs 60 GB free, and nothing heavy should run beside it |
 | `make GRADE=1066 views`, `make GRADE=1200 views`, `make GRADE=compact views` | The hand-off views of the three layouts (GDS, LEF, Liberty by corner and mode, netlists, SPEF, SDC by mode, database, manifest) in build/hj_slice_1066/views/, build/hj_slice_1200/views/ and build/hj_slice_compact/views/ |
 
