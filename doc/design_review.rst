@@ -415,6 +415,6 @@ The register file was worked through cycle by cycle around ``presetn`` and ``rst
    * - A6
      - The locked testbench's first read after a command does not allow for ``presetn`` during the command, where the interface document lets the first copy show the pass for one more copy cycle.
      - minor
-     - The checks of A1 and A2 read STATUS after ``presetn`` without that helper. The locked testbench is not changed.
+     - The checks of A1 and A2 read STATUS after ``presetn`` without that task. The locked testbench is not changed.
      - Listed in the release notes' weaknesses.
 
