@@ -265,6 +265,8 @@ With ``s_tuple_tvalid`` and ``m_match_tready`` held high, the slice accepts one 
 - every build tuple is accepted, and
 - a probe with at most two matches occupies one cycle where its block holds at most eight entries and its overflow chain at most one entry. Longer blocks and longer chains are misses of that limit, given below. A probe with m matches in a block of up to eight entries occupies ceil(m/2) cycles. A block of n entries gives ceil(n/8) results and an overflow chain of k entries k - 1 more, since its first entry is read with the last row of the block, and each result occupies the cycles given below.
 
+These counts take a source that offers a tuple in every cycle. With ``m_match_tready`` held high, each cycle with ``s_tuple_tvalid`` low delays the results of every later probe by at most one cycle against such a source (one case at a pass, given below, adds one more), and never brings one earlier. The exact rule is this. A cycle with ``s_tuple_tvalid`` low costs one cycle when the pipeline's first stage moves on in it with no tuple waiting in the skid buffer: that stage then takes an empty slot, which moves on with the pipeline and is not squeezed out when a later stage holds the pipeline, so every later tuple enters one cycle later and the results of every later probe leave one cycle later. With no earlier tuple in the pipeline this moves the later tuples' acceptance too, and their latency stays as given below. The cycle costs nothing when the first stage is held in it, behind a probe that occupies several cycles, since the tuple offered next still enters the first stage when it moves on. A pass started by a probe can take up such delays, since it starts only once the tuples ahead of the probe have passed the stages that read the table. A tuple that a low cycle keeps from being accepted before ``s_tuple_tready`` falls for that pass is accepted after the pass, and its results leave up to one cycle later than the rule gives. Under back-pressure the bound does not hold, since a delayed beat can meet a later cycle with ``m_match_tready`` low.
+
 The latency of a probe is counted from the cycle of its acceptance to the cycle of its first record's transfer, with the output ready and no older records waiting. A probe whose first record lies in its result k (1 for the first row set) has a latency of 7 + k cycles. So every probe whose first match lies among the first 24 entries of its block has a latency of 8 to 10 cycles, whatever the block's length, and a first match on the overflow chain of a block of up to eight entries comes 7 + j cycles after acceptance for overflow entry j. A pass started by the probe adds the pass.
 
 A result occupies one cycle, or one cycle for each beat that it sends when it sends more than one. With n records in L, the last result sends ceil(n/2) beats (one, the null beat, when L is empty after an earlier beat), and any other result floor((n - 1)/2) beats once L holds three or more records, so a probe with m records over R results occupies at least max(R, ceil(m/2)) cycles.
