@@ -8,7 +8,7 @@ Release 4.0 at 1.066 GHz, at 1.2 GHz and on the compact outline at 1.066 GHz, wi
 
 ## Status
 
-Release 4.0 is commit 5e07cf8. It mends the register file across resets: a write acts on no `pclk` edge at which the APB side is in reset, and CMD_ABORTED also follows the core's busy level after `presetn` (`eco/register_reset/`, design review, section Release 4.0). Three layouts of the mended function ship, each built from synthesis to GDS and each signed off with SIGNOFF PASS: 1.066 GHz in the planned outline (`signoff/hj_slice_1066.toml`), the 1.2 GHz grade at 0.833 ns (`signoff/hj_slice_1200.toml`) and the compact derivative at 0.938 ns on a die 17.1% smaller (`signoff/hj_slice_compact.toml`). They replace the layouts of releases 1.1, 2.1 and 3.0, and DROP_COUNT saturates in all three. The figures below come from `make signoff` of commit 5e07cf8 on a clean checkout, which gave SIGNOFF PASS in all five configurations (releases 1.0 and 1.1 and the three layouts) within their records and passed every own check (run record Release 4.0). `signoff run CONFIG --release` passed on the release run's build for each of the three layouts. CI passed on commit 8c96e28, the release record, in 15.7 minutes beside a sign-off run.
+Release 4.0 is commit 5e07cf8. It mends the register file across resets: a write acts on no `pclk` edge at which the APB side is in reset, and CMD_ABORTED also follows the core's busy level after `presetn` (`eco/register_reset/`, design review, section Release 4.0). Three layouts of the mended function ship, each built from synthesis to GDS and each signed off with SIGNOFF PASS: 1.066 GHz in the planned outline (`signoff/hj_slice_1066.toml`), the 1.2 GHz grade at 0.833 ns (`signoff/hj_slice_1200.toml`) and the compact derivative at 0.938 ns on a die 17.1% smaller (`signoff/hj_slice_compact.toml`). They replace the layouts of releases 1.1, 2.1 and 3.0, and DROP_COUNT saturates in all three. The figures below come from `make signoff` of commit 5e07cf8 on a clean checkout, which gave SIGNOFF PASS in all five configurations (releases 1.0 and 1.1 and the three layouts) within their records and passed every own check (run record Release 4.0). `signoff run CONFIG --release` passed on the release run's build for each of the three layouts. CI passed on commit 8c96e28, the release record, in 15.7 minutes beside a sign-off run, and alone on 2b59a2e in 14.3 minutes. The commits after release 4.0 change only documents and run records; commit 2b59a2e adds to the interface document (section Throughput and latency) what a cycle with `s_tuple_tvalid` low does to later probes. No figure here changed.
 
 ## Targets and results
 
